@@ -1,0 +1,15 @@
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+EQUIVALENCE_TOOL := eqcheck
+
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+PNR = $(PNR_TOOL) -exit
+EQUIVALENCE = tclsh tools/eqcheck.tcl
+
+SYNTH_TOOL_FILES := tools/synth.tcl
+PNR_TOOL_FILES :=
+EQUIVALENCE_TOOL_FILES := tools/eqcheck.tcl
+
+# log lines that fail a stage: constraints that name no object (synthesis warns with SDC-002, the
+# router's timer with these STA messages)
+LOG_FAULTS := SDC-002|STA-0366|STA-0471|STA-3486|\] .* not found\.|keeps nothing|matches nothing
