@@ -1,0 +1,93 @@
+Hinsdale-BPU design review
+==========================
+
+Each row is a fault shown with a concrete case against the plan, the fix that the
+specification now carries, and the test or run that covers it. Rows DR-1 to DR-11 come from
+the review of the architecture, and rows R2-1 to R2-4 from the review of the interface.
+A name in the last column is a testbench run, selected with ``+test=NAME``. None of these
+runs has been made yet, so the table records coverage, not results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 7 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A mispredict resolved at commit gives a redirect and the retire of the same block in one cycle. If the retire went first, the redirect would name a free checkpoint and be ignored, and the thread would never fetch the redirect PC.
+     - high
+     - The redirect is applied before the retire, and a redirected checkpoint stays allocated until its own retire.
+     - ``ordering`` (same cycle, and retire one cycle later)
+   * - DR-2
+     - With every checkpoint of a thread allocated behind a miss, a redirect on the youngest block frees nothing, and the first new block waits for a retire, far past six cycles.
+     - high
+     - Ordinary lookups stop with one checkpoint free, and the last one goes only to the first block after a redirect or fetch request. The remaining case, a second redirect on that block before any retire, is stated in the interface specification.
+     - ``redirect_latency`` (full checkpoints, and the remaining case)
+   * - DR-3
+     - On a branch that alternates, the counters predict right, so a confidence that rises when the outcome matches them reaches the threshold. The bypass then replays the previous outcome, which is always wrong, and never turns off.
+     - high
+     - Confidence is stepped in L2 by comparing the counters' direction with the stored result, reported with the prediction and written back at retire. A block whose checkpoint was redirected retires with confidence 0.
+     - ``bypass`` (alternating branch, loop exit)
+   * - DR-4
+     - L2 at SS from a PHT bank at one end of the north row to an address pin at the far end of the south row exceeds 1,111 ps, and more with the macro at SS.
+     - high
+     - Candidate rows are registered in L1 beside each LHT and BRT group, and only the taken select crosses the outline in L2. Macros are derated by 1.45 late and 0.72 early, PHT banks sit nearest the centre, loop cones may use SLVT, and macro clock pins are balanced within 30 ps. L2 is budgeted at about 835 ps.
+     - Run record of the first placement (both loop cycles at SS, by path group)
+   * - DR-5
+     - The history unit needs about 2,150 um2 at 32 checkpoints in a 60 x 40 um region (90% density), and 132% at 48.
+     - high
+     - Each thread's history sits on its own side of the lookup, the macro rows are flush with the north and south edges, and the 49 um band is sized for 48 checkpoints.
+     - Placement run record at the chosen CHECKPOINTS, with density map and layout picture
+   * - DR-6
+     - Counted by source, the block reaches about 31,000 placed cells at 32 checkpoints and 35,000 to 37,000 at 48, not 50,000.
+     - medium
+     - The estimate is made by source, CHECKPOINTS is set after the first synthesis, the planned size is corrected to the measured count, and no logic is added.
+     - Cell count record of the first synthesis and placement, with the CHECKPOINTS decision
+   * - DR-7
+     - A ring reset alone after an odd number of writes leaves the core on the old threshold while the ring reads back the default. A core reset alone has the mirror fault, and a counter read cannot wait for a request and acknowledge.
+     - medium
+     - Both crossings run continuously. The ring resends its configuration at every acknowledge, the core sends counter snapshots the same way, reads are answered from the ring's copy, and each toggle is reset in its own domain.
+     - ``reset_core``, ``reset_ring``, ``ring`` (read after a clear), four-state simulation
+   * - DR-8
+     - A fetch request and the retire of an older block arrive for one thread in one cycle. If the request went first, the retire would underflow the free count, the thread would stall and the committed history would run one block ahead.
+     - medium
+     - The retire is applied first. A retire with nothing allocated writes the tables, frees nothing and counts an error.
+     - ``ordering`` (same cycle, retire to an empty thread, error cases)
+   * - DR-9
+     - The kit's macro model has one address, other pin names and no mask, and it ORs its writes, so a netlist does not elaborate, initialization clears nothing, and a same-row read and write rests on undefined behaviour.
+     - medium
+     - The project's own two-port masked model with the Liberty pins. A same-row read and write is bypassed in the RTL, and empty slots read with enables low.
+     - ``collision``
+   * - DR-10
+     - With ``retire_target`` as the branch target, a not-taken block shifts other bits into the committed history than prediction did, so updates write other PHT entries than were read.
+     - medium
+     - ``retire_target`` is the actual next PC, and the BRT target field is written only when a slot at or after the start slot was taken.
+     - ``update_trace`` (mixed trace, PHT update indices)
+   * - DR-11
+     - Two threads running the same code would share BRT entries tagged by thread, evict each other and never reach the threshold.
+     - medium
+     - LHT and BRT are split between the threads with the thread in the index, and BRT entries keep the thread in their tag.
+     - ``shared_code`` (BRT hit rate per thread)
+   * - R2-1
+     - A retire writes one slice of the row that a lookup reads in the same cycle. Merging under the mask needs the unwritten bits, which the macro returns as unknown, so the prediction is unknown.
+     - high
+     - The unwritten bits are forced. Other PHT slices read ``16'h5555``, other LHT slices read 0, and a BRT entry written without its target reads as a miss.
+     - ``collision``
+   * - R2-2
+     - After a redirect, the thread's lookups in flight deliver old-path predictions that the fetch unit cannot tell from the new path.
+     - high
+     - Old-path predictions are suppressed from the second cycle after the redirect. The one in the first cycle is from the old path and the fetch unit discards it. The same holds after a fetch request.
+     - ``redirect_latency``
+   * - R2-3
+     - A ring reset of one node drops the packets that the previous node sends it, which belong to other nodes.
+     - medium
+     - ``ring_in_ready`` and ``ring_out_ready`` are added. A node holds its packet until the next accepts it, and ``ring_in_ready`` is low during ring reset. Packets inside the node in reset are still lost.
+     - ``ring`` (back-pressure), ``reset_ring``
+   * - R2-4
+     - A core reset alone can change the counter word while the ring side captures it, so the ring copies a mix of old and new counts.
+     - medium
+     - The held word is not reset, and after a core reset new snapshots start only when table initialization is done (128 cycles, 142 ns).
+     - ``reset_core``

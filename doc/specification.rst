@@ -1,0 +1,436 @@
+Hinsdale-BPU specification
+==========================
+
+Hinsdale-BPU is the branch prediction unit of one core of a 96-core server processor. It
+predicts fetch blocks for the core's two hardware threads, one prediction per core cycle,
+with the threads in alternate cycles. The block is implemented flat in ASAP7 at 900 MHz
+with 20 SRAM macros, and it carries the L2's 552-bit instruction refill bus as a
+two-stage feedthrough. The behaviour at the ports and registers is defined in
+"Hinsdale-BPU interface", called the interface specification below. This document gives
+the design that implements it: the units, memories, pipeline, floorplan, clocking, power
+grid, test and the ECO revision.
+
+No synthesis, placement or simulation of the block has been run yet. Every figure below
+is an estimate, and every figure that rests on the macro's typical-only timing view
+remains an estimate after measurement.
+
+Purpose and scope
+-----------------
+
+Prediction follows the TBHBP scheme of "Branch Predictor with TBHBP Based on Simultaneous
+Multithreaded Processors", section 3. A pattern table of two-bit counters (PHT) is indexed
+by the thread's folded global history concatenated with the block's folded local history,
+which a local history table (LHT) supplies. A result table (BRT) holds the last outcome
+and target of each block with a two-bit confidence. When the confidence reaches the
+threshold, the stored outcome bypasses the counters. Each thread has its own global
+histories and its own half of the LHT and BRT (section 3.1 of the same paper), while the
+PHT is shared. The confidence is stepped as in section 3.2, step 6, and the default
+threshold of 2 follows step 9.
+
+Each thread keeps a speculative and a committed global history with checkpoints, so that a
+redirect restores the history of the mispredicted block. Retired blocks return the
+counters, local history and confidence that were read at prediction, so the update engine
+only writes the tables. A node of the register ring holds the enables, the threshold and
+the event counters. The parameter ``CHECKPOINTS`` (24 to 48) sets the number of
+checkpoints per thread and bounds the unresolved blocks of a thread.
+
+The block contains the two refill stages of the bus owner's logic, placed and timed on
+the core clock. The fetch unit, the L2 and the ring master lie outside the block.
+
+Levels, modes and clocks
+------------------------
+
+There is one level, ``bpu``, implemented flat. Both pipeline cycles pass through macros
+spread over the whole outline, so a partition boundary would cut a macro read from its bank
+multiplexer. The ECO revision is a second sign-off configuration of the same level,
+``bpu_eco``.
+
+=====  ============  =====================  ==========  ===============================
+Clock  Port          Period, functional     Period,     Domain
+                                            shift
+=====  ============  =====================  ==========  ===============================
+core   ``clk``       1.111 ns (900 MHz)     10 ns       lookup, histories, update,
+                                                        macros, refill stages
+ring   ``ring_clk``  10 ns (100 MHz),       10 ns       register-ring node
+                     asynchronous
+=====  ============  =====================  ==========  ===============================
+
+The modes are functional and scan shift. In shift mode ``scan_en`` is 1, every clock gate
+is held open through its test enable, and both clocks run at 10 ns. The core clock is a
+quarter of the 3.6 GHz memory clock, which keeps crossings of the on-chip mesh ratioed.
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock in both modes. Setup
+is signed off at SS (0.63 V, 100 C) with maximum RC and 5% OCV, and hold at SS and at FF
+with minimum RC. The macro has a typical view only, with 218 ps from clock to output and
+50 ps of setup and hold at 0.7 V and 25 C. The kit's standard cells slow by about 1.45
+from TT to SS and speed up by about 0.72 from TT to FF, so the constraints derate the
+macros by those factors, late at SS and early at FF. At most 25% of the standard cells
+may be SLVT.
+
+Both resets are synchronous and active low and arrive already synchronized. ASAP7 scan
+flops have no asynchronous reset. Each reset acts only on its own domain, as the interface
+specification states.
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the input or output delay as a share of the period of the port's clock,
+counted from the mean clock arrival at the port registers. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. Because every input lands in a
+register and every output leaves one, the ECO's tighter budgets need no logic change.
+
+=====================  =====  =========================================  ==========  ==========
+Interface              Edge   Pins                                       Base        ECO
+=====================  =====  =========================================  ==========  ==========
+fetch request          west   ``fetch_*``                                40%         40%
+redirect               west   ``redirect_*``                             45%         55%
+prediction             west   ``pred_*``                                 40%         50%
+core reset             west   ``rst_n``, beside ``clk`` mid-edge         50%         50%
+retire                 east   ``retire_*``                               50%         50%
+register ring          east   ``ring_*``                                 45%         45%
+scan                   east   ``scan_*``                                 40%         40%
+refill in              north  ``refill_in``, middle third                50%         50%
+refill out             south  ``refill_out``, western third (ECO:        50%         50%
+                              eastern third), same bit order
+=====================  =====  =========================================  ==========  ==========
+
+In shift mode every port has 40% of the 10 ns period. The paths between the two clock
+domains carry a maximum delay of one core period, ignoring clock latency, and are false
+paths for hold.
+
+Units
+-----
+
+=============  =====================  ==============================================  ===============
+Unit           Module                 Contents                                        Cells (est.)
+=============  =====================  ==============================================  ===============
+front end      ``bpu_front``          fetch and redirect input registers, thread      2,500
+                                      phase, thread state, next-PC registers and
+                                      select, prediction output registers
+history        ``bpu_history``        per thread: speculative and committed history,  10,000 at 32,
+                                      CHECKPOINTS entries with redirected flags,      14,000 at 48
+                                      pointers, folding to 6 bits
+lookup         ``bpu_lookup``         macro read addresses, candidate rows and row    5,500
+                                      multiplexers, slice and bank multiplexers,
+                                      collision bypass, tag and confidence compare,
+                                      confidence step, counter select, bypass
+update         ``bpu_update``         retire input registers, PHT, LHT and BRT        4,000
+                                      write data, write ports of all 20 macros,
+                                      table initialization
+ring node      ``bpu_ring``           packet handling, CTRL, THRESHOLD, counter       2,000
+                                      copies, continuous crossings to ``clk``
+refill         ``refill_stage``       the bus owner's 552-bit stage, twice            1,200
+wrappers       ``bpu_sram``,          ``fakeregfile_128x64``, ``ICGx1_ASAP7_75t_R``,
+               ``bpu_clock_gate``,    two-flop synchronizer
+               ``bpu_sync``
+=============  =====================  ==============================================  ===============
+
+Memories
+--------
+
+All 20 macros are ``fakeregfile_128x64``, with 128 rows of 64 bits, one read port and one
+write port with a bit mask, 8.36 x 33.6 um, with all pins on one long edge on M4. Both
+ports are clocked by ``clk``.
+
+=====  ======  ====================================  ===================
+Table  Macros  Entries                               A row holds
+=====  ======  ====================================  ===================
+PHT    8       4,096 x 8 two-bit counters (32K)      4 slices of 8 counters
+LHT    4       2,048 x 16 bits, 1,024 per thread     4 local histories
+BRT    8       1,024 entries, 512 per thread         1 entry
+=====  ======  ====================================  ===================
+
+The row, bank and slice fields and the BRT entry format are given in the interface
+specification, section Tables. The bank is chosen by low index bits, so neighbouring blocks
+fall in different banks. The PHT index is 12 bits, the 6-bit folded global history followed
+by the 6-bit folded local history. Only one bit of the local part, ``lfold[5]``, reaches the
+PHT row address, so all eight PHT banks are read in every lookup, and the other five bits
+are registered as selects after the read.
+
+Each macro sits behind the wrapper ``bpu_sram`` (ports ``clk``, ``read_enable``,
+``read_row``, ``read_data``, ``write_enable``, ``write_row``, ``write_data`` and
+``write_mask``). Read data appears in the cycle after the read edge and holds while
+``read_enable`` is low. An empty slot reads with its read enables low.
+
+The simulation model of the macro is the project's own, with the Liberty pin names. It
+overwrites through the mask, returns unknown data for a read that meets a write to the same
+row, holds its read data while the read enable is low, and corrupts the whole array on a
+write with an unknown address. Beside each macro, the lookup compares the registered read
+and write rows. On a match it replaces the macro's data by the values that the interface
+specification gives under Read and write of one row, so the design never uses the macro's
+data from a collision.
+
+Pipeline
+--------
+
+Each thread runs a two-cycle loop, and the other thread uses the same hardware in the
+alternate cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 42 20
+
+   * - Cycle
+     - Starts at
+     - Work
+     - Ends at
+   * - L1
+     - LHT and BRT macros, whose rows were captured at the end of the previous L2
+     - LHT slice and bank select, local-history fold and PHT row address. BRT bank select,
+       tag and thread compare, confidence against THRESHOLD, candidate rows for both next
+       PCs.
+     - PHT address pins, L1 registers, candidate-row registers beside each macro group
+   * - L2
+     - PHT macros
+     - PHT slice and bank select, eight counters, direction from the counters or the BRT
+       result, start mask, taken select, confidence step, checkpoint allocation.
+     - next-PC registers, prediction outputs, row multiplexers at the LHT and BRT address
+       pins
+
+Candidate rows
+~~~~~~~~~~~~~~
+
+The next PC is either the BRT target or the fall-through, and the choice is known only
+late in L2. Both candidates and their LHT and BRT row addresses are formed in L1 and
+registered in a copy beside each LHT and BRT macro group. A restart PC from a fetch request
+or redirect, or a held PC of a waiting thread, is selected into the same registers early.
+In L2 only the one-bit taken select crosses the outline to a 2:1 row multiplexer at each
+group, so the L2 wire carries no address bus.
+
+L2 budget
+~~~~~~~~~
+
+The worst L2 path runs from a PHT bank through the taken select to the farthest LHT or
+BRT address pin. At SS it is budgeted as follows.
+
+======================================================  ========
+Step                                                    ps
+======================================================  ========
+PHT read (218 ps x 1.45)                                316
+local slice multiplexer and wire to the centre          80
+bank multiplexer, bypass, start mask, first taken slot  170
+taken select to the farthest macro group                100
+row multiplexer                                         30
+address setup (50 ps x 1.45)                            73
+setup uncertainty                                       30
+OCV                                                     35
+total                                                   834
+======================================================  ========
+
+This is about 835 ps against the 1,111 ps period, so L2 has about 275 ps of margin.
+
+L1 budget
+~~~~~~~~~
+
+The worst L1 path runs from an LHT bank in the south row to a PHT address pin in the north
+row. It ends at one address bit, ``lfold[5]``, which is the XOR of local-history bits 5
+and 11.
+
+======================================================  ========
+Step                                                    ps
+======================================================  ========
+LHT read (218 ps x 1.45)                                316
+slice and bank multiplexer                              70
+wire from the south row to the centre of the north row  80
+XOR for ``lfold[5]``                                    15
+wire to the farthest PHT bank                           40
+address setup (50 ps x 1.45)                            73
+setup uncertainty                                       30
+OCV                                                     35
+total                                                   659
+======================================================  ========
+
+The BRT path to the L1 registers (read, bank multiplexer, tag compare, confidence compare,
+register setup) is shorter, so L1 has about 450 ps of margin. Both loop cones may use
+SLVT cells within the 25% limit. The 40 macro clock pins are balanced to within 30 ps of
+each other, because each loop starts and ends at macros.
+
+Histories and checkpoints
+-------------------------
+
+Each thread's history unit holds two 64-bit histories and CHECKPOINTS entries of 65 bits
+(a 64-bit history and the redirected flag), with the oldest and allocation pointers and the
+count. An entry is written only at allocation, so each entry and thread has its own clock
+gate. A redirect reads one entry through a CHECKPOINTS-to-1 multiplexer, and the retire
+reads one flag. The fold of the speculative history to 6 bits is an XOR tree over eleven
+chunks. A step of CHECKPOINTS costs about 250 to 300 cells (two entries of 65 flops, their
+gates and the multiplexer inputs).
+
+The update engine registers each retire and writes the PHT, LHT and BRT rows in the next
+cycle. It forms the PHT row from the committed history before the retire's shift, so it
+needs no macro read. After every core reset it writes all 128 rows of the 20 macros, one
+row per cycle, before the fetch and retire ports accept.
+
+Register ring node and crossings
+--------------------------------
+
+The ring node forwards packets through an output register and a skid entry and answers
+reads from its own copies, so a read never waits for the core. Two crossings run
+continuously with toggle handshakes through ``bpu_sync``. The ring side sends the
+configuration word (three clear toggles, THRESHOLD and CTRL) and sends it again each time
+the core's acknowledge returns. The core side takes a snapshot of its counters with its
+applied clear toggles into a held word and sends it the same way. Each toggle is reset in
+its own domain, so neither reset can leave the two sides disagreeing for longer than one
+handshake. The held word is not reset, and after a core reset new snapshots start only when
+table initialization is done, so the ring side never captures a word that changes under it.
+The interface specification states the resulting bounds.
+
+The node connects to the core units through these signals.
+
+======================  ===  =====  ============================================================
+Signal                  Dir  Width  Meaning
+======================  ===  =====  ============================================================
+``init_done``           in   1      table initialization finished, after which snapshots start
+``mispredict_event``    in   2      one bit per thread, a redirect of that thread sampled in the previous cycle, whatever its outcome
+``error_events``        in   2      number of errors detected in the cycle
+``thread_enable``       out  2      core copy of CTRL[1:0], registered on ``clk``
+``bypass_enable``       out  1      core copy of CTRL[2]
+``update_enable``       out  1      core copy of CTRL[3]
+``threshold``           out  2      core copy of THRESHOLD
+======================  ===  =====  ============================================================
+
+The core copies reset to CTRL 4'hF and THRESHOLD 2 on ``rst_n`` and then follow the ring.
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect 3:2 with the long side east-west, and layers M1 to M7
+are used. It is derived from the estimated areas at the starting utilization of 53%,
+counting cells and macros.
+
+=====================================  ================
+Item                                   Value
+=====================================  ================
+standard cells (estimate)              about 5,000 um2
+macros, 20 x 8.36 x 33.6 um            5,618 um2
+core area at 53%                       about 20,000 um2
+outline, 3:2                           174 x 116 um
+middle band, 116 - 2 x 33.6 um         48.8 um high
+=====================================  ================
+
+The measured cell area replaces the estimate at the first synthesis, and the outline is
+derived again from it.
+
+The macros stand upright in back-to-back pairs, so every pin edge faces a channel. Ten
+macros form a row flush against the north edge and ten against the south edge. In each
+row, a 15 um interface strip at each end, five pairs (83.6 um) and six channels of about
+10 um (four between pairs and one at each end) fill the 174 um. The eight PHT macros and
+two LHT macros take the north row, with the PHT banks nearest the centre. The eight BRT
+macros and the other two LHT macros take the south row. Each channel holds the slice
+multiplexers, write registers, candidate-row registers and hold buffers of its macros, and
+the bank multiplexers are trees that merge neighbouring banks first.
+
+The middle band holds the lookup pipeline and next-PC logic at its centre, thread 0's
+history west of the centre, thread 1's history east of it beside the update engine, and
+the ring node at the east end. The band is sized for 48 checkpoints. At 48 the history
+needs about 3,000 um2, about 1,500 um2 for each thread, against about 2,500 um2 of band on
+each side of the lookup. The west and east strips hold the interface registers.
+
+========  ======  ============================  ========================
+Edge      Pins    Span                          Mean pitch
+========  ======  ============================  ========================
+west      207     116 um                        0.56 um
+east      268     116 um                        0.43 um
+north     552     middle third, 58 um           0.105 um
+south     552     western third, 58 um          0.105 um
+========  ======  ============================  ========================
+
+The refill pins lie on M5 and M7, which have 48 nm and 64 nm pitch, so the 552 pins take
+about a quarter of the 2,100 tracks that the two layers offer over 58 um. The bus crosses
+the macro rows on M5 and M7, which the macros leave free. The first stage sits at the top
+of the middle band under the north pins, and the second stage at the bottom of the band
+midway between the western and eastern thirds of the south edge, so the ECO's exit is as
+near as the base's.
+
+Clocking
+--------
+
+The core clock enters near the middle of the west edge. Its tree is built with a skew
+target of 80 ps and an insertion delay under 350 ps, and the 40 macro clock pins are placed
+on the register tree and balanced to within 30 ps. The ring clock has its own small tree
+in the ring node at the east end. The two-flop synchronizers sit in the receiving domain
+beside the node.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``bpu_clock_gate``, with SE on ``scan_en``.
+There is one gate for each checkpoint entry of each thread, and further gates on other
+wide register groups that are loaded under an enable, such as the histories and the
+candidate-row registers.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 followpins, M3 and M5 vertical straps, M4 and M6 horizontal straps,
+and M7 vertical straps that are the block's supply pins. Each macro's M4 supply straps are
+joined by M5 straps over the macro to the M6 and M7 grid.
+
+Static IR drop is held to 2% of the supply on each rail (about 13 mV at 0.63 V), with
+1.5 mW for each macro, 30 mW for the 20 macros, and the cells' power from the activity of
+the sustained workload run. The block is one flat level, so the whole 2% belongs to this
+level, and flat timing across a hierarchy does not arise.
+
+Test
+----
+
+Every flop is a scan flop, and scan adds no cells because the flops are replaced in place.
+There are eight chains. Chains 0 to 6 hold the core domain and chain 7 the ring domain, so
+no chain crosses clocks. Scan is inserted after the floorplan and stitched by location after
+global placement. In the RTL ``scan_in`` is unread and ``scan_out`` is driven 0. A shift
+simulation runs through every chain, and a four-state simulation checks that no control
+output is unknown after reset.
+
+The self-checking testbench is written from the interface specification and a reference
+model, by an author other than the RTL's. Its sustained workload run measures the
+prediction rate, which must be one prediction per cycle, and gives the activity for power.
+
+Cell estimate
+-------------
+
+The estimate counts cells by source.
+
+=====================================================  ===============  ===============
+Source                                                 32 checkpoints   48 checkpoints
+=====================================================  ===============  ===============
+synthesized logic (unit table)                         25,200           29,200
+scan insertion                                         0                0
+clock tree buffers                                     500              500
+hold buffers on macro inputs (about 136 x 20)          2,700            2,700
+setup and electrical repair                            2,000 to 3,000   2,000 to 3,000
+placed total                                           about 31,000     about 35,000
+=====================================================  ===============  ===============
+
+Of the synthesized cells about 6,900 are flops at 32 checkpoints. With 300 cells per step
+in place of 250, the total at 48 is about 36,000. Either way the block falls short of the
+planned 50,000 cells. ``CHECKPOINTS`` is therefore set after the first synthesis, 48 being
+expected, the planned size is corrected to the measured count, and no logic is added to
+reach it.
+
+The synthesized cell count and area of the first synthesis will be entered here.
+
+The CHECKPOINTS value, with the measured count that decided it, will be entered here.
+
+ECO revision
+------------
+
+The base revision is signed off at the base budgets. The ECO revision awaits the new
+floorplans of the fetch unit and the instruction cache, and both revisions ship. It makes
+three changes:
+
+* ``refill_out`` moves to the eastern third of the south edge, in the same bit order,
+* the redirect input delay grows from 45% to 55% of the period,
+* the prediction output delay grows from 40% to 50% of the period.
+
+The RTL is unchanged. The ECO is a script on the routed base database, and it has its own
+sign-off configuration with the same limits, a table of frozen items, and the final
+budgets. Clock buffers, clock gates, clock nets and macros stay as they are, and moved
+flops keep their clock leaf. At most 4% of the standard-cell instances, about 1,400 of an
+estimated 35,000, may be added, resized or moved. Skew and insertion delay must be met on
+the frozen tree.
+
+The refill exit needs the 552 nets from the second stage to be rerouted. One buffer on each
+would be about 1.6% of the cells. The redirect inputs and prediction outputs lose 111 ps
+each. Their registers sit in the west strip next to the pins in the base, so the tighter
+budgets are expected to need only resizing and short moves, within the clock leaves that
+the registers already have.
+
+RTL freeze will be recorded here, together with the outline that then joins the sign-off
+limits.

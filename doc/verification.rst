@@ -1,0 +1,157 @@
+Hinsdale-BPU verification
+=========================
+
+The testbench ``bpu_tb`` surrounds the block ``bpu`` with the parts of the core that it
+serves. A fetch unit starts both threads, takes every prediction, resolves each block
+against a code trace and redirects the mispredicted ones. A retire stage returns every
+block on the correct path, in order, with the counters, local history and confidence that
+its prediction gave. On the ring side the bench is the previous node, which holds its
+packet while ``ring_in_ready`` is low, and the next node, which applies back-pressure
+through ``ring_out_ready``. A reference model written from the interface specification
+follows the block through every edge, and the bench compares every output with it in
+every cycle. A run ends with the line ``BENCH PASS``, or with ``BENCH FAIL`` and an error
+at the first mismatch.
+
+The bench is written from the interface specification alone and uses only the ports of
+``bpu``. It needs no DPI, writes no file and sets no parameter, so it assumes the default
+of 48 checkpoints per thread. The same sources run in Verilator and in the project's
+four-state simulator, with the project's models of ``fakeregfile_128x64`` and
+``ICGx1_ASAP7_75t_R``. Each run has a watchdog.
+
+Reference model
+---------------
+
+The model (package ``bpu_model_pkg``) holds the state that the specification defines. Per
+thread these are the speculative and committed histories, the circular checkpoint buffer
+with its pointers, count, redirected flags and reserved flag, the running state and the
+next PC. The PHT, LHT and BRT are arrays of 64-bit rows, addressed by the row, bank and
+slice fields of the specification, and the ring node holds CTRL, THRESHOLD and the
+counter copies.
+
+The specification fixes the edges at which a lookup reads its rows and a retire writes
+them, so the model keeps recent table writes in a log ordered by edge. When a prediction
+appears in cycle p, the model reads the LHT and BRT as they stood at edge p-3 and the PHT
+as it stood at edge p-2, applies the collision rule to a write at the same edge, and uses
+the speculative history that it recorded after edge p-3. Every field of the prediction is
+then compared: next PC, direction, tag, counters, local history and confidence. Redirects,
+retires and fetch requests are applied at the edge after their sampling edge, in the order
+that the specification gives for one thread.
+
+The model also decides, from the thread state after edge p-3, whether a lookup must, may
+or must not give a prediction in cycle p. This covers the thread phase, the enables, the
+reserved checkpoint, cancellation by a fetch request or an effective redirect, and the
+resumption of a waiting thread after a retire. A missing prediction fails the run as
+surely as a wrong one.
+
+Where the specification gives a bound rather than a cycle, the bench checks the bound.
+A write to CTRL or THRESHOLD may reach a lookup whose L1 begins within five ring cycles of
+the accepting edge, so such a lookup may use either value. A counter read must lie
+between the counts at the two ends of its six-cycle age window. A clear, a core reset
+(which holds the counts from before it until after initialization) and a ring reset
+(which may return 0 for a short time) widen that window as the specification states.
+Retires are held back while the update enable may be changing, because the tables would
+then be unknown to the model.
+
+Other checks run in every cycle of every run: ``fetch_ready`` and ``retire_ready`` are
+low in reset and for exactly the 128 cycles of initialization, the prediction outputs are
+0 after a reset edge and hold while ``pred_valid`` is low, no core or ring output is
+unknown after its reset, ``refill_out`` is ``refill_in`` of two cycles before, and the
+ring node follows its rules for ``ring_in_ready``, ``ring_out_valid``, order and
+hold. Inputs that are not valid carry random values.
+
+Stimulus
+--------
+
+The code trace of a thread has two segments of blocks 16 KB apart, so that blocks of the
+two segments share BRT rows with different tags. Each block holds at most one branch,
+chosen among straight code, jumps, loops, alternating branches, biased and random
+branches and a branch with a period of three. The fetch unit works in one of three modes.
+In the trace mode it resolves every block against the trace and redirects a mispredicted
+block after a few cycles. In the following mode every prediction is correct, which gives
+a steady stream without redirects. In the manual mode it only records the blocks, and a
+run drives retires, redirects and fetch requests itself.
+
+The retire stage checks that each block retires with a committed history equal to the
+speculative history that its lookup used. This is the property on which the PHT update
+index rests.
+
+Runs
+----
+
+A run is selected with ``+test=NAME``, and ``+seed=N`` changes its random streams.
+``+period_ns`` sets the core clock period (1.111 ns by default), and the ring clock runs
+at 10 ns with an offset from the core clock. ``+max_errors=N`` lets a run report more
+than one mismatch before it stops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Both threads on their own traces with redirects, occasional fetch requests and
+       configuration changes, then a window of 1,000 cycles with both threads running and
+       checkpoints free, then the traces again. Every prediction is compared. Prints
+       ``FIGURE prediction_rate_pct`` (predictions per 100 cycles in the window). It gives
+       the activity for power.
+   * - ``workload`` with ``+seed=2``
+     - The same with other traces and timing.
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic, twice. Ring reads and writes during the core reset,
+       a threshold written before the reset and one written during it, both seen in later
+       predictions. Fetch request and retire held from the reset on and accepted in the
+       first ready cycle, a redirect at a reset edge (discarded) and one in cycle s
+       (counted).
+   * - ``reset_ring``
+     - ``ring_rst_n`` alone with packets in flight and back-pressure. Packets inside the
+       node are lost, the packet held by the previous node is accepted in the first ring
+       cycle after the reset ends and no other packet is lost or repeated. CTRL and
+       THRESHOLD return to their defaults, the core adopts them within the bound, and the
+       counts are not cleared.
+   * - ``redirect_latency``
+     - Redirects on random traces, each with its first prediction in cycle c+4 or c+5 and
+       no old-path prediction from cycle c+2. A thread filled to C-1 checkpoints and
+       redirected on its youngest block (DR-2), a second redirect on the reserved block
+       that waits for a retire, and a fetch request to a disabled thread. Prints the
+       largest latency.
+   * - ``ordering``
+     - Redirect and retire of one block in one cycle and one cycle apart (DR-1), retire
+       and fetch request in one cycle (DR-8), retire to an empty thread, redirects to
+       unallocated tags and to a thread that does not run, a retire that is not the
+       oldest, two retires of one block, fetch request with redirect, all three requests
+       in one cycle, two errors in one cycle and a redirect to a disabled thread. ERRORS
+       and MISPREDICT are read over the ring.
+   * - ``collision``
+     - A retire timed to write the row that a lookup reads at the same edge (DR-9): PHT
+       on the read slice and on another slice, LHT on the read slice and on another
+       slice, BRT with and without the target, and a BRT case with the update enable
+       off. Each kind must occur.
+   * - ``bypass``
+     - An alternating branch and a loop exit (DR-3). The alternating branch must not
+       bypass late in the run, and the loop block must not bypass after its redirected
+       exit. Then THRESHOLD 1, 3 and 0 and a disabled bypass, each written over the ring
+       and seen in predictions.
+   * - ``update_trace``
+     - A long mixed trace with many not-taken blocks, fetch requests and random outcome
+       vectors (DR-10). Every retire is checked against its lookup history, and the
+       counters of later predictions show the updates.
+   * - ``shared_code``
+     - Both threads on one code trace (DR-11). Prints the BRT hit rate of each thread,
+       which must be at least 60%.
+   * - ``ring``
+     - Reads and writes of every register, bits outside the fields, unknown addresses,
+       hop counts and packets already done, back-pressure and a stalled next node, a read
+       right after a write, a counter read right after its clear, thread enables and the
+       update enable.
+
+Each run prints ``FIGURE`` lines for its own measures and the common figures ``cycles``,
+``predictions``, ``retires`` and ``redirects``.
+
+Limits
+------
+
+The bench assumes 48 checkpoints, the default of ``CHECKPOINTS``. The counters are not
+run to their wrap at 2\ :sup:`32`. Scan shift is not simulated here, and ``scan_out`` is
+not checked, because scan insertion connects it. Where a bound is checked, the bench
+accepts any timing within it and does not measure how close the design comes to it.
