@@ -1,0 +1,108 @@
+SHELL := /bin/bash
+DESIGN := bpu
+CHECKPOINTS ?= 48
+THREADS := 8
+RTL ?= $(sort $(wildcard rtl/*.sv))
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW ?= build/flow
+LIB_DIR := build/flow/lib
+STAGE = env LOG_FAULTS='$(LOG_FAULTS)' tclsh flow/stage.tcl
+
+include tools/tools.mk
+
+# slow and fast libraries, register files last
+VTS := RVT LVT SLVT
+lib_names = $(foreach vt,$(VTS),asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib \
+  $(foreach group,SIMPLE AO OA,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib))
+SLOW_LIBS := $(patsubst asap7sc7p5t_SEQ%,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ%,$(call lib_names,SS)) \
+  $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+FAST_LIBS := $(patsubst asap7sc7p5t_SEQ%,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ%,$(call lib_names,FF)) \
+  $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+
+CONFIG ?= flow/$(DESIGN)/config.tcl
+SDC_DIR ?= sdc
+SDC_FILES := $(SDC_DIR)/$(DESIGN).sdc $(SDC_DIR)/$(DESIGN)_func.sdc
+FLOW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
+  FLOW_LIBS="$(SLOW_LIBS)" FLOW_NETLIST=$(FLOW)/1_synth/$(DESIGN).v FLOW_SDC=$(SDC_DIR)/$(DESIGN)_func.sdc
+FLOW_SCRIPTS := flow/setup.tcl $(CONFIG) flow/checks.tcl $(SDC_FILES)
+
+.PHONY: libs synth floorplan place resize detail images eqcheck early_def check_floorplan check_floorplan_case flow
+
+$(LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+libs: $(filter $(LIB_DIR)/%,$(SLOW_LIBS) $(FAST_LIBS))
+
+synth: libs
+	@$(STAGE) synth $(FLOW)/logs/1_synth.log "$(RTL) $(SYNTH_TOOL_FILES) $(SDC_FILES)" \
+	  "$(FLOW)/1_synth/$(DESIGN).v" \
+	  env SYNTH_DIR=$(FLOW)/1_synth SYNTH_TOP=$(DESIGN) CHECKPOINTS=$(CHECKPOINTS) THREADS=$(THREADS) \
+	  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_DIR)/$(DESIGN)_func.sdc $(SYNTH)
+
+floorplan: synth
+	@$(STAGE) floorplan $(FLOW)/logs/2_floorplan.log \
+	  "$(FLOW)/1_synth/$(DESIGN).v $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl" \
+	  "$(FLOW)/2_floorplan.odb" env $(FLOW_ENV) $(PNR) flow/floorplan.tcl
+
+place: floorplan
+	@$(STAGE) place $(FLOW)/logs/3_1_global.log "$(FLOW)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl" \
+	  "$(FLOW)/3_1_global.odb" env $(FLOW_ENV) $(PNR) flow/place.tcl
+
+resize: place
+	@$(STAGE) resize $(FLOW)/logs/3_2_resize.log "$(FLOW)/3_1_global.odb $(FLOW_SCRIPTS) flow/resize.tcl" \
+	  "$(FLOW)/3_2_resize.odb" env $(FLOW_ENV) $(PNR) flow/resize.tcl
+
+detail: resize
+	@$(STAGE) detail $(FLOW)/logs/3_3_detail.log "$(FLOW)/3_2_resize.odb $(FLOW_SCRIPTS) flow/detail.tcl" \
+	  "$(FLOW)/3_3_detail.odb" env $(FLOW_ENV) $(PNR) flow/detail.tcl
+
+images: detail
+	@$(STAGE) image_2_floorplan $(FLOW)/logs/image_2_floorplan.log "$(FLOW)/2_floorplan.def flow/image.tcl" \
+	  "$(FLOW)/2_floorplan.png" \
+	  env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/2_floorplan.def IMAGE_NAME=$(FLOW)/2_floorplan \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
+	@$(STAGE) image_3_3_detail $(FLOW)/logs/image_3_3_detail.log "$(FLOW)/3_3_detail.def flow/image.tcl" \
+	  "$(FLOW)/3_3_detail.png $(FLOW)/3_3_detail_density.png $(FLOW)/3_3_detail_congestion.png" \
+	  env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/3_3_detail.def IMAGE_NAME=$(FLOW)/3_3_detail IMAGE_ROUTE=1 \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
+	@$(STAGE) image_units $(FLOW)/logs/image_units.log "$(FLOW)/3_3_detail.def flow/units.py" "$(FLOW)/3_3_detail_units.png" \
+	  python3 flow/units.py $(PLATFORM)/lef $(FLOW)/3_3_detail.def $(FLOW)/3_3_detail_units.png
+
+# the floorplan check again once the cells are legal, so that the keep-outs are judged on cells too
+flow: detail images
+	@$(MAKE) --no-print-directory check_floorplan FLOORPLAN_PLACED=$(FLOW)/3_3_detail.def
+
+# equivalence of the last placed netlist, scan stitched and repair buffers in, with the RTL
+EQUIVALENCE_NETLIST ?= $(FLOW)/3_1_global.v
+eqcheck: place
+	@$(STAGE) equivalence $(FLOW)/logs/equivalence.log \
+	  "$(EQUIVALENCE_NETLIST) $(FLOW)/1_synth/$(DESIGN).v $(RTL) $(EQUIVALENCE_TOOL_FILES)" "$(FLOW)/equivalence/report.json" \
+	  env EQ_TOP=$(DESIGN) EQ_NETLIST=$(EQUIVALENCE_NETLIST) EQ_RTL="$(RTL)" EQ_LIBS="$(SLOW_LIBS)" \
+	  EQ_STAGES=$(FLOW)/1_synth/stages EQ_DIR=$(FLOW)/equivalence EQ_BUDGET=900 CHECKPOINTS=$(CHECKPOINTS) THREADS=$(THREADS) \
+	  $(EQUIVALENCE)
+
+# placed design for the early sign-off run
+early_def: place
+	@$(STAGE) early_def $(FLOW)/logs/early_def.log "$(FLOW)/3_1_global.def" "$(FLOW)/$(DESIGN)_placed.def" \
+	  cp $(FLOW)/3_1_global.def $(FLOW)/$(DESIGN)_placed.def
+	@echo "early_def: $(FLOW)/$(DESIGN)_placed.def"
+
+# floorplan and scan targets on the placed design
+FLOORPLAN_PLACED ?= $(FLOW)/3_1_global.def
+FLOORPLAN_CHECK = env FLOORPLAN_SETTINGS=$(CONFIG) FLOORPLAN_DEF=$(FLOW)/2_floorplan.def \
+  PLACED_DEF=$(FLOORPLAN_PLACED) SCAN_CHAINS=$(FLOW)/scan_chains.txt \
+  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+check_floorplan: place
+	@$(FLOORPLAN_CHECK) 2>&1 | grep -v '^\[INFO ODB\|^OpenROAD\|^Features\|license'; exit $${PIPESTATUS[0]}
+
+# the same check on a refill exit moved to the eastern third, which must fail
+check_floorplan_case: place
+	@if FLOORPLAN_CHANGES=tests/cases/refill_out_east.tcl $(FLOORPLAN_CHECK) > $(FLOW)/logs/check_floorplan_case.log 2>&1; then \
+	  echo "check_floorplan_case: the check passed a refill exit in the eastern third"; exit 1; \
+	fi
+	@grep '^FAIL' $(FLOW)/logs/check_floorplan_case.log
+	@grep -q '^FAIL refill_out_order' $(FLOW)/logs/check_floorplan_case.log
+	@echo "check_floorplan_case: failed on the refill exit, as it must"

@@ -1,0 +1,35 @@
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set band_bottom [expr {$core_margin + $macro_height}]
+set band_top [expr {$core_margin + $core_height - $macro_height}]
+set middle [expr {$die_height / 2}]
+
+# refill bus in bit order, bit 0 first from the west, on alternate vertical layers
+proc place_bus {bus width edge left right} {
+  global pin_layers_vertical die_height
+  set step [expr {($right - $left) / $width}]
+  set y [expr {$edge eq "top" ? $die_height : 0}]
+  for {set bit 0} {$bit < $width} {incr bit} {
+    set layer [lindex $pin_layers_vertical [expr {$bit % [llength $pin_layers_vertical]}]]
+    place_pin -pin_name "$bus\[$bit\]" -layer $layer -location [list [expr {$left + ($bit + 0.5) * $step}] $y] \
+      -force_to_die_boundary
+  }
+}
+place_bus refill_in 552 top [expr {$die_width / 3}] [expr {2 * $die_width / 3}]
+place_bus refill_out 552 bottom [expr {$core_margin + 1}] [expr {$die_width / 3}]
+
+# clock and reset at the middle of the west edge
+place_pin -pin_name clk -layer M4 -location [list 0 $middle] -force_to_die_boundary
+place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {$middle - 1}]] -force_to_die_boundary
+
+# west edge: fetch and redirect above the clock, prediction below
+set_io_pin_constraint -region left:[expr {$middle + 1}]-$band_top \
+  -pin_names {fetch_* redirect_*}
+set_io_pin_constraint -region left:$band_bottom-[expr {$middle - 2}] -pin_names {pred_*}
+
+# east edge: retire above the middle, ring and scan below
+set_io_pin_constraint -region right:$middle-$band_top -pin_names {retire_*}
+set_io_pin_constraint -region right:[expr {$band_bottom + 6}]-$middle -pin_names {ring_*}
+set_io_pin_constraint -region right:$band_bottom-[expr {$band_bottom + 6}] -pin_names {scan_*}
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

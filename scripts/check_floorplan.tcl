@@ -1,0 +1,398 @@
+set failures 0
+set checks 0
+proc result {name ok detail} {
+  global failures checks
+  incr checks
+  if {!$ok} { incr failures }
+  puts [format "%-4s %-22s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
+}
+
+proc stop {message} {
+  puts "FAIL inputs                 $message"
+  exit 1
+}
+
+foreach name {FLOORPLAN_SETTINGS FLOORPLAN_DEF PLACED_DEF SCAN_CHAINS} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    stop "$name is not given or not readable"
+  }
+}
+
+# settings, each of which the checks need
+source $::env(FLOORPLAN_SETTINGS)
+foreach name {utilization macro_master macro_halo signal_layers clock_layers pin_layers_horizontal
+  pin_layers_vertical supply_pin_layer scan_chains scan_ring_chain north_row south_row} {
+  if {![info exists $name]} { stop "setting $name is missing from $::env(FLOORPLAN_SETTINGS)" }
+}
+
+# targets
+# The floorplan rounds the core to whole rows and sites, which moves utilization by less than 0.1 point.
+# Placement adds scan twins, taps and repair buffers, and past 65% legalization starts to cost timing.
+set utilization_target 0.53
+set utilization_tolerance 0.005
+set placed_utilization_limit 0.65
+set top_layer 7
+set chain_count 8
+set ring_chain 7
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+
+proc layer_number {name} {
+  if {![regexp {^M(\d+)$} $name -> number]} { return 99 }
+  return $number
+}
+
+proc instance_area {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return $area
+}
+
+proc box_area {box} {
+  return [expr {double([$box dx]) * [$box dy]}]
+}
+
+# utilization of the floorplan, synthesized cells and macros over the rows, read from the DEF's text
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set channel [open $::env(FLOORPLAN_DEF)]
+set section ""
+set def_units 0
+set cell_area 0.0
+set rows {}
+while {[gets $channel line] >= 0} {
+  regexp {^\s*UNITS DISTANCE MICRONS (\d+)} $line -> def_units
+  if {[regexp {^\s*ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)} $line -> site x y count step]} {
+    lappend rows [list $x $y [expr {$x + $count * $step}]]
+  }
+  if {[regexp {^(COMPONENTS|END COMPONENTS)} $line -> section]} continue
+  if {$section eq "COMPONENTS" && [regexp {^\s*- (\S+) (\S+)} $line -> name master_name]} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { stop "$master_name of $name has no LEF" }
+    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+close $channel
+if {!$def_units || ![llength $rows]} { stop "$::env(FLOORPLAN_DEF) has no units or rows" }
+foreach lib [[ord::get_db] getLibs] {
+  if {[set row_site [$lib findSite $site]] ne "NULL"} break
+}
+set site_height [expr {double([$row_site getHeight]) / $dbu * $def_units}]
+set x0 [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 0 }]]
+set y0 [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 1 }]]
+set x1 [tcl::mathfunc::max {*}[lmap row $rows { lindex $row 2 }]]
+set y1 [expr {[tcl::mathfunc::max {*}[lmap row $rows { lindex $row 1 }]] + $site_height}]
+set core_area [expr {($x1 - $x0) * ($y1 - $y0) / double($def_units) / $def_units}]
+set floorplan_utilization [expr {$cell_area / $core_area}]
+result utilization [expr {abs($utilization - $utilization_target) < 1e-6
+    && abs($floorplan_utilization - $utilization_target) <= $utilization_tolerance}] \
+  [format "floorplan %.1f%%, setting %.1f%%, target %.1f%% +- %.1f" [expr {100 * $floorplan_utilization}] \
+    [expr {100 * $utilization}] [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+
+read_def $::env(PLACED_DEF)
+set block [ord::get_db_block]
+if {$block eq "NULL" || ![llength [$block getRows]] || ![llength [$block getInsts]] || ![llength [$block getBTerms]]} {
+  stop "$::env(PLACED_DEF) has no rows, components or pins"
+}
+
+# a proposed change to the placed design, to see what the targets make of it
+if {[info exists ::env(FLOORPLAN_CHANGES)] && $::env(FLOORPLAN_CHANGES) ne ""} {
+  source $::env(FLOORPLAN_CHANGES)
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set placed_utilization [expr {[instance_area $block] / [box_area $core]}]
+result placed_utilization [expr {$placed_utilization <= $placed_utilization_limit}] \
+  [format "%.1f%% with scan flops and repair buffers, limit %.0f%%" [expr {100 * $placed_utilization}] \
+    [expr {100 * $placed_utilization_limit}]]
+
+# macros
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} { lappend macros $inst }
+}
+result macro_count [expr {[llength $macros] == 20}] "[llength $macros] of 20"
+
+# keep-out: a placement blockage at least one halo wide around each macro, and once the cells are legal,
+# none of them within it
+set halo [expr {round($macro_halo * $dbu)}]
+set uncovered {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area xMin] <= [$box xMin] - $halo && [$area yMin] <= [$box yMin] - $halo
+        && [$area xMax] >= [$box xMax] + $halo && [$area yMax] >= [$box yMax] + $halo} { set covered 1 }
+  }
+  if {!$covered} { lappend uncovered [$macro getName] }
+}
+set row_origins [dict create]
+foreach row [$block getRows] {
+  dict set row_origins [lindex [$row getOrigin] 1] 1
+}
+set legal 1
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![dict exists $row_origins [lindex [$inst getOrigin] 1]]} { set legal 0; break }
+}
+set intruders {}
+if {$legal} {
+  foreach macro $macros {
+    set box [$macro getBBox]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      set cell [$inst getBBox]
+      if {[$cell xMin] < [$box xMax] + $halo && [$cell xMax] > [$box xMin] - $halo
+          && [$cell yMin] < [$box yMax] + $halo && [$cell yMax] > [$box yMin] - $halo} {
+        lappend intruders [$inst getName]
+      }
+    }
+  }
+}
+result macro_keepout [expr {![llength $uncovered] && ![llength $intruders]}] \
+  [expr {$legal ? "[llength $uncovered] macros without a $macro_halo um keep-out [lrange $uncovered 0 1], [llength $intruders] cells within it [lrange $intruders 0 1]"
+    : "[llength $uncovered] macros without a $macro_halo um keep-out [lrange $uncovered 0 1], cells not legal yet and judged after detailed placement"}]
+
+# rows: ten macros flush north, ten flush south, each in back-to-back pairs with pins outward
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    set sum [expr {$sum + ([$pin xMin] + [$pin xMax]) / 2.0}]
+    incr count
+  }
+  return [expr {$sum / $count < $middle ? "west" : "east"}]
+}
+
+set flush [expr {round(0.05 * $dbu)}]
+foreach row {north south} pattern_list [list $north_row $south_row] {
+  set members {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {$row eq "north" && [$core yMax] - [$box yMax] <= $flush} { lappend members [list [$box xMin] $inst] }
+    if {$row eq "south" && [$box yMin] - [$core yMin] <= $flush} { lappend members [list [$box xMin] $inst] }
+  }
+  set members [lmap item [lsort -integer -index 0 $members] { lindex $item 1 }]
+  result ${row}_row_flush [expr {[llength $members] == 10}] "[llength $members] of 10 macros flush with the $row core edge"
+
+  set faults {}
+  for {set position 0} {$position + 1 < [llength $members]} {incr position 2} {
+    set west [lindex $members $position]
+    set east [lindex $members [expr {$position + 1}]]
+    if {[[$west getBBox] xMax] != [[$east getBBox] xMin]} { lappend faults "[$west getName] and [$east getName] do not abut" }
+    if {[pin_side $west] ne "west" || [pin_side $east] ne "east"} { lappend faults "pair [$west getName] faces inward" }
+  }
+  result ${row}_row_pairs [expr {[llength $members] == 10 && ![llength $faults]}] \
+    [expr {[llength $faults] ? [lindex $faults 0] : "5 back-to-back pairs, pins outward"}]
+
+  # table order west to east, and the pattern and result tables nearest the centre
+  set expected [lmap slot $pattern_list { string trim [lindex $slot 0] * }]
+  set centre [expr {([$core xMin] + [$core xMax]) / 2.0}]
+  set table_distance 0
+  set history_distance 1e12
+  foreach inst $members {
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $centre)}]
+    if {[string match *gen_lht* [$inst getName]]} {
+      set history_distance [expr {min($history_distance, $distance)}]
+    } else {
+      set table_distance [expr {max($table_distance, $distance)}]
+    }
+  }
+  set kinds [lmap inst $members { lindex [regexp -inline {gen_([a-z]+)} [$inst getName]] 1 }]
+  result ${row}_row_order [expr {$kinds eq $expected && $table_distance < $history_distance}] \
+    "[join $kinds { }] west to east"
+}
+
+# pins by side, and the refill buses in bit order within their thirds
+proc pin_edge {bterm} {
+  global die
+  set box [$bterm getBBox]
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box yMin] == [$die yMin]} { return south }
+  return inside
+}
+
+set sides {
+  west {clk rst_n fetch_* redirect_* pred_*}
+  east {retire_* ring_* scan_*}
+  north {refill_in*}
+  south {refill_out*}
+}
+set misplaced {}
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {[llength [$bterm getBPins]] == 0 || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+    lappend unplaced $name
+    continue
+  }
+  set wanted ""
+  dict for {side patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set wanted $side }
+    }
+  }
+  if {$wanted eq "" || [pin_edge $bterm] ne $wanted} { lappend misplaced "$name on [pin_edge $bterm]" }
+}
+result pin_sides [expr {![llength $misplaced] && ![llength $unplaced]}] \
+  "[llength $misplaced] misplaced [lrange $misplaced 0 2], [llength $unplaced] unplaced"
+
+proc check_bus {bus width first last} {
+  global block die
+  set die_width [expr {double([$die dx])}]
+  set previous -1
+  set faults {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    set bterm [$block findBTerm "$bus\[$bit\]"]
+    if {$bterm eq "NULL"} { lappend faults "$bus\[$bit\] missing"; continue }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    if {$x <= $previous} { lappend faults "$bus\[$bit\] out of order" }
+    if {$x < $first * $die_width || $x > $last * $die_width} { lappend faults "$bus\[$bit\] outside its third" }
+    set previous $x
+  }
+  return $faults
+}
+set faults [check_bus refill_in 552 [expr {1 / 3.0}] [expr {2 / 3.0}]]
+result refill_in_order [expr {![llength $faults]}] "[llength $faults] faults [lrange $faults 0 1], wanted north middle third"
+set faults [check_bus refill_out 552 0.0 [expr {1 / 3.0}]]
+result refill_out_order [expr {![llength $faults]}] "[llength $faults] faults [lrange $faults 0 1], wanted south western third"
+
+# scan chains traced through the placed netlist, from scan_in to scan_out
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return none
+}
+
+# next scan input or scan output behind a net, through buffers and inverters
+proc chain_next {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [$bterm getName] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set flops {}
+set plain {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} { lappend flops $inst } elseif {[regexp {^(DFF|DHL|DLL)} $master]} { lappend plain $inst }
+}
+result scan_flops [expr {![llength $plain]}] "[llength $flops] scan flops, [llength $plain] without scan"
+
+set on_chain [dict create]
+set chain_faults {}
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { lappend chain_faults "scan_in\[$chain\] unconnected"; continue }
+  set wanted [expr {$chain == $ring_chain ? "ring_clk" : "clk"}]
+  set length 0
+  set next [chain_next [$bterm getNet]]
+  while {1} {
+    if {[llength $next] != 1} { lappend chain_faults "chain $chain forks or breaks after $length flops"; break }
+    set next [lindex $next 0]
+    if {[string match scan_out* $next]} {
+      if {$next ne "scan_out\[$chain\]"} { lappend chain_faults "chain $chain ends at $next" }
+      break
+    }
+    if {[dict exists $on_chain $next]} { lappend chain_faults "chain $chain meets [$next getName] again"; break }
+    dict set on_chain $next $chain
+    if {[clock_root $next] ne $wanted} { lappend chain_faults "chain $chain holds [$next getName] on [clock_root $next]" }
+    incr length
+    set output [$next findITerm QN]
+    if {$output eq "NULL"} { set output [$next findITerm Q] }
+    set next [chain_next [$output getNet]]
+  }
+  lappend lengths $length
+}
+# the flow's chain record must describe the chains as traced
+set channel [open $::env(SCAN_CHAINS)]
+set recorded {}
+foreach line [split [read $channel] \n] {
+  if {[regexp {^chain (\d+) clock (\S+) .* length (\d+)} $line -> chain clock length]} {
+    lappend recorded $length
+    if {$clock ne [expr {$chain == $ring_chain ? "ring_clk" : "clk"}]} { lappend chain_faults "record puts chain $chain on $clock" }
+  }
+}
+close $channel
+if {$recorded ne $lengths} { lappend chain_faults "record gives lengths [join $recorded /]" }
+
+set missing [expr {[llength $flops] - [dict size $on_chain]}]
+result scan_chains [expr {![llength $chain_faults] && $missing == 0 && $scan_chains == $chain_count && $scan_ring_chain == $ring_chain}] \
+  "lengths [join $lengths /], $missing flops on no chain, [llength $chain_faults] faults [lrange $chain_faults 0 1]"
+
+# routing layers: settings and every pin and supply shape at M7 or below
+set layer_faults {}
+foreach {name value} [list signal_layers $signal_layers clock_layers $clock_layers] {
+  lassign [split $value -] bottom top
+  if {[layer_number $top] > $top_layer} { lappend layer_faults "$name $value" }
+}
+foreach layer [concat $pin_layers_horizontal $pin_layers_vertical $supply_pin_layer] {
+  if {[layer_number $layer] > $top_layer} { lappend layer_faults "pin layer $layer" }
+}
+if {$supply_pin_layer ne "M$top_layer"} { lappend layer_faults "supply pins on $supply_pin_layer" }
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[layer_number [[$box getTechLayer] getName]] > $top_layer} { lappend layer_faults "[$bterm getName] on [[$box getTechLayer] getName]" }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [layer_number [$layer getName]] > $top_layer} { lappend layer_faults "[$net getName] on [$layer getName]" }
+    }
+  }
+}
+result routing_layers [expr {![llength $layer_faults]}] \
+  "signal $signal_layers, clock $clock_layers, supply pins $supply_pin_layer, [llength $layer_faults] faults [lrange $layer_faults 0 1]"
+
+puts "$checks checks, $failures failed"
+exit [expr {$failures ? 1 : 0}]
