@@ -28,7 +28,8 @@ FLOW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
   FLOW_LIBS="$(SLOW_LIBS)" FLOW_NETLIST=$(FLOW)/1_synth/$(DESIGN).v FLOW_SDC=$(SDC_DIR)/$(DESIGN)_func.sdc
 FLOW_SCRIPTS := flow/setup.tcl $(CONFIG) flow/checks.tcl $(SDC_FILES)
 
-.PHONY: libs synth floorplan place resize detail images eqcheck early_def check_floorplan check_floorplan_case flow
+.PHONY: ci bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case flow \
+  cts route gds final
 
 $(LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
@@ -59,6 +60,29 @@ detail: resize
 	@$(STAGE) detail $(FLOW)/logs/3_3_detail.log "$(FLOW)/3_2_resize.odb $(FLOW_SCRIPTS) flow/detail.tcl" \
 	  "$(FLOW)/3_3_detail.odb" env $(FLOW_ENV) $(PNR) flow/detail.tcl
 
+# both corners from the clock tree on
+CORNER_ENV = FLOW_FAST_LIBS="$(FAST_LIBS)"
+
+cts: detail
+	@$(STAGE) cts $(FLOW)/logs/4_cts.log "$(FLOW)/3_3_detail.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/reports.tcl" \
+	  "$(FLOW)/4_cts.odb" env $(FLOW_ENV) $(CORNER_ENV) $(PNR) flow/cts.tcl
+
+route: cts
+	@$(STAGE) route $(FLOW)/logs/5_route.log "$(FLOW)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/reports.tcl" \
+	  "$(FLOW)/5_route.odb $(FLOW)/5_route.def" env $(FLOW_ENV) $(CORNER_ENV) $(PNR) flow/route.tcl
+
+# cells from the platform's GDS, the register files as empty black boxes
+gds: route
+	@$(STAGE) gds $(FLOW)/logs/6_gds.log "$(FLOW)/5_route.def flow/gds.py" "$(FLOW)/6_final.def $(FLOW)/6_final.gds" \
+	  sh -c "cp $(FLOW)/5_route.def $(FLOW)/6_final.def && python3 flow/gds.py $(FLOW)/6_final.def $(FLOW)/6_final.gds $(PLATFORM) 'fakeregfile_.*'"
+
+final: gds
+	@$(STAGE) image_6_final $(FLOW)/logs/image_6_final.log "$(FLOW)/6_final.def flow/image.tcl" \
+	  "$(FLOW)/6_final.png" \
+	  env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/6_final.def IMAGE_NAME=$(FLOW)/6_final IMAGE_WIDTH=800 IMAGE_CLOCK_ONLY=1 \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
+	@cat $(FLOW)/logs/times.log
+
 images: detail
 	@$(STAGE) image_2_floorplan $(FLOW)/logs/image_2_floorplan.log "$(FLOW)/2_floorplan.def flow/image.tcl" \
 	  "$(FLOW)/2_floorplan.png" \
@@ -77,7 +101,7 @@ flow: detail images
 
 # equivalence of the last placed netlist, scan stitched and repair buffers in, with the RTL
 EQUIVALENCE_NETLIST ?= $(FLOW)/3_1_global.v
-eqcheck: place
+equivalence: place
 	@$(STAGE) equivalence $(FLOW)/logs/equivalence.log \
 	  "$(EQUIVALENCE_NETLIST) $(FLOW)/1_synth/$(DESIGN).v $(RTL) $(EQUIVALENCE_TOOL_FILES)" "$(FLOW)/equivalence/report.json" \
 	  env EQ_TOP=$(DESIGN) EQ_NETLIST=$(EQUIVALENCE_NETLIST) EQ_RTL="$(RTL)" EQ_LIBS="$(SLOW_LIBS)" \
@@ -106,3 +130,14 @@ check_floorplan_case: place
 	@grep '^FAIL' $(FLOW)/logs/check_floorplan_case.log
 	@grep -q '^FAIL refill_out_order' $(FLOW)/logs/check_floorplan_case.log
 	@echo "check_floorplan_case: failed on the refill exit, as it must"
+
+# testbench runs of design.json, in Verilator and in the four-state simulator
+bench:
+	@python3 scripts/run_bench.py verilator
+
+bench_simulator:
+	@SIMULATOR="$(SIMULATOR)" python3 scripts/run_bench.py simulator
+
+# everything a landing is held to
+ci:
+	@bash scripts/ci.sh

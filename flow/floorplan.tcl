@@ -40,8 +40,9 @@ check_macros
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-source [file join [file dirname [info script]] pins.tcl]
+# grid first, so that the pins can keep off the straps that reach the die edge
 source [file join [file dirname [info script]] pdn.tcl]
+source [file join [file dirname [info script]] pins.tcl]
 
 check_supplies grid
 

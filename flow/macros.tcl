@@ -31,7 +31,12 @@ foreach row {north south} y [list $north_y $south_y] {
     set inst [find_macro {*}$slot]
     set pair [expr {$position / 2}]
     set side [expr {$position % 2}]
-    set x [expr {$core_margin + $macro_edge_inset + $pair * (2 * $macro_width + $channel) + $side * $macro_width}]
+    set pair_x [expr {$core_margin + $macro_edge_inset + $pair * (2 * $macro_width + $channel)}]
+    # Each pair stands 0.012 um east of an M5 track (tracks at 0.012 + n x 0.048), which leaves both pin edges
+    # between tracks. A track inside the 0.024 um pins draws a via there whose M4 enclosure reaches the
+    # macro's own M4 supply rails, and those pins could not be routed clean.
+    set pair_x [expr {round(($pair_x - 0.024) / 0.048) * 0.048 + 0.024}]
+    set x [expr {$pair_x + $side * $macro_width}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$side ? "MY" : "R0"}]
     $inst setPlacementStatus FIRM
 
@@ -40,6 +45,14 @@ foreach row {north south} y [list $north_y $south_y] {
     set halo [expr {round($macro_halo * $dbu)}]
     odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+
+    # The macro's M4 supply rails start 0.048 um inside its pin edge. A via dropped from M5 inside the macro
+    # leaves an M4 stub whose end rule reaches those rails, so M5 is kept off the strip up to the M4
+    # obstruction and the pins are entered from the channel.
+    set strip [expr {round(0.1 * $dbu)}]
+    set edge [expr {$side ? [$box xMax] - $strip : [$box xMin]}]
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M5] \
+      $edge [$box yMin] [expr {$edge + $strip}] [$box yMax]
     incr position
   }
 }

@@ -4,15 +4,36 @@ set band_bottom [expr {$core_margin + $macro_height}]
 set band_top [expr {$core_margin + $core_height - $macro_height}]
 set middle [expr {$die_height / 2}]
 
+# supply straps that reach the die edge, as x ranges with a track of clearance
+set edge_straps {}
+foreach net {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      set layer [[$wire getTechLayer] getName]
+      if {$layer ni $pin_layers_vertical || [$wire yMin] > 0 && [$wire yMax] < round($die_height * $dbu)} continue
+      set clearance [expr {[[$wire getTechLayer] getPitch] * 1.5}]
+      lappend edge_straps [list $layer [expr {[$wire xMin] - $clearance}] [expr {[$wire xMax] + $clearance}]]
+    }
+  }
+}
+
 # refill bus in bit order, bit 0 first from the west, on alternate vertical layers
+# A bit that would land on a strap takes the other layer, since the router finds no way into it there.
 proc place_bus {bus width edge left right} {
-  global pin_layers_vertical die_height
+  global pin_layers_vertical die_height edge_straps dbu
   set step [expr {($right - $left) / $width}]
   set y [expr {$edge eq "top" ? $die_height : 0}]
   for {set bit 0} {$bit < $width} {incr bit} {
+    set x [expr {$left + ($bit + 0.5) * $step}]
     set layer [lindex $pin_layers_vertical [expr {$bit % [llength $pin_layers_vertical]}]]
-    place_pin -pin_name "$bus\[$bit\]" -layer $layer -location [list [expr {$left + ($bit + 0.5) * $step}] $y] \
-      -force_to_die_boundary
+    foreach strap $edge_straps {
+      lassign $strap strap_layer low high
+      if {$strap_layer eq $layer && $x * $dbu > $low && $x * $dbu < $high} {
+        set layer [lindex $pin_layers_vertical [expr {($bit + 1) % [llength $pin_layers_vertical]}]]
+      }
+    }
+    place_pin -pin_name "$bus\[$bit\]" -layer $layer -location [list $x $y] -force_to_die_boundary
   }
 }
 place_bus refill_in 552 top [expr {$die_width / 3}] [expr {2 * $die_width / 3}]

@@ -3,8 +3,19 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set flow_dir $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 
-foreach lib $::env(FLOW_LIBS) {
-  read_liberty $lib
+# the slow corner alone, or both corners behind the tree
+if {[info exists ::env(FLOW_FAST_LIBS)]} {
+  define_corners slow fast
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 proc read_netlist {netlist} {
@@ -25,6 +36,12 @@ proc read_constraints {} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $dont_use_cells
+
+  # One session holds both corners, so the macros take the fast corner's early derate on both; hold from their
+  # outputs is then read as sign-off reads it at the fast corner.
+  if {[info exists ::env(FLOW_FAST_LIBS)]} {
+    set_timing_derate -cell_delay -early 0.72 [get_lib_cells */fakeregfile_128x64]
+  }
   if {[llength [[ord::get_db_block] getTrackGrids]]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
   }

@@ -35,6 +35,19 @@ set dont_use_cells {
   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* FAx1_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
 
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_skew_target 80
+set macro_clock_spread 30
+
+# timing repair
+set setup_margin 0
+set hold_margin 10
+
+# routing fill, every row
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # scan
 set scan_chains 8
 set scan_ring_chain 7

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each run that decided something has a record here. Timing is at SS for setup and at SS and FF for hold,
+in ps, on placement estimates up to the clock tree and on extracted parasitics after routing.
+
+=================== ================= ======== ======== ========== ========== ========= =========
+Record              Stage reached     WNS      TNS      Hold WNS   Overflow   Router    Cell area
+                                                                              markers   um2
+=================== ================= ======== ======== ========== ========== ========= =========
+first_placement     detailed place    +72.5    0        not timed  0 (quick)  none      4,492
+clock_tree          clock tree        +33.7    0        +9.8       none       none      4,799
+clock_tree (ports)  clock tree        +87.1    0        +8.8       none       none      4,806
+routing (pins)      detailed route    stopped                      0          DRT-0073
+routing (pairs)     detailed route                                 0          537
+routing             extracted         +26.5    0        +10.5      0          0         4,923
+signoff_try1        extracted         +65.0    0        +11.5      0          0         4,904
+=================== ================= ======== ======== ========== ========== ========= =========
+
+Cell area is that of the standard cells and taps, without the macros and fill. Stage times are kept by the flow in
+``logs/times.log`` of its build folder.
