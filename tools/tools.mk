@@ -13,3 +13,6 @@ EQUIVALENCE_TOOL_FILES := tools/eqcheck.tcl
 # log lines that fail a stage: constraints that name no object (synthesis warns with SDC-002, the
 # router's timer with these STA messages)
 LOG_FAULTS := SDC-002|STA-0366|STA-0471|STA-3486|\] .* not found\.|keeps nothing|matches nothing
+
+# the testbench in the four-state simulator, one run a plusargs entry of design.json
+SIMULATOR = poppy sim --seed 1
