@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# every check of a landing; prints one line a step and the totals
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
+    tail -n 15 "$out/$name.log" | sed 's/^/  /'
+  fi
+}
+
+# testbench, coverage and mutants beside the layout steps
+signoff run signoff/bpu.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/function" \
+  > "$out/function.log" 2>&1 &
+function_job=$!
+
+step bench_simulator make --no-print-directory bench_simulator
+step place make --no-print-directory place
+step equivalence make --no-print-directory equivalence
+step check_floorplan make --no-print-directory check_floorplan
+step check_floorplan_case make --no-print-directory check_floorplan_case
+step early_def make --no-print-directory early_def
+step signoff_early signoff run signoff/bpu.toml --early build/flow/bpu_placed.def -j 4 --out "$out/early"
+
+start=$SECONDS
+if wait "$function_job"; then
+  passed=$((passed + 1))
+  echo "PASS signoff_function (waited $((SECONDS - start)) s)"
+else
+  failed=$((failed + 1))
+  failures="$failures signoff_function"
+  echo "FAIL signoff_function, last lines of $out/function.log:"
+  tail -n 15 "$out/function.log" | sed 's/^/  /'
+fi
+grep -E '^(PASS|FAIL|SIGNOFF)' "$out/function.log" "$out/signoff_early.log" 2>/dev/null | sed 's/^/  /'
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

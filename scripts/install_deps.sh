@@ -1,0 +1,17 @@
+#!/usr/bin/env bash
+# tools the build and tests need; the design tools themselves come with the machine
+set -euo pipefail
+
+packages="make python3 git"
+missing=""
+for package in $packages; do
+  dpkg -s "$package" >/dev/null 2>&1 || missing="$missing $package"
+done
+if [ -n "$missing" ]; then
+  apt-get update -qq
+  apt-get install -y -qq $missing
+fi
+
+for command in signoff verilator openroad klayout; do
+  command -v "$command" >/dev/null || { echo "missing command: $command" >&2; exit 1; }
+done
