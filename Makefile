@@ -141,3 +141,4 @@ bench_simulator:
 # everything a landing is held to
 ci:
 	@bash scripts/ci.sh
+include scripts/checks.mk

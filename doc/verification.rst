@@ -98,17 +98,18 @@ than one mismatch before it stops.
    * - ``workload`` with ``+seed=2``
      - The same with other traces and timing.
    * - ``reset_core``
-     - ``rst_n`` alone in mid-traffic, twice. Ring reads and writes during the core reset,
-       a threshold written before the reset and one written during it, both seen in later
-       predictions. Fetch request and retire held from the reset on and accepted in the
-       first ready cycle, a redirect at a reset edge (discarded) and one in cycle s
-       (counted).
+     - ``rst_n`` alone, once in mid-traffic and once with both threads disabled so that no
+       lookup is in flight. Ring reads and writes during the core reset, a threshold
+       written before the reset and one written during it, both seen in later predictions,
+       and counts held from before the reset until initialization ends. Fetch request and
+       retire held from the reset on and accepted in the first ready cycle, a redirect at
+       a reset edge (discarded) and one in cycle s (counted).
    * - ``reset_ring``
      - ``ring_rst_n`` alone with packets in flight and back-pressure. Packets inside the
        node are lost, the packet held by the previous node is accepted in the first ring
        cycle after the reset ends and no other packet is lost or repeated. CTRL and
        THRESHOLD return to their defaults, the core adopts them within the bound, and the
-       counts are not cleared.
+       counts are not cleared. Clears before the reset and one right after it.
    * - ``redirect_latency``
      - Redirects on random traces, each with its first prediction in cycle c+4 or c+5 and
        no old-path prediction from cycle c+2. A thread filled to C-1 checkpoints and
@@ -116,12 +117,13 @@ than one mismatch before it stops.
        that waits for a retire, and a fetch request to a disabled thread. Prints the
        largest latency.
    * - ``ordering``
-     - Redirect and retire of one block in one cycle and one cycle apart (DR-1), retire
-       and fetch request in one cycle (DR-8), retire to an empty thread, redirects to
+     - Redirect and retire of one block in one cycle and one cycle apart (DR-1), on both
+       threads and then on every checkpoint of each thread in turn, retire and fetch
+       request in one cycle (DR-8), retire to an empty thread, redirects to
        unallocated tags and to a thread that does not run, a retire that is not the
-       oldest, two retires of one block, fetch request with redirect, all three requests
-       in one cycle, two errors in one cycle and a redirect to a disabled thread. ERRORS
-       and MISPREDICT are read over the ring.
+       oldest, two retires of one block, fetch request with redirect (with an allocated and
+       an unallocated tag), all three requests in one cycle, two errors in one cycle and a
+       redirect to a disabled thread. ERRORS and MISPREDICT are read over the ring.
    * - ``collision``
      - A retire timed to write the row that a lookup reads at the same edge (DR-9): PHT
        on the read slice and on another slice, LHT on the read slice and on another
@@ -142,8 +144,14 @@ than one mismatch before it stops.
    * - ``ring``
      - Reads and writes of every register, bits outside the fields, unknown addresses,
        hop counts and packets already done, back-pressure and a stalled next node, a read
-       right after a write, a counter read right after its clear, thread enables and the
-       update enable.
+       right after a write, a counter read right after its clear, clears next to
+       configuration writes, two clears of one counter one to six ring cycles apart while
+       events arrive, thread enables and the update enable.
+   * - ``stress``
+     - Random retires (most with the oldest tag, some with any tag), redirects (most to an
+       allocated checkpoint), fetch requests, thread and bypass enables and thresholds, on
+       a small code region so that table rows are shared and often collide. Every
+       prediction and count is compared.
 
 Each run prints ``FIGURE`` lines for its own measures and the common figures ``cycles``,
 ``predictions``, ``retires`` and ``redirects``.

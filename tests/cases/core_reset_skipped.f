@@ -1,0 +1,1 @@
++apply_core_reset=0
