@@ -35,6 +35,12 @@ set dont_use_cells {
   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* FAx1_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
 
+# refill stages, each in a box at the middle of the die's width, the first at the top of the middle band and the
+# second at its bottom with the cells that drive the exit
+set refill_stages {{u_refill_first.* top {}} {u_refill_second.* bottom refill_out*}}
+set refill_stage_width 52
+set refill_stage_height 6
+
 # clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
