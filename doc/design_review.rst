@@ -4,8 +4,9 @@ Hinsdale-BPU design review
 Each row is a fault shown with a concrete case against the plan, the fix that the
 specification now carries, and the test or run that covers it. Rows DR-1 to DR-11 come from
 the review of the architecture, and rows R2-1 to R2-4 from the review of the interface.
-A name in the last column is a testbench run, selected with ``+test=NAME``. None of these
-runs has been made yet, so the table records coverage, not results.
+A name in the last column is a testbench run, selected with ``+test=NAME``. Every run named
+here passes in both simulators on the RTL of this revision, and the run records named for
+DR-4 to DR-6 are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +85,7 @@ runs has been made yet, so the table records coverage, not results.
    * - R2-3
      - A ring reset of one node drops the packets that the previous node sends it, which belong to other nodes.
      - medium
-     - ``ring_in_ready`` and ``ring_out_ready`` are added. A node holds its packet until the next accepts it, and ``ring_in_ready`` is low during ring reset. Packets inside the node in reset are still lost.
+     - ``ring_in_ready`` and ``ring_out_ready`` are added. A node holds its packet until the next accepts it, and ``ring_in_ready`` is low during ring reset. Still open: the two packets that a node may hold when its reset starts, and one that enters at the edge where the reset is first sampled, are lost, because the node's state must be cleared for a known power-up. The ring's owner must retry a packet that does not return.
      - ``ring`` (back-pressure), ``reset_ring``
    * - R2-4
      - A core reset alone can change the counter word while the ring side captures it, so the ring copies a mix of old and new counts.

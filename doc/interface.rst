@@ -521,7 +521,7 @@ behind it is in reset.
        transferred in at a reset edge, are lost.
      - Predictions and retires run on. The core uses the default configuration from at
        most 5 ring cycles after the last ring reset edge. The core's counts are not
-       cleared, and reads return them again within 6 ring cycles after the reset ends.
+       cleared, and reads return them again within 7 ring cycles after the reset ends.
      - ``ring_in_ready`` is low in every ring cycle after a reset edge and high from the
        ring cycle after the first edge with ``ring_rst_n`` sampled high.
 

@@ -308,8 +308,11 @@ outline, 3:2                           174 x 116 um
 middle band, 116 - 2 x 33.6 um         48.8 um high
 =====================================  ================
 
-The measured cell area replaces the estimate at the first synthesis, and the outline is
-derived again from it.
+The measured cell area replaces the estimate. With 3,526 um2 of synthesized cells and
+5,504 um2 of macros, 53% utilization gives a core of 17,040 um2. Snapped to the site grid
+and rows with a 2.16 um margin, the core is 160.87 x 107.19 um and the die 165.19 x
+111.51 um (18,420 um2). The middle band between the macro rows is then 40 um high and the
+channels 11.8 um wide.
 
 The macros stand upright in back-to-back pairs, so every pin edge faces a channel. Ten
 macros form a row flush against the north edge and ten against the south edge. In each
@@ -404,9 +407,18 @@ planned 50,000 cells. ``CHECKPOINTS`` is therefore set after the first synthesis
 expected, the planned size is corrected to the measured count, and no logic is added to
 reach it.
 
-The synthesized cell count and area of the first synthesis will be entered here.
+The first synthesis at 48 checkpoints, at the slow corner with registers kept as written,
+gave 17,758 cells (8,752 flops, 103 clock gates, 2,527 inverters and buffers) in 3,526 um2
+of standard cells, beside 5,504 um2 of macros by their Liberty area. At 32 checkpoints the
+core units gave about 3,200 cells fewer. The history is leaner than the estimate, because
+each checkpoint holds 62 bits behind its own clock gate and the restore is a single
+AND-OR select. The routed design holds 24,128 cells (706 clock buffers, 2,751 hold buffers
+and 824 port buffers among them) beside 3,797 tap and end cells, as recorded in the
+routing run of ``runs/``.
 
-The CHECKPOINTS value, with the measured count that decided it, will be entered here.
+``CHECKPOINTS`` is 48, the largest value the specification accepts, because every smaller
+value moves the count further from the planned size. The planned size is corrected to the
+measured count, about 24,000 placed cells, and no logic is added to reach 50,000.
 
 ECO revision
 ------------
@@ -422,12 +434,12 @@ three changes:
 The RTL is unchanged. The ECO is a script on the routed base database, and it has its own
 sign-off configuration with the same limits, a table of frozen items, and the final
 budgets. Clock buffers, clock gates, clock nets and macros stay as they are, and moved
-flops keep their clock leaf. At most 4% of the standard-cell instances, about 1,400 of an
-estimated 35,000, may be added, resized or moved. Skew and insertion delay must be met on
+flops keep their clock leaf. At most 4% of the standard-cell instances, about 960 of the
+24,128 of the routed base, may be added, resized or moved. Skew and insertion delay must be met on
 the frozen tree.
 
 The refill exit needs the 552 nets from the second stage to be rerouted. One buffer on each
-would be about 1.6% of the cells. The redirect inputs and prediction outputs lose 111 ps
+would be about 2.3% of the cells. The redirect inputs and prediction outputs lose 111 ps
 each. Their registers sit in the west strip next to the pins in the base, so the tighter
 budgets are expected to need only resizing and short moves, within the clock leaves that
 the registers already have.
