@@ -28,7 +28,7 @@ FLOW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
   FLOW_LIBS="$(SLOW_LIBS)" FLOW_NETLIST=$(FLOW)/1_synth/$(DESIGN).v FLOW_SDC=$(SDC_DIR)/$(DESIGN)_func.sdc
 FLOW_SCRIPTS := flow/setup.tcl $(CONFIG) flow/checks.tcl $(SDC_FILES)
 
-.PHONY: ci bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case flow \
+.PHONY: ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case flow \
   cts route gds final
 
 $(LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
@@ -142,3 +142,14 @@ bench_simulator:
 ci:
 	@bash scripts/ci.sh
 include scripts/checks.mk
+
+# every level from a clean checkout to GDS, then the whole sign-off run and the project's own checks
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+signoff:
+	rm -rf $(FLOW)
+	$(MAKE) --no-print-directory final
+	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) --no-print-directory -k checks FINAL_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
+	  CLOCK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef \
+	  CLOCK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
+	exit $$status

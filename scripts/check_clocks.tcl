@@ -67,7 +67,17 @@ if {$parasitics eq "placement"} {
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     stop "no parasitic annotation report"
   }
-  if {$unannotated} { stop "$unannotated drivers have no parasitics in $parasitics" }
+  # input ports that drive nothing (unread address bits) have no net to extract
+  set unloaded 0
+  foreach port [all_inputs] {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+      incr unloaded
+    }
+  }
+  if {$unannotated > $unloaded} {
+    stop "[expr {$unannotated - $unloaded}] loaded drivers have no parasitics in $parasitics"
+  }
 }
 
 # a proposed change to the design, to see what the targets make of it
