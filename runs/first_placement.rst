@@ -79,3 +79,10 @@ Not checked
 
 Clock tree, hold, routing and extraction are not part of this run. The macro figures rest on the
 typical-only macro view and are estimates.
+
+Pictures
+--------
+
+``doc/images/bpu_placed_units.png`` shows this placement with cells coloured by unit (``flow/units.py``)
+and ``doc/images/bpu_placed_density.png`` its density in 5 um bins (``flow/image.tcl``). Both are
+generated files, committed as this run made them.
