@@ -29,7 +29,8 @@ FLOW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
 FLOW_SCRIPTS := flow/setup.tcl $(CONFIG) flow/checks.tcl $(SDC_FILES)
 
 .PHONY: ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case flow \
-  cts route gds final
+  cts route gds final views views_case views_gds views_sdc views_layout \
+  views_SS views_TT views_FF
 
 $(LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
@@ -82,6 +83,69 @@ final: gds
 	  env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/6_final.def IMAGE_NAME=$(FLOW)/6_final IMAGE_WIDTH=800 IMAGE_CLOCK_ONLY=1 \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
 	@cat $(FLOW)/logs/times.log
+
+# hand-off views of the routed layout in $(FLOW), which make final builds first
+VIEWS := build/views
+VIEW_CORNERS := SS TT FF
+view_libs = $(patsubst $(LIB_DIR)/%,$(PLATFORM)/lib/NLDM/%.gz,$(patsubst asap7sc7p5t_SEQ%,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ%, \
+  $(call lib_names,$(1)))) $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+VIEW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) VIEWS_DIR=$(VIEWS)
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v \
+  $(addprefix $(VIEWS)/sdc/,$(notdir $(SDC_FILES) $(SDC_DIR)/$(DESIGN)_shift.sdc) $(DESIGN)_func_routed.sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/$(DESIGN)_$(corner).lib $(VIEWS)/spef/$(DESIGN)_$(corner).spef)
+
+views_gds:
+	@$(STAGE) views_gds $(VIEWS)/logs/gds.log "$(FLOW)/6_final.gds" "$(VIEWS)/$(DESIGN).gds" \
+	  cp $(FLOW)/6_final.gds $(VIEWS)/$(DESIGN).gds
+
+# the constraints as written, and for the timing models the functional mode without port drivers, since a
+# driving cell on the clock port would be counted into every arc of the model
+views_sdc:
+	@$(STAGE) views_sdc $(VIEWS)/logs/sdc.log "$(SDC_FILES) $(SDC_DIR)/$(DESIGN)_shift.sdc" \
+	  "$(addprefix $(VIEWS)/sdc/,$(notdir $(SDC_FILES) $(SDC_DIR)/$(DESIGN)_shift.sdc)) $(VIEWS)/sdc/model/$(DESIGN).sdc" \
+	  sh -c "mkdir -p $(VIEWS)/sdc/model && cp $(SDC_FILES) $(SDC_DIR)/$(DESIGN)_shift.sdc $(VIEWS)/sdc && \
+	  cp $(SDC_DIR)/$(DESIGN)_func.sdc $(VIEWS)/sdc/model && \
+	  sed '/^set_driving_cell/d' $(SDC_DIR)/$(DESIGN).sdc > $(VIEWS)/sdc/model/$(DESIGN).sdc && \
+	  ! grep -q set_driving_cell $(VIEWS)/sdc/model/$(DESIGN).sdc"
+
+views_layout:
+	@$(STAGE) views_layout $(VIEWS)/logs/layout.log \
+	  "$(FLOW)/5_route.odb flow/views.tcl flow/setup.tcl $(CONFIG) $(SDC_FILES)" \
+	  "$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v $(VIEWS)/sdc/$(DESIGN)_func_routed.sdc" \
+	  env $(VIEW_ENV) FLOW_LIBS="$(call view_libs,SS)" FLOW_SDC=$(SDC_DIR)/$(DESIGN)_func.sdc $(PNR) flow/views.tcl
+
+# parasitics and timing model, one corner a session
+$(addprefix views_,$(VIEW_CORNERS)): views_%: views_sdc
+	@mkdir -p $(VIEWS)/lib $(VIEWS)/spef
+	@$(STAGE) views_$* $(VIEWS)/logs/$*.log \
+	  "$(FLOW)/5_route.odb flow/views_corner.tcl flow/setup.tcl $(CONFIG) $(VIEWS)/sdc/model/$(DESIGN).sdc" \
+	  "$(VIEWS)/lib/$(DESIGN)_$*.lib $(VIEWS)/spef/$(DESIGN)_$*.spef" \
+	  env $(VIEW_ENV) FLOW_LIBS="$(call view_libs,$*)" VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/sdc/model/$(DESIGN)_func.sdc \
+	  $(PNR) flow/views_corner.tcl
+
+# every view read back once: the abstract, models, netlist and parasitics together, the GDS by KLayout
+view_check = env $(VIEW_ENV) VIEWS_DIR=$(1) VIEW_CORNERS="$(VIEW_CORNERS)" FLOW_LIBS="$(call view_libs,SS)" \
+  openroad -no_init -no_splash -threads $(THREADS) -exit flow/views_check.tcl
+views: views_gds views_sdc views_layout $(addprefix views_,$(VIEW_CORNERS))
+	@for view in $(VIEW_FILES); do \
+	  if [ ! -s $$view ]; then echo "views: $$view is missing or empty"; exit 1; fi; \
+	 done
+	@$(STAGE) views_check $(VIEWS)/logs/check.log "$(VIEW_FILES) flow/views_check.tcl" "$(VIEWS)/check.rpt" \
+	  $(call view_check,$(VIEWS))
+	@cat $(VIEWS)/check.rpt
+
+# the check on views whose fast model holds the slow corner's delays, which must fail
+views_case: views
+	@rm -rf $(VIEWS)/case && mkdir -p $(VIEWS)/case/lib
+	@cd $(VIEWS)/case && ln -s ../$(DESIGN).gds ../$(DESIGN).lef ../$(DESIGN).v ../$(DESIGN)_power.v ../spef ../sdc . && \
+	  ln -s ../../lib/$(DESIGN)_SS.lib ../../lib/$(DESIGN)_TT.lib lib
+	@sed 's/^library ($(DESIGN)_SS)/library ($(DESIGN)_FF)/' $(VIEWS)/lib/$(DESIGN)_SS.lib > $(VIEWS)/case/lib/$(DESIGN)_FF.lib
+	@if $(call view_check,$(VIEWS)/case) > $(VIEWS)/case/check.log 2>&1; then \
+	  echo "views_case: the check passed a fast model with the slow delays"; exit 1; \
+	fi
+	@grep '^FAIL' $(VIEWS)/case/check.rpt.new
+	@grep -q '^FAIL liberty_order' $(VIEWS)/case/check.rpt.new
+	@echo "views_case: failed on the corner order, as it must"
 
 images: detail
 	@$(STAGE) image_2_floorplan $(FLOW)/logs/image_2_floorplan.log "$(FLOW)/2_floorplan.def flow/image.tcl" \

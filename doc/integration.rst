@@ -1,0 +1,213 @@
+Hinsdale-BPU integration notes
+==============================
+
+The block ``bpu`` is one flat level in ASAP7, 165.186 x 111.51 um, with 20
+``fakeregfile_128x64`` register files inside. It is placed as a hard block, with its supply
+pins on M7, and it uses every layer from M1 to M7 over its whole outline. Its ports and
+their behaviour are given in the interface specification.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed layout in ``build/flow/`` (``FLOW=``
+names another flow folder) into ``build/views/``. It runs after ``make final``, and each
+step reruns only when its inputs change. The router writes the abstract, the netlists, the
+parasitics and the timing models from the routed database, and the GDS is the final layout
+as ``make final`` wrote it.
+
+==========================================  ==================================================
+File in ``build/views/``                    Contents
+==========================================  ==================================================
+``bpu.gds``                                 Layout, the register files as empty cells
+``bpu.lef``                                 Abstract, 1,579 signal pins, ``VDD`` and ``VSS``
+``lib/bpu_SS.lib``, ``_TT``, ``_FF``        Timing models, libraries ``bpu_SS`` and so on
+``bpu.v``                                   Netlist, 24,148 cells, no supplies, fill or taps
+``bpu_power.v``                             Netlist with supplies, fill and taps
+``spef/bpu_SS.spef``, ``_TT``, ``_FF``      Parasitics of every net of ``bpu.v``
+``sdc/bpu_func.sdc``, ``bpu_shift.sdc``     Constraints by mode as written, with ``bpu.sdc``
+``sdc/bpu_func_routed.sdc``                 Functional constraints after the clock tree
+``check.rpt``                               Result of reading every view back
+==========================================  ==================================================
+
+The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at 0.70 V and
+25 C, FF at 0.77 V and 0 C. Each timing model is written in a session of its own with
+only that corner's libraries loaded, because with several corners in one session every
+model would get the slow corner's clock-to-output. The models are written from the
+functional constraints without ``set_driving_cell`` (``sdc/model/``), because a driving
+cell on the clock port would be counted into every arc. They hold setup and hold arcs at
+the inputs, clock-to-output arcs at the outputs, and the minimum and maximum clock tree
+path of ``clk`` and ``ring_clk``. ``scan_en`` is held at 0, so the scan ports have no arcs.
+The register file has a typical view only, which the constraints derate by 1.45 late at SS
+and 0.72 early at FF, so every figure of a model that passes through a register file, such
+as the minimum period of ``clk`` (1,022 ps at SS, 739 ps at TT, 651 ps at FF), is an
+estimate. The models leave out the block's crossing bounds between ``clk`` and
+``ring_clk``, which concern no port.
+
+The kit has one set of extraction rules, so one extraction serves all three corners. The
+three SPEF files hold the same values and differ only in the numbering of inner nodes.
+Sign-off runs its own extraction, so its parasitics, and the clock figures below, which
+come from them, differ a little from these files.
+
+The constraints as written read the sign-off command's helper for the mean clock
+arrival, so they need that command installed. ``bpu_func_routed.sdc`` does not. Every
+port delay in it is referenced to the clock pin of the register nearest the mean arrival.
+
+``make views`` reads every view back in OpenROAD and fails when a view is missing, empty
+or inconsistent. The netlist is linked against the kit's cells and the register file,
+each SPEF is annotated onto it with no net left out, and the routed constraints are read
+onto it (worst setup slack at SS +88.6 ps on these parasitics, against +97.8 ps at
+sign-off). The abstract's signal pins and each model's pins must equal the netlist's
+ports, the supply pins must lie on M7, every routing layer must be blocked, and the
+minimum period of the models must fall from SS to FF. KLayout reads the GDS, whose top
+cell must be ``bpu`` with the abstract's size. ``make views_case`` runs the same check on
+a fast model that holds the slow delays, which must fail. The models were not compared
+with flat timing of the netlist, and no view was used at a top level.
+
+Outline and pins
+----------------
+
+The outline is 165.186 um east-west by 111.51 um north-south, with the origin at its
+south-west corner. Every pin sits on the outline. Pins on the west and east edges lie on
+M4 and M6, and pins on the north and south edges on M5 and M7. The layer of each pin is in
+the abstract.
+
+=====  ===================================  =====  =====================  ==========
+Edge   Ports                                Pins   Span, um               Layers
+=====  ===================================  =====  =====================  ==========
+west   ``fetch_*``, ``redirect_*``          107    y 56.8 to 75.7         M4, M6
+west   ``clk``, ``rst_n``                   2      y 55.74 and 54.74      M4
+west   ``pred_*``                           98     y 39.1 to 53.7         M4, M6
+east   ``retire_*``                         147    y 55.8 to 75.7         M4, M6
+east   ``ring_*``, ``ring_clk``,            104    y 41.8 to 55.7         M4, M6
+       ``ring_rst_n``
+east   ``scan_*``                           17     y 35.8 to 41.7         M4, M6
+north  ``refill_in``                        552    x 55.1 to 110.1        M5, M7
+south  ``refill_out``                       552    x 3.2 to 55.0          M5, M7
+=====  ===================================  =====  =====================  ==========
+
+The refill bus keeps the L2's bit order on both edges. Bit 0 is the westernmost pin and
+the bits rise eastward at a pitch of about 0.1 um, ``refill_in`` over the middle third of
+the north edge and ``refill_out`` over the western third of the south edge. Even bits lie
+on M5 and odd bits on M7, except that a bit which would meet a supply strap of its layer
+at the edge takes the other layer. The ECO revision moves ``refill_out`` to the eastern
+third of the south edge in the same order. Its views are not built yet.
+
+Supplies
+--------
+
+The supply pins are the M7 straps of the block's grid: 15 ``VDD`` and 15 ``VSS`` straps,
+each 0.544 um wide, running the full height of the block in pairs at a pitch of 10.8 um
+(``VSS`` at x = 4.588 + 10.8 k, ``VDD`` 0.864 um east of it). The top connects them from M8.
+The abstract blocks M1 to M7 over the whole outline, so the top routes over the block on M8
+and above only.
+
+The specification holds static IR drop to 2% of the supply on each rail. The block is one
+flat level, so the whole 2% belongs to it; a top must budget its own drop from the bumps
+to the M7 straps on top of the block's. The first whole sign-off run measured 8.57% in
+the block, so the layout of these views does not meet the limit (see the README's
+status).
+
+Clocks and resets
+-----------------
+
+================  ==================================================================
+Port              What the top provides
+================  ==================================================================
+``clk``           900 MHz (1.111 ns), 10 ns in scan shift
+``ring_clk``      100 MHz (10 ns), asynchronous to ``clk``, 10 ns in scan shift
+``rst_n``         Active low, synchronous, already synchronized to ``clk``
+``ring_rst_n``    Active low, synchronous, already synchronized to ``ring_clk``
+``scan_en``       Low in functional operation; high in shift, which opens every clock gate
+================  ==================================================================
+
+Either reset may be asserted alone. The block's synchronizers take every crossing
+between the two clocks, so the top needs no timing relation between them.
+
+Clock latency
+-------------
+
+The table gives the clock latency from the port to the register clock pins, measured at
+sign-off parasitics on the routed layout by the project's clock check (``make
+check_clocks``) on the first whole sign-off run. Insertion is the latest arrival at a
+register and skew the spread of the arrivals.
+
+=======  ==================  =============  =======================
+Corner   ``clk`` insertion   ``clk`` skew   ``ring_clk`` insertion
+=======  ==================  =============  =======================
+SS       247.9 ps            27.4 ps        107.5 ps
+TT       183.7 ps            22.7 ps        78.8 ps
+FF       148.1 ps            20.0 ps        63.5 ps
+=======  ==================  =============  =======================
+
+The port budgets count from the mean clock arrival at the block's registers, which lies
+within the skew below the insertion (235.7 ps at SS and 143.0 ps at FF in the router's
+report at routing). A top whose registers talk to the block must see its own clock at
+about that latency, or take the difference out of the budgets. The timing models carry the
+tree as clock tree path arcs, so a top timed with them accounts for it.
+
+Port budgets
+------------
+
+A budget is the part of the port's clock period that lies outside the block, counted from
+the mean clock arrival at the block's registers: for an input the latest arrival at the
+port, for an output the time that the outside path may take. The earliest arrival at every
+input and the outside hold requirement at every output are 0. The block assumes that
+``BUFx4_ASAP7_75t_R`` drives every input and that every output drives 4 fF.
+
+=================  =======================================  ============  ============
+Interface          Ports                                    Base          ECO
+=================  =======================================  ============  ============
+fetch request      ``fetch_*``                              40%, 444 ps   40%, 444 ps
+redirect           ``redirect_*``                           45%, 500 ps   55%, 611 ps
+prediction         ``pred_*``                               40%, 444 ps   50%, 556 ps
+retire             ``retire_*``                             50%, 556 ps   50%, 556 ps
+refill             ``refill_in``, ``refill_out``            50%, 556 ps   50%, 556 ps
+core reset         ``rst_n``                                50%, 556 ps   50%, 556 ps
+register ring      ``ring_*``, ``ring_rst_n``               45%, 4.5 ns   45%, 4.5 ns
+scan, chains 0-6   ``scan_in[6:0]``, ``scan_out[6:0]``,     40%, 444 ps   40%, 444 ps
+                   ``scan_en``
+scan, chain 7      ``scan_in[7]``, ``scan_out[7]``          40%, 4 ns     40%, 4 ns
+=================  =======================================  ============  ============
+
+In shift mode every port has 40% of the 10 ns period. The base revision is held to the
+base budgets and the ECO revision to the ECO budgets.
+
+Register ring
+-------------
+
+The block is one node of the register ring, and the top chains the nodes in a line. The
+previous node drives ``ring_in_*`` and ``ring_in_valid`` and reads ``ring_in_ready``; the
+next node reads ``ring_out_*`` and ``ring_out_valid`` and drives ``ring_out_ready``. A packet
+reaches this node when its ``hop`` field is 0 on arrival, so software addresses the node
+by its position in the chain. Every ring output is driven by a register and every ring
+input is captured in one, so a link between two nodes is a short path on ``ring_clk``,
+which the top times with the models.
+The node holds a packet while ``ring_out_ready`` is low, and ``ring_in_ready`` is low in
+ring reset.
+
+Scan
+----
+
+There are eight chains, stitched by location after placement. Chains 0 to 6 are on
+``clk`` and chain 7 on ``ring_clk``, so no chain crosses clocks. The lengths are those of
+the scan record of the routed layout (``scan_chains.txt``). Every scan flop passes its
+inverted output on, so a chain of odd length delivers the complement of the data shifted
+in.
+
+=======  ============  ========  =========
+Chain    Clock         Flops     Inverting
+=======  ============  ========  =========
+0        ``clk``       1,214     no
+1 to 6   ``clk``       1,215     yes
+7        ``ring_clk``  248       no
+=======  ============  ========  =========
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. A shift simulation through every
+chain passed on the netlist of the first whole sign-off run.
+
+Register file layout
+--------------------
+
+The kit ships no layout for ``fakeregfile_128x64``, so ``bpu.gds`` holds its 20 instances
+as empty cells of that name with only their place and outline. The top's GDS merge must
+supply that cell, or the merged layout will lack the register files.
