@@ -8,9 +8,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.198 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M4 -width 0.12 -spacing 0.264 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.168 -pitch 5.4 -offset 1.35
+# The rows of a channel between macros meet the grid only through the straps inside its 9.8 um. M3 at 3.6 um
+# and M5 at 2.7 um give every channel two or more of each, and M4 at 5.4 um puts a strap 1.5 um under the top
+# rows, where the refill inputs stand. The placer keeps cells with M2 inside them, the flops among them, from
+# under an M3 strap, so a closer M3 pitch leaves the refill stages' boxes too few sites for their flops.
+add_pdn_stripe -grid core -layer M3 -width 0.162 -spacing 0.198 -pitch 3.6 -offset 2.7
+add_pdn_stripe -grid core -layer M4 -width 0.12 -spacing 0.264 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.168 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.192 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.7 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}

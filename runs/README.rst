@@ -16,6 +16,7 @@ routing (pairs)     detailed route                                 0          53
 routing             extracted         +26.5    0        +10.5      0          0         4,923
 signoff_try1        extracted         +65.0    0        +11.5      0          0         4,904
 refill_placement    extracted         +29.7    0        +10.5      0          0         4,914
+power_grid          extracted         +54.5    0        +4.2       0          0         4,884
 =================== ================= ======== ======== ========== ========== ========= =========
 
 Cell area is that of the standard cells and taps, without the macros and fill. Stage times are kept by the flow in
