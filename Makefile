@@ -212,7 +212,7 @@ SIGNOFF_OUT := build/signoff/$(DESIGN)
 signoff:
 	rm -rf $(FLOW)
 	$(MAKE) --no-print-directory final
-	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory -k checks FINAL_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
 	  CLOCK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef \
 	  CLOCK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \

@@ -39,7 +39,7 @@ set dont_use_cells {
 # second at its bottom with the cells that drive the exit
 set refill_stages {{u_refill_first.* top {}} {u_refill_second.* bottom refill_out*}}
 set refill_stage_width 52
-set refill_stage_height 6
+set refill_stage_height 9
 
 # clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L

@@ -72,6 +72,7 @@ Other targets:
 | `make checks` | scan shift through every chain, control outputs after reset, SLVT share, clocks, outline |
 | `make check_cases` | each own check on its bad input from `tests/cases/`, which must fail |
 | `make bench`, `make bench_simulator` | the twelve testbench runs in Verilator or in the simulator |
+| `make views` | hand-off views of the routed block in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC |
 
 `build/` is made by the flow and never committed. Each stage saves a database and is redone only when
 the content of its inputs changes.
