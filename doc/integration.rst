@@ -48,7 +48,7 @@ three SPEF files hold the same values and differ only in the numbering of inner 
 Sign-off runs its own extraction, so its parasitics, and the clock figures below, which
 come from them, differ a little from these files.
 
-The constraints as written read the sign-off command's helper for the mean clock
+The constraints as written read the sign-off command's procedures for the mean clock
 arrival, so they need that command installed. ``bpu_func_routed.sdc`` does not. Every
 port delay in it is referenced to the clock pin of the register nearest the mean arrival.
 

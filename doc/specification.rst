@@ -444,5 +444,12 @@ each. Their registers sit in the west strip next to the pins in the base, so the
 budgets are expected to need only resizing and short moves, within the clock leaves that
 the registers already have.
 
-RTL freeze will be recorded here, together with the outline that then joins the sign-off
-limits.
+RTL freeze
+----------
+
+The RTL is frozen at the revision that the first whole sign-off run judged. At freeze the
+synthesized standard cells take 3,526 um2 and the 20 macros 5,618 um2 (5,504 um2 by their
+Liberty area), and 53% starting utilization gives a core of 160.87 x 107.19 um and a die
+of 165.19 x 111.51 um, 18,420 um2. These figures can join the locked limits as a goal on
+``die_area_um2``. A later RTL change needs a reason from a report, a review or a failing
+test.

@@ -163,3 +163,16 @@ The bench assumes 48 checkpoints, the default of ``CHECKPOINTS``. The counters a
 run to their wrap at 2\ :sup:`32`. Scan shift is not simulated here, and ``scan_out`` is
 not checked, because scan insertion connects it. Where a bound is checked, the bench
 accepts any timing within it and does not measure how close the design comes to it.
+
+Mutants that survive
+--------------------
+
+The mutant runs of the first whole sign-off run caught 29 of 30 mutants drawn over all
+modules and 19 of 20 in control logic. Two survived, and no test that catches them is known:
+
+* The BRT thread compare in ``bpu_lookup`` stuck at true. The thread is part of the BRT
+  index, so an entry that a thread reads was always written by that thread, and the
+  compare cannot fail at the ports.
+* The reset term of the ring node's count enable stuck at true. The counters' clock gate
+  then stays open in every cycle, and a counter without an event loads its own value, so
+  only power changes.
