@@ -1,0 +1,43 @@
+name,figure,value
+bpu,bench_alternating_bypasses,0
+bpu,bench_alternating_predictions,194
+bpu,bench_brt_hit_rate_pct,56.6
+bpu,bench_brt_hit_rate_thread0_pct,83.3
+bpu,bench_brt_hit_rate_thread1_pct,85.5
+bpu,bench_bypasses,5159
+bpu,bench_collisions_brt,21
+bpu,bench_collisions_lht,49
+bpu,bench_collisions_pht,16
+bpu,bench_cycles,4669
+bpu,bench_loop_bypasses,0
+bpu,bench_loop_lookups_after_exit,1149
+bpu,bench_mispredicted_blocks,287
+bpu,bench_ordering_errors,9
+bpu,bench_pht_update_index_checks,1682
+bpu,bench_pht_updates_observed,2135
+bpu,bench_prediction_rate_pct,100
+bpu,bench_predictions,4215
+bpu,bench_redirect_latency_max_cycles,5
+bpu,bench_redirects,287
+bpu,bench_redirects_timed,410
+bpu,bench_retires,3052
+bpu,bench_ring_packets,225
+bpu,bench_ring_packets_lost_at_reset,2
+bpu,bench_sensitive_bypass_off,47
+bpu,bench_sensitive_threshold_0,12
+bpu,bench_sensitive_threshold_1,4
+bpu,bench_sensitive_threshold_3,12
+bpu,bench_stress_errors,2793
+bpu,cell_area_um2,4907.13
+bpu,core_area_um2,17243.2
+bpu,die_area_um2,18419.9
+bpu,excepted_endpoints,464
+bpu,exceptions,6
+bpu,hold_slack_ns,0.008936
+bpu,max_delays_ns,1.111
+bpu,period_ns,1.111
+bpu,power_mw,141.772
+bpu,setup_slack_ns,0.040534
+bpu,synth_cells,17738
+bpu,timed_endpoints,42102
+bpu,wire_length_um,339186
