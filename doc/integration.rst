@@ -103,9 +103,8 @@ and above only.
 
 The specification holds static IR drop to 2% of the supply on each rail. The block is one
 flat level, so the whole 2% belongs to it; a top must budget its own drop from the bumps
-to the M7 straps on top of the block's. The first whole sign-off run measured 8.57% in
-the block, so the layout of these views does not meet the limit (see the README's
-status).
+to the M7 straps on top of the block's. The base sign-off run measured 1.04% in the block,
+with each register file counted at 6.5 mW.
 
 Clocks and resets
 -----------------
@@ -128,20 +127,20 @@ Clock latency
 
 The table gives the clock latency from the port to the register clock pins, measured at
 sign-off parasitics on the routed layout by the project's clock check (``make
-check_clocks``) on the first whole sign-off run. Insertion is the latest arrival at a
+check_clocks``) on the base sign-off run. Insertion is the latest arrival at a
 register and skew the spread of the arrivals.
 
 =======  ==================  =============  =======================
 Corner   ``clk`` insertion   ``clk`` skew   ``ring_clk`` insertion
 =======  ==================  =============  =======================
-SS       247.9 ps            27.4 ps        107.5 ps
-TT       183.7 ps            22.7 ps        78.8 ps
-FF       148.1 ps            20.0 ps        63.5 ps
+SS       243.2 ps            25.6 ps        109.2 ps
+TT       175.1 ps            17.2 ps        79.7 ps
+FF       137.9 ps            14.6 ps        63.6 ps
 =======  ==================  =============  =======================
 
-The port budgets count from the mean clock arrival at the block's registers, which lies
-within the skew below the insertion (235.7 ps at SS and 143.0 ps at FF in the router's
-report at routing). A top whose registers talk to the block must see its own clock at
+The port budgets count from the mean clock arrival at the block's registers, 209.4 ps at
+SS as the sign-off command takes it (midway between early and late arrival, where the
+insertion above is the latest arrival with the late derate). A top whose registers talk to the block must see its own clock at
 about that latency, or take the difference out of the budgets. The timing models carry the
 tree as clock tree path arcs, so a top timed with them accounts for it.
 
@@ -203,7 +202,7 @@ Chain    Clock         Flops     Inverting
 =======  ============  ========  =========
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. A shift simulation through every
-chain passed on the netlist of the first whole sign-off run.
+chain passed on the netlist of the base sign-off run.
 
 Register file layout
 --------------------

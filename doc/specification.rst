@@ -412,13 +412,13 @@ gave 17,758 cells (8,752 flops, 103 clock gates, 2,527 inverters and buffers) in
 of standard cells, beside 5,504 um2 of macros by their Liberty area. At 32 checkpoints the
 core units gave about 3,200 cells fewer. The history is leaner than the estimate, because
 each checkpoint holds 62 bits behind its own clock gate and the restore is a single
-AND-OR select. The routed design holds 24,128 cells (706 clock buffers, 2,751 hold buffers
-and 824 port buffers among them) beside 3,797 tap and end cells, as recorded in the
-routing run of ``runs/``.
+AND-OR select. The signed-off base layout holds 25,008 cells (812 clock buffers, 3,265 hold
+buffers and a buffer behind every input port among them) beside 3,797 tap and end cells,
+as recorded in the base sign-off run of ``runs/``.
 
 ``CHECKPOINTS`` is 48, the largest value the specification accepts, because every smaller
 value moves the count further from the planned size. The planned size is corrected to the
-measured count, about 24,000 placed cells, and no logic is added to reach 50,000.
+measured count, about 25,000 placed cells, and no logic is added to reach 50,000.
 
 ECO revision
 ------------
@@ -434,8 +434,8 @@ three changes:
 The RTL is unchanged. The ECO is a script on the routed base database, and it has its own
 sign-off configuration with the same limits, a table of frozen items, and the final
 budgets. Clock buffers, clock gates, clock nets and macros stay as they are, and moved
-flops keep their clock leaf. At most 4% of the standard-cell instances, about 960 of the
-24,128 of the routed base, may be added, resized or moved. Skew and insertion delay must be met on
+flops keep their clock leaf. At most 4% of the standard-cell instances, about 1,000 of the
+25,008 of the routed base, may be added, resized or moved. Skew and insertion delay must be met on
 the frozen tree.
 
 The refill exit needs the 552 nets from the second stage to be rerouted. One buffer on each

@@ -17,7 +17,12 @@ routing             extracted         +26.5    0        +10.5      0          0 
 signoff_try1        extracted         +65.0    0        +11.5      0          0         4,904
 refill_placement    extracted         +29.7    0        +10.5      0          0         4,914
 power_grid          extracted         +54.5    0        +4.2       0          0         4,884
+refill_height       extracted         +19.3    0        +10.3      0          0         5,018
+signoff_first       sign-off          +97.8    0        +4.0       0          0         4,793
+signoff_base        sign-off          +40.5    0        +8.9       0          0         4,907
 =================== ================= ======== ======== ========== ========== ========= =========
 
-Cell area is that of the standard cells and taps, without the macros and fill. Stage times are kept by the flow in
+Cell area is that of the standard cells and taps, without the macros and fill, except in the two sign-off rows,
+whose figure leaves the taps out as the sign-off command counts it. The sign-off rows take setup and hold as
+the worst over both modes and all three corners. Stage times are kept by the flow in
 ``logs/times.log`` of its build folder.

@@ -10,33 +10,35 @@ with 20 register-file macros, and it carries the L2's 552-bit refill bus through
 
 ![Routed layout: register files in two rows, clock tree in the middle band](doc/images/bpu_routed.png)
 
-The picture is the routed block of the run in `runs/signoff_first.rst`, drawn by `flow/image.tcl`
+The picture is the routed block of the run in `runs/signoff_base.rst`, drawn by `flow/image.tcl`
 (`make final`): register files in green, clock tree wiring in colour, standard cells in grey.
 
 ## Targets and results
 
-Figures come from the whole sign-off run recorded in `runs/signoff_first.rst` (commit `6a46183`) unless
-the row names another run. IR drop is the one target not met there; its fix is in `runs/power_grid.rst`.
+Every figure below comes from the whole sign-off run recorded in `runs/signoff_base.rst`, which gave
+SIGNOFF PASS on the layout that `make signoff` rebuilds from commit `5a30ac9`, or from the project's own
+checks run on that run's netlist and parasitics. Figures on paths through the register files rest on
+their typical-only timing view and are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) | setup +97.8 ps at SS, hold +4.0 ps at FF | signoff_first |
-| register ring, scan shift | 100 MHz | setup +892 ps (shift), ring met | signoff_first |
-| uncertainty | 30 ps setup, 8 ps hold | as specified (sign-off `sdc` check) | signoff_first |
-| port budgets | fetch 40%, redirect 45%, prediction 40%, retire 50%, refill 50%, ring 45% | all met | signoff_first |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV | setup +40.5 ps at SS, hold +8.9 ps at FF | sign-off `slack` |
+| register ring, scan shift | 100 MHz | setup +900 ps in shift mode | sign-off `slack` |
+| uncertainty | 30 ps setup, 8 ps hold | as specified | sign-off `sdc` |
+| port budgets (base) | fetch 40%, redirect 45%, prediction 40%, retire 50%, refill 50%, ring 45% | all met | sign-off `sdc`, `slack` |
 | prediction rate | one per cycle (100%) | 100% over a 1,000-cycle window | bench `workload` |
 | redirect to first prediction | at most 6 cycles | 5 cycles at most | bench `redirect_latency` |
-| clock skew | 80 ps | 25.3 ps at SS (24.9 ps by sign-off) | `make check_clocks` |
-| insertion delay | 350 ps | 246 ps at SS, 180 ps at TT, 145 ps at FF | `make check_clocks` |
-| SLVT share | at most 25% of cells | 3.9% | `make check_slvt` |
-| static IR drop | 2% per rail at 1.5 mW per macro | 8.57% (fails) | signoff_first |
-| starting utilization | 53% | 53.0% at the floorplan, 61.0% routed | first_placement, signoff_first |
-| outline | 3:2, long side east-west | die 165.19 x 111.51 um (18,420 um2) | signoff_first |
-| layers | M1 to M7 | signals M2 to M7, supply pins on M7 | signoff_first |
-| DRC, LVS | clean | clean (no marker beyond stock rules) | signoff_first |
-| size | about 50,000 placed cells (plan) | 17,758 synthesized, 24,128 placed | signoff_first |
-| coverage | 90% of lines and branches | 100% and 100% | signoff_first |
-| mutants | 85% and 70% caught | 96.7% and 95% | signoff_first |
+| clock skew | 80 ps | 25.6 ps at SS, 17.2 ps at TT, 14.6 ps at FF | `make check_clocks` |
+| insertion delay | 350 ps | 243 ps at SS, 175 ps at TT, 138 ps at FF | `make check_clocks` |
+| SLVT share | at most 25% of cells | 1.4% | `make check_slvt` |
+| static IR drop | 2% per rail at 1.5 mW per macro | 1.04% (register files counted at 6.5 mW) | sign-off `ir` |
+| starting utilization | 53% | 53.0% at the floorplan, 61.7% routed | `make check_floorplan`, sign-off |
+| outline | 3:2, long side east-west | die 165.19 x 111.51 um (18,420 um2) | sign-off `placement` |
+| layers | M1 to M7 | signals M2 to M7, supply pins on M7 | sign-off `routing` |
+| DRC, LVS | clean | clean (no marker beyond stock rules) | sign-off `drc`, `lvs` |
+| size | about 50,000 placed cells (plan) | 17,738 synthesized, 25,008 placed | sign-off `size`, `placement` |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
+| mutants | 85% and 70% caught | 96.7% and 95% | sign-off `mutants` |
 
 The plan's 50,000 cells rest on an estimate by source. At 48 checkpoints, the largest number that the
 specification accepts, the design synthesizes to 17,758 cells, so the planned size is corrected to the
@@ -44,8 +46,10 @@ measured count and no logic is added (design review DR-6).
 
 ## Status
 
-The base revision is **not signed off**. The open items are listed in `signoff/pending` with their
-figures. The RTL is frozen (see below). The ECO revision is not started.
+The base revision is signed off: the whole sign-off run gave SIGNOFF PASS, and the project's own checks
+pass. Two rows of `signoff/pending` record where the locked limits file differs from the specification
+(the planned cell count, and macro power added to the register file's own Liberty power); neither hides a
+failing check. The RTL is frozen (see below). The ECO revision is not started.
 
 RTL freeze: the RTL of this revision is frozen. Synthesized standard-cell area is 3,526 um2 beside
 5,618 um2 of macros, and 53% starting utilization gives a core of 160.87 x 107.19 um and a die of
