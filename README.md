@@ -65,7 +65,7 @@ The test command, which CI runs on every landing, is:
 It runs the testbench in Verilator and the four-state simulator, the sign-off command's lock, design,
 bench, coverage and mutants checks, synthesis and placement through global placement with their checks,
 equivalence of the placed netlist with the RTL, the floorplan and scan check with its failing case, and
-the sign-off command's early checks on the placed DEF. It takes about 10 minutes.
+the sign-off command's early checks on the placed DEF. It took about 5 minutes on a clean clone.
 
 Other targets:
 
