@@ -308,11 +308,15 @@ outline, 3:2                           174 x 116 um
 middle band, 116 - 2 x 33.6 um         48.8 um high
 =====================================  ================
 
-The measured cell area replaces the estimate. With 3,526 um2 of synthesized cells and
-5,504 um2 of macros, 53% utilization gives a core of 17,040 um2. Snapped to the site grid
-and rows with a 2.16 um margin, the core is 160.87 x 107.19 um and the die 165.19 x
-111.51 um (18,420 um2). The middle band between the macro rows is then 40 um high and the
-channels 11.8 um wide.
+The measured cell area replaces the estimate. The outline that the top reads is the die, so
+the die stands at 3:2 and the core lies inside it with a 2.16 um margin on every side. With
+3,526 um2 of synthesized cells and 5,618 um2 of macros (their LEF area), 53% utilization
+asks for a core of 17,252 um2. A 3:2 die whose core, 4.32 um smaller each way, has that
+area is 110.85 um high. Rounded down to whole rows, the core has 394 rows (106.38 um), the
+die is 110.70 um high and 166.05 um wide, and the core width of 161.73 um is exactly 2,995
+sites. The die is therefore 3:2 to the nanometre, the site grid leaves nothing over, and
+starting utilization is 53.15%. The middle band between the macro rows is 39.2 um high and
+the channels 12.0 um wide.
 
 The macros stand upright in back-to-back pairs, so every pin edge faces a channel. Ten
 macros form a row flush against the north edge and ten against the south edge. In each
@@ -449,7 +453,7 @@ RTL freeze
 
 The RTL is frozen at the revision that the first whole sign-off run judged. At freeze the
 synthesized standard cells take 3,526 um2 and the 20 macros 5,618 um2 (5,504 um2 by their
-Liberty area), and 53% starting utilization gives a core of 160.87 x 107.19 um and a die
-of 165.19 x 111.51 um, 18,420 um2. These figures can join the locked limits as a goal on
-``die_area_um2``. A later RTL change needs a reason from a report, a review or a failing
+Liberty area), and 53% starting utilization on a 3:2 die gives a core of 161.73 x
+106.38 um and a die of 166.05 x 110.70 um, 18,382 um2. The locked limits hold the die to
+18,480 um2 (``die_area_um2``). A later RTL change needs a reason from a report, a review or a failing
 test.

@@ -3,7 +3,7 @@ read_netlist $::env(FLOW_NETLIST)
 read_constraints
 
 # outline from the synthesized area
-# core area = (standard cells + macros) / utilization, width / height = aspect
+# core area = (standard cells + macros) / utilization
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area 0.0
@@ -21,14 +21,31 @@ set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set sites [expr {round(sqrt($aspect * $core_area) / $site_width)}]
-set rows [expr {round($core_area / ($sites * $site_width) / $row_height)}]
-set core_width [expr {$sites * $site_width}]
+
+# The die is the block's boundary, so it is the die that stands at the aspect, long side east-west, and the
+# core lies inside it at the margin. With a margin m on each side, the die height H solves
+#   (aspect x H - 2m) x (H - 2m) = core area.
+# The core then takes whole rows, rounded down so that the die stays within that area, the die width is
+# aspect x die height on the database grid, and the core width whole sites inside it. What the site grid
+# leaves over lies at the core's east edge; it is printed as the residual.
+set m2 [expr {2 * $core_margin}]
+set b [expr {($aspect + 1) * $m2}]
+set die_estimate [expr {($b + sqrt($b * $b - 4 * $aspect * ($m2 * $m2 - $core_area))) / (2 * $aspect)}]
+set rows [expr {int(floor(($die_estimate - $m2) / $row_height + 1e-9))}]
 set core_height [expr {$rows * $row_height}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set die_height [expr {$core_height + $m2}]
+set die_width [expr {round($aspect * $die_height * $dbu) / double($dbu)}]
+set sites [expr {int(floor(($die_width - $m2) / $site_width + 1e-9))}]
+set core_width [expr {$sites * $site_width}]
+set residual [expr {$die_width - $m2 - $core_width}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core target %.1f um2" $cell_area $macro_area $core_area]
+puts [format "outline: die %.3f x %.3f um (%.1f um2, width - %.1f x height = %.3f um), core %.3f x %.3f um (%d sites, %d rows, %.1f um2), site residual %.3f um, starting utilization %.2f%%" \
+  $die_width $die_height [expr {$die_width * $die_height}] $aspect [expr {$die_width - $aspect * $die_height}] \
+  $core_width $core_height $sites $rows [expr {$core_width * $core_height}] $residual \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,5 +1,3 @@
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 set band_bottom [expr {$core_margin + $macro_height}]
 set band_top [expr {$core_margin + $core_height - $macro_height}]
 set middle [expr {$die_height / 2}]

@@ -129,15 +129,25 @@ check_clocks_case:
 	@grep -q '^FAIL SS_clk_macro_spread' $(CHECK_DIR)/clocks/case_late.log
 	@echo "check_clocks_case: failed without a tree and on a late macro clock pin, as it must"
 
-# die, core and utilization of the final layout
+# die aspect and side of the final layout, starting utilization at the floorplan
+START_DEF ?= $(FLOW)/2_floorplan.def
 check_outline:
-	@python3 scripts/check_outline.py $(FINAL_DEF) $(CHECK_LEFS)
+	@python3 scripts/check_outline.py $(FINAL_DEF) $(START_DEF) $(CHECK_LEFS)
 
 check_outline_case:
-	@if python3 scripts/check_outline.py tests/cases/outline_no_rows.def $(CHECK_LEFS); then \
+	@mkdir -p $(CHECK_DIR)
+	@if python3 scripts/check_outline.py tests/cases/outline_1p48.def tests/cases/outline_1p48.def $(CHECK_LEFS) \
+	  > $(CHECK_DIR)/outline_case.log; then \
+	  echo "check_outline_case: the check passed a 1.48:1 die"; exit 1; \
+	fi
+	@grep '^FAIL aspect' $(CHECK_DIR)/outline_case.log
+	@if [ "$$(grep -c '^FAIL' $(CHECK_DIR)/outline_case.log)" != 1 ]; then \
+	  echo "check_outline_case: the 1.48:1 case failed on more than its aspect"; exit 1; \
+	fi
+	@if python3 scripts/check_outline.py tests/cases/outline_no_rows.def tests/cases/outline_no_rows.def $(CHECK_LEFS); then \
 	  echo "check_outline_case: the check passed a layout without rows"; exit 1; \
 	fi
-	@if python3 scripts/check_outline.py $(CHECK_DIR)/missing.def $(CHECK_LEFS); then \
+	@if python3 scripts/check_outline.py $(CHECK_DIR)/missing.def $(START_DEF) $(CHECK_LEFS); then \
 	  echo "check_outline_case: the check passed a missing layout"; exit 1; \
 	fi
-	@echo "check_outline_case: failed without rows and without a layout, as it must"
+	@echo "check_outline_case: failed on a 1.48:1 die, without rows and without a layout, as it must"
