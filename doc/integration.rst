@@ -103,8 +103,10 @@ and above only.
 
 The specification holds static IR drop to 2% of the supply on each rail. The block is one
 flat level, so the whole 2% belongs to it; a top must budget its own drop from the bumps
-to the M7 straps on top of the block's. The base sign-off run measured 1.04% in the block,
-with each register file counted at 6.5 mW.
+to the M7 straps on top of the block's. The sign-off command adds the specification's 1.5 mW
+a macro to each register file's own Liberty power (about 4.97 mW at the workload), so the drop is
+judged with about 6.5 mW in each register file. That is stricter than the specification's 1.5 mW, and
+the figures below are measured that way.
 
 Clocks and resets
 -----------------

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 placed cells; this is a ceiling at twice that
-cells = 100000
+# planned size, corrected at the first synthesis to about 25,000 placed cells at 48 checkpoints;
+# this is a ceiling at twice that
+cells = 50000
 
 [limits]
 ir_drop_pct = 2.0
@@ -99,3 +100,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_prediction_rate_pct"
 min = 100.0
+
+# outline at RTL freeze: 3,526 um2 of cells and 5,618 um2 of macros at 53% starting utilization,
+# on a 3:2 die with its core margin
+[[goal]]
+figure = "die_area_um2"
+max = 18480.0
