@@ -28,7 +28,7 @@ FLOW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
   FLOW_LIBS="$(SLOW_LIBS)" FLOW_NETLIST=$(FLOW)/1_synth/$(DESIGN).v FLOW_SDC=$(SDC_DIR)/$(DESIGN)_func.sdc
 FLOW_SCRIPTS := flow/setup.tcl $(CONFIG) flow/checks.tcl $(SDC_FILES)
 
-.PHONY: ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case flow \
+.PHONY: eco eco_pins eco_route eco_repair eco_reroute eco_final ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case flow \
   cts route gds final views views_case views_gds views_sdc views_layout \
   views_SS views_TT views_FF
 
@@ -83,6 +83,51 @@ final: gds
 	  env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/6_final.def IMAGE_NAME=$(FLOW)/6_final IMAGE_WIDTH=800 IMAGE_CLOCK_ONLY=1 \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
 	@cat $(FLOW)/logs/times.log
+
+# ECO revision on the base's routed database: refill exit to the eastern third, redirect and prediction
+# budgets at their final shares
+ECO ?= build/eco
+ECO_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(ECO) THREADS=$(THREADS) FLOW_LIBS="$(SLOW_LIBS)" \
+  FLOW_SDC=eco/$(DESIGN)_eco_func.sdc ECO_BASE_DIR=$(FLOW)
+ECO_COMMON := eco/reports.tcl flow/setup.tcl flow/reports.tcl $(CONFIG) $(SDC_FILES) eco/$(DESIGN)_eco_func.sdc
+# a round of routing with the clock nets held as special wiring, their base wiring put back after it
+eco_round = python3 eco/clock_wires.py hold $(1) $(ECO)/$(3)_held.def $(4) && \
+  env DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(ECO) THREADS=$(THREADS) ECO_ROUTE_IN=$(ECO)/$(3)_held.def \
+  ECO_ROUTE_OUT=$(ECO)/$(3)_held_routed.def ECO_ROUTE_NAME=$(3) $(PNR) eco/route.tcl && \
+  python3 eco/clock_wires.py restore $(ECO)/$(3)_held_routed.def $(FLOW)/5_route.def $(2)
+
+eco_pins: route
+	@$(STAGE) eco_pins $(ECO)/logs/eco_1_pins.log "$(FLOW)/5_route.odb eco/pins.tcl $(ECO_COMMON)" \
+	  "$(ECO)/eco_1_pins.def" env $(ECO_ENV) $(CORNER_ENV) $(PNR) eco/pins.tcl
+
+eco_route: eco_pins
+	@$(STAGE) eco_route $(ECO)/logs/eco_2_route.log \
+	  "$(ECO)/eco_1_pins.def $(FLOW)/5_route.def eco/route.tcl eco/clock_wires.py $(CONFIG)" "$(ECO)/eco_2_routed.def" \
+	  sh -c "$(call eco_round,$(ECO)/eco_1_pins.def,$(ECO)/eco_2_routed.def,eco_2_route,--strip-signals)"
+
+eco_repair: eco_route
+	@$(STAGE) eco_repair $(ECO)/logs/eco_3_repair.log "$(ECO)/eco_2_routed.def eco/repair.tcl $(ECO_COMMON)" \
+	  "$(ECO)/eco_3_repaired.def" \
+	  env $(ECO_ENV) $(CORNER_ENV) ECO_REPAIR_IN=$(ECO)/eco_2_routed.def ECO_REPAIR_OUT=$(ECO)/eco_3_repaired.def \
+	  $(PNR) eco/repair.tcl
+
+eco_reroute: eco_repair
+	@$(STAGE) eco_reroute $(ECO)/logs/eco_4_route.log \
+	  "$(ECO)/eco_3_repaired.def $(FLOW)/5_route.def eco/route.tcl eco/clock_wires.py $(CONFIG)" "$(ECO)/eco_4_routed.def" \
+	  sh -c "$(call eco_round,$(ECO)/eco_3_repaired.def,$(ECO)/eco_4_routed.def,eco_4_route,)"
+
+eco_final: eco_reroute
+	@$(STAGE) eco_final $(ECO)/logs/eco_5_final.log "$(ECO)/eco_4_routed.def eco/final.tcl flow/checks.tcl $(ECO_COMMON)" \
+	  "$(ECO)/5_route.odb $(ECO)/5_route.def $(ECO)/5_route.v $(ECO)/5_route.spef" \
+	  env $(ECO_ENV) $(CORNER_ENV) ECO_FINAL_IN=$(ECO)/eco_4_routed.def $(PNR) eco/final.tcl
+	@cp $(FLOW)/scan_chains.txt $(ECO)/scan_chains.txt
+	@cp $(FLOW)/2_floorplan.def $(ECO)/2_floorplan.def
+
+eco: eco_final gds
+	@$(STAGE) eco_gds $(ECO)/logs/6_gds.log "$(ECO)/5_route.def flow/gds.py" "$(ECO)/6_final.def $(ECO)/6_final.gds" \
+	  sh -c "cp $(ECO)/5_route.def $(ECO)/6_final.def && python3 flow/gds.py $(ECO)/6_final.def $(ECO)/6_final.gds $(PLATFORM) 'fakeregfile_.*'"
+	@$(STAGE) image_eco $(ECO)/logs/image_eco.log "$(ECO)/6_final.def eco/exit_image.py" "$(ECO)/6_final_exit.png" \
+	  python3 eco/exit_image.py $(PLATFORM)/lef $(ECO)/6_final.def $(ECO)/6_final_exit.png
 
 # hand-off views of the routed layout in $(FLOW), which make final builds first
 VIEWS := build/views

@@ -1,4 +1,5 @@
 include tools/checks.mk
+include scripts/eco_checks.mk
 
 CHECK_DIR := build/checks
 CHECK_THREADS := 4
@@ -22,7 +23,7 @@ MACRO_MODEL := sim/fakeregfile_128x64.v
 
 checks: check_scan check_reset check_slvt check_clocks check_outline
 
-check_cases: check_scan_case check_reset_case check_slvt_case check_clocks_case check_outline_case
+check_cases: check_scan_case check_reset_case check_slvt_case check_clocks_case check_outline_case eco_check_cases
 
 # cell models: the kit's behavioural cells for four states, and functions read from Liberty for Verilator,
 # which takes no table primitives; the clock gate has no function in Liberty and comes from sim/

@@ -38,6 +38,10 @@ step check_floorplan_case make --no-print-directory check_floorplan_case
 step early_def make --no-print-directory early_def
 step signoff_early signoff run signoff/bpu.toml --early build/flow/bpu_placed.def -j 4 --out "$out/early"
 
+# the ECO revision's configuration, which needs no layout for these
+step eco_validate signoff validate signoff/bpu_eco.toml
+step eco_signoff_design signoff run signoff/bpu_eco.toml --only lock,design -j 2 --out "$out/eco_design"
+
 start=$SECONDS
 if wait "$function_job"; then
   passed=$((passed + 1))
