@@ -29,8 +29,8 @@ FLOW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
 FLOW_SCRIPTS := flow/setup.tcl $(CONFIG) flow/checks.tcl $(SDC_FILES)
 
 .PHONY: eco eco_pins eco_route eco_repair eco_reroute eco_final ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case flow \
-  cts route gds final views views_case views_gds views_sdc views_layout \
-  views_SS views_TT views_FF
+  cts route gds final views views_one views_case views_gds views_sdc views_layout views_standalone \
+  views_routed_func views_routed_shift views_SS views_TT views_FF
 
 $(LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
@@ -129,68 +129,108 @@ eco: eco_final gds
 	@$(STAGE) image_eco $(ECO)/logs/image_eco.log "$(ECO)/6_final.def eco/exit_image.py" "$(ECO)/6_final_exit.png" \
 	  python3 eco/exit_image.py $(PLATFORM)/lef $(ECO)/6_final.def $(ECO)/6_final_exit.png
 
-# hand-off views of the routed layout in $(FLOW), which make final builds first
-VIEWS := build/views
+# hand-off views of one routed layout in $(FLOW), which make final or make eco builds first
+VIEWS ?= build/views
 VIEW_CORNERS := SS TT FF
+VIEW_FUNC_SDC ?= $(SDC_DIR)/$(DESIGN)_func.sdc
+VIEW_SHIFT_SDC := $(SDC_DIR)/$(DESIGN)_shift.sdc
+VIEW_SDC_FILES ?= $(SDC_FILES) $(VIEW_SHIFT_SDC)
 view_libs = $(patsubst $(LIB_DIR)/%,$(PLATFORM)/lib/NLDM/%.gz,$(patsubst asap7sc7p5t_SEQ%,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ%, \
   $(call lib_names,$(1)))) $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 VIEW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) VIEWS_DIR=$(VIEWS)
-VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v \
-  $(addprefix $(VIEWS)/sdc/,$(notdir $(SDC_FILES) $(SDC_DIR)/$(DESIGN)_shift.sdc) $(DESIGN)_func_routed.sdc) \
+VIEW_MODES := func shift
+VIEW_SDC_NAMES = $(notdir $(VIEW_SDC_FILES)) $(DESIGN)_func_routed.sdc $(DESIGN)_shift_routed.sdc
+VIEW_STANDALONE = $(addprefix $(VIEWS)/standalone/,$(addsuffix .rpt,$(filter-out $(DESIGN).sdc,$(VIEW_SDC_NAMES))))
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v \
+  $(addprefix $(VIEWS)/sdc/,$(VIEW_SDC_NAMES)) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/$(DESIGN)_$(corner).lib $(VIEWS)/spef/$(DESIGN)_$(corner).spef)
 
 views_gds:
 	@$(STAGE) views_gds $(VIEWS)/logs/gds.log "$(FLOW)/6_final.gds" "$(VIEWS)/$(DESIGN).gds" \
 	  cp $(FLOW)/6_final.gds $(VIEWS)/$(DESIGN).gds
 
-# the constraints as written, and for the timing models the functional mode without port drivers, since a
-# driving cell on the clock port would be counted into every arc of the model
+# the constraints as written, and for the timing models the same without port drivers, since a driving cell
+# on the clock port would be counted into every arc of the model
 views_sdc:
-	@$(STAGE) views_sdc $(VIEWS)/logs/sdc.log "$(SDC_FILES) $(SDC_DIR)/$(DESIGN)_shift.sdc" \
-	  "$(addprefix $(VIEWS)/sdc/,$(notdir $(SDC_FILES) $(SDC_DIR)/$(DESIGN)_shift.sdc)) $(VIEWS)/sdc/model/$(DESIGN).sdc" \
-	  sh -c "mkdir -p $(VIEWS)/sdc/model && cp $(SDC_FILES) $(SDC_DIR)/$(DESIGN)_shift.sdc $(VIEWS)/sdc && \
-	  cp $(SDC_DIR)/$(DESIGN)_func.sdc $(VIEWS)/sdc/model && \
-	  sed '/^set_driving_cell/d' $(SDC_DIR)/$(DESIGN).sdc > $(VIEWS)/sdc/model/$(DESIGN).sdc && \
-	  ! grep -q set_driving_cell $(VIEWS)/sdc/model/$(DESIGN).sdc"
+	@$(STAGE) views_sdc $(VIEWS)/logs/sdc.log "$(VIEW_SDC_FILES)" \
+	  "$(addprefix $(VIEWS)/sdc/,$(notdir $(VIEW_SDC_FILES))) $(VIEWS)/model/sdc/$(DESIGN).sdc" \
+	  sh -c "mkdir -p $(VIEWS)/sdc $(VIEWS)/model/sdc && cp $(VIEW_SDC_FILES) $(VIEWS)/sdc && \
+	  cp $(VIEW_SDC_FILES) $(VIEWS)/model/sdc && \
+	  sed '/^set_driving_cell/d' $(SDC_DIR)/$(DESIGN).sdc > $(VIEWS)/model/sdc/$(DESIGN).sdc && \
+	  ! grep -q set_driving_cell $(VIEWS)/model/sdc/$(DESIGN).sdc"
 
 views_layout:
-	@$(STAGE) views_layout $(VIEWS)/logs/layout.log \
-	  "$(FLOW)/5_route.odb flow/views.tcl flow/setup.tcl $(CONFIG) $(SDC_FILES)" \
-	  "$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v $(VIEWS)/sdc/$(DESIGN)_func_routed.sdc" \
-	  env $(VIEW_ENV) FLOW_LIBS="$(call view_libs,SS)" FLOW_SDC=$(SDC_DIR)/$(DESIGN)_func.sdc $(PNR) flow/views.tcl
+	@$(STAGE) views_layout $(VIEWS)/logs/layout.log "$(FLOW)/5_route.odb flow/views.tcl flow/setup.tcl $(CONFIG)" \
+	  "$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v" \
+	  env $(VIEW_ENV) FLOW_LIBS="$(call view_libs,SS)" FLOW_SDC=$(VIEW_FUNC_SDC) $(PNR) flow/views.tcl
+
+# each mode's constraints as they resolve on the routed tree, one session a mode
+view_mode_sdc = $(if $(filter func,$(1)),$(VIEWS)/sdc/$(notdir $(VIEW_FUNC_SDC)),$(VIEWS)/sdc/$(notdir $(VIEW_SHIFT_SDC)))
+$(addprefix views_routed_,$(VIEW_MODES)): views_routed_%: views_sdc
+	@$(STAGE) views_routed_$* $(VIEWS)/logs/routed_$*.log \
+	  "$(FLOW)/5_route.odb flow/views_sdc.tcl flow/setup.tcl $(CONFIG) $(VIEW_SDC_FILES)" \
+	  "$(VIEWS)/sdc/$(DESIGN)_$*_routed.sdc" \
+	  env $(VIEW_ENV) FLOW_LIBS="$(call view_libs,SS)" FLOW_SDC=$(call view_mode_sdc,$*) \
+	  VIEW_ROUTED_SDC=$(VIEWS)/sdc/$(DESIGN)_$*_routed.sdc $(PNR) flow/views_sdc.tcl
 
 # parasitics and timing model, one corner a session
 $(addprefix views_,$(VIEW_CORNERS)): views_%: views_sdc
 	@mkdir -p $(VIEWS)/lib $(VIEWS)/spef
 	@$(STAGE) views_$* $(VIEWS)/logs/$*.log \
-	  "$(FLOW)/5_route.odb flow/views_corner.tcl flow/setup.tcl $(CONFIG) $(VIEWS)/sdc/model/$(DESIGN).sdc" \
+	  "$(FLOW)/5_route.odb flow/views_corner.tcl flow/setup.tcl $(CONFIG) $(VIEWS)/model/sdc/$(DESIGN).sdc" \
 	  "$(VIEWS)/lib/$(DESIGN)_$*.lib $(VIEWS)/spef/$(DESIGN)_$*.spef" \
-	  env $(VIEW_ENV) FLOW_LIBS="$(call view_libs,$*)" VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/sdc/model/$(DESIGN)_func.sdc \
-	  $(PNR) flow/views_corner.tcl
+	  env $(VIEW_ENV) FLOW_LIBS="$(call view_libs,$*)" VIEW_CORNER=$* \
+	  VIEW_SDC=$(VIEWS)/model/sdc/$(notdir $(VIEW_FUNC_SDC)) $(PNR) flow/views_corner.tcl
+
+# Every handed-over constraint file is read onto the netlist in a session that cannot see the sign-off
+# command's installation: a private mount namespace lays an empty file system over it.
+view_standalone = unshare -m --propagation private sh -c "mount -t tmpfs none /opt/signoff && \
+  env $(VIEW_ENV) FLOW_LIBS='$(call view_libs,SS)' VIEW_SDC=$(1) VIEW_RESULT=$(2) \
+  openroad -no_init -no_splash -threads $(THREADS) -exit flow/views_standalone.tcl"
+views_standalone: views_layout $(addprefix views_routed_,$(VIEW_MODES))
+	@mkdir -p $(VIEWS)/standalone
+	@for sdc in $(filter-out $(DESIGN).sdc,$(VIEW_SDC_NAMES)); do \
+	  rm -f $(VIEWS)/standalone/$$sdc.rpt; \
+	  $(call view_standalone,$(VIEWS)/sdc/$$sdc,$(VIEWS)/standalone/$$sdc.rpt) \
+	  > $(VIEWS)/logs/standalone_$$sdc.log 2>&1 || { tail -5 $(VIEWS)/logs/standalone_$$sdc.log; exit 1; }; \
+	 done
 
 # every view read back once: the abstract, models, netlist and parasitics together, the GDS by KLayout
 view_check = env $(VIEW_ENV) VIEWS_DIR=$(1) VIEW_CORNERS="$(VIEW_CORNERS)" FLOW_LIBS="$(call view_libs,SS)" \
+  VIEW_SDC_NAMES="$(filter-out $(DESIGN).sdc,$(VIEW_SDC_NAMES))" \
   openroad -no_init -no_splash -threads $(THREADS) -exit flow/views_check.tcl
-views: views_gds views_sdc views_layout $(addprefix views_,$(VIEW_CORNERS))
+views_one: views_gds views_sdc views_layout $(addprefix views_routed_,$(VIEW_MODES)) $(addprefix views_,$(VIEW_CORNERS)) \
+  views_standalone
 	@for view in $(VIEW_FILES); do \
 	  if [ ! -s $$view ]; then echo "views: $$view is missing or empty"; exit 1; fi; \
 	 done
-	@$(STAGE) views_check $(VIEWS)/logs/check.log "$(VIEW_FILES) flow/views_check.tcl" "$(VIEWS)/check.rpt" \
-	  $(call view_check,$(VIEWS))
+	@$(STAGE) views_check $(VIEWS)/logs/check.log "$(VIEW_FILES) $(VIEW_STANDALONE) flow/views_check.tcl" \
+	  "$(VIEWS)/check.rpt" $(call view_check,$(VIEWS))
 	@cat $(VIEWS)/check.rpt
 
+# both revisions, the base from $(FLOW) and the ECO from $(ECO)
+views:
+	@$(MAKE) --no-print-directory views_one
+	@$(MAKE) --no-print-directory views_one FLOW=$(ECO) VIEWS=build/views_eco \
+	  VIEW_FUNC_SDC=eco/$(DESIGN)_eco_func.sdc VIEW_SDC_FILES="eco/$(DESIGN)_eco_func.sdc $(SDC_FILES) $(VIEW_SHIFT_SDC)"
+
 # the check on views whose fast model holds the slow corner's delays, which must fail
-views_case: views
+views_case: views_one
 	@rm -rf $(VIEWS)/case && mkdir -p $(VIEWS)/case/lib
-	@cd $(VIEWS)/case && ln -s ../$(DESIGN).gds ../$(DESIGN).lef ../$(DESIGN).v ../$(DESIGN)_power.v ../spef ../sdc . && \
-	  ln -s ../../lib/$(DESIGN)_SS.lib ../../lib/$(DESIGN)_TT.lib lib
+	@cd $(VIEWS)/case && ln -s ../$(DESIGN).gds ../$(DESIGN).lef ../$(DESIGN).v ../$(DESIGN)_power.v ../spef ../sdc \
+	  ../standalone . && ln -s ../../lib/$(DESIGN)_SS.lib ../../lib/$(DESIGN)_TT.lib lib
 	@sed 's/^library ($(DESIGN)_SS)/library ($(DESIGN)_FF)/' $(VIEWS)/lib/$(DESIGN)_SS.lib > $(VIEWS)/case/lib/$(DESIGN)_FF.lib
 	@if $(call view_check,$(VIEWS)/case) > $(VIEWS)/case/check.log 2>&1; then \
 	  echo "views_case: the check passed a fast model with the slow delays"; exit 1; \
 	fi
 	@grep '^FAIL' $(VIEWS)/case/check.rpt.new
 	@grep -q '^FAIL liberty_order' $(VIEWS)/case/check.rpt.new
-	@echo "views_case: failed on the corner order, as it must"
+	@if $(call view_standalone,tests/cases/sdc_needs_signoff.sdc,$(VIEWS)/case/standalone.rpt) \
+	  > $(VIEWS)/case/standalone.log 2>&1 || [ -e $(VIEWS)/case/standalone.rpt ]; then \
+	  echo "views_case: constraints that need the sign-off installation were read without it"; exit 1; \
+	fi
+	@grep -m1 -i 'error' $(VIEWS)/case/standalone.log
+	@echo "views_case: failed on the corner order and on constraints that need the sign-off installation, as it must"
 
 images: detail
 	@$(STAGE) image_2_floorplan $(FLOW)/logs/image_2_floorplan.log "$(FLOW)/2_floorplan.def flow/image.tcl" \
@@ -252,13 +292,19 @@ ci:
 	@bash scripts/ci.sh
 include scripts/checks.mk
 
-# every level from a clean checkout to GDS, then the whole sign-off run and the project's own checks
+# both revisions from a clean checkout to GDS, then the whole sign-off run and the project's own checks on each
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_ECO_OUT := build/signoff/$(DESIGN)_eco
+signoff_checks = $(MAKE) --no-print-directory -k checks FLOW=$(1) CHECK_DIR=$(3) FINAL_NETLIST=$(2)/layout/final.v \
+  CLOCK_SPEF_SS=$(2)/parasitics/SS.spef CLOCK_SPEF_TT=$(2)/parasitics/TT.spef CLOCK_SPEF_FF=$(2)/parasitics/FF.spef
 signoff:
-	rm -rf $(FLOW)
+	rm -rf $(FLOW) $(ECO)
 	$(MAKE) --no-print-directory final
-	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory -k checks FINAL_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
-	  CLOCK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef \
-	  CLOCK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
+	$(MAKE) --no-print-directory eco
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j 8 --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_checks,$(FLOW),$(SIGNOFF_OUT),build/checks) || status=1; \
+	$(call signoff_checks,$(ECO),$(SIGNOFF_ECO_OUT),build/checks_eco) || status=1; \
+	$(MAKE) --no-print-directory eco_checks BASE_DEF=$(FLOW)/6_final.def ECO_DEF=$(ECO)/6_final.def || status=1; \
 	exit $$status

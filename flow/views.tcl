@@ -9,8 +9,3 @@ write_abstract_lef -bloat_occupied_layers $views/$design.lef
 # Fill and tap cells have no signal pins, so the netlist for timing and simulation leaves them out.
 write_verilog -remove_cells [concat $fill_cells $tap_master] $views/$design.v
 write_verilog -include_pwr_gnd $views/${design}_power.v
-
-# functional constraints as they resolve on the routed tree
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-write_sdc -digits 4 $views/sdc/${design}_func_routed.sdc

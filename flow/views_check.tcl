@@ -47,6 +47,19 @@ set slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 result sdc [expr {$clocks eq {clk ring_clk} && $propagated == 2}] \
   "clocks $clocks propagated, worst setup slack $slack ps on the router's parasitics, not judged"
 
+# every handed-over constraint file, read alone without the sign-off installation
+foreach name $::env(VIEW_SDC_NAMES) {
+  set file $views/standalone/$name.rpt
+  if {[file readable $file]} {
+    set channel [open $file]
+    set line [string trim [read $channel]]
+    close $channel
+    result standalone [regexp {clocks .*clk} $line] $line
+  } else {
+    result standalone 0 "$name was not read without the sign-off installation"
+  }
+}
+
 # netlist with supplies
 set channel [open $views/${design}_power.v]
 set text [read $channel]

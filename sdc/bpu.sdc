@@ -43,7 +43,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # port budgets from the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
+# The sign-off command's procedures put each budget at the register nearest the mean arrival once the tree is
+# built. A session without them, such as a top-level one that reads these constraints, counts the budgets
+# from the clock edge at the port instead; the routed constraints of the hand-off views hold the reference pins.
+if {[file readable /opt/signoff/sdc.tcl]} {
+  source /opt/signoff/sdc.tcl
+} else {
+  proc at_mean_arrival {clock} {
+    return [list -clock $clock]
+  }
+}
 proc port_budget {direction reference period share ports args} {
   set_${direction}_delay {*}$reference {*}$args -max [expr {$share * $period}] $ports
   set_${direction}_delay {*}$reference {*}$args -min 0 $ports
