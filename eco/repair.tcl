@@ -28,6 +28,8 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
+# the exit and the rerouted nets can leave a long net over the slew limit; 10% margin for sign-off's extraction
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 25 -hold_margin -0.01 -sequence "sizeup,swap,buffer" -skip_last_gasp
 set changed {}
 foreach inst [$block getInsts] {
