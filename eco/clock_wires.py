@@ -61,7 +61,7 @@ def held_paths(wiring, name):
                 close = tokens.index(")", position + 1)
                 dx1, dy1, dx2, dy2 = (int(value) for value in tokens[position + 2:close])
                 x, y, _ = points[-1]
-                paths.append(patch(layer, x + dx1, y + dy1, x + dx2, y + dy2))
+                paths += patch(layer, x + dx1, y + dy1, x + dx2, y + dy2)
                 position = close + 1
             elif token == "VIRTUAL":
                 raise ValueError(f"{name}: virtual wiring is not handled")
@@ -82,14 +82,24 @@ def held_paths(wiring, name):
 
 
 def patch(layer, x1, y1, x2, y2):
-    """A rectangle as a special wire along its longer side; an odd width is rounded up, which only widens it."""
-    if x2 - x1 >= y2 - y1:
-        width = y2 - y1 + (y2 - y1) % 2
-        middle = (y1 + y2 + 1) // 2
-        return f"{layer} {width} ( {x1} {middle} ) ( {x2} {middle} )"
-    width = x2 - x1 + (x2 - x1) % 2
-    middle = (x1 + x2 + 1) // 2
-    return f"{layer} {width} ( {middle} {y1} ) ( {middle} {y2} )"
+    """A rectangle as special wires along its longer side, exactly.
+
+    An odd width has no centre line on the grid, so such a rectangle becomes two overlapping wires one unit
+    narrower. Rounding the width up instead let the router take a shape that only touched a clock wire's
+    corner for one that ran beside it, and so judge it by side spacing where corner spacing applies.
+    """
+    horizontal = x2 - x1 >= y2 - y1
+    low, high = (y1, y2) if horizontal else (x1, x2)
+    width = high - low
+    spans = [(low, high)] if width % 2 == 0 else [(low, high - 1), (low + 1, high)]
+    paths = []
+    for start, end in spans:
+        middle = (start + end) // 2
+        if horizontal:
+            paths.append(f"{layer} {end - start} ( {x1} {middle} ) ( {x2} {middle} )")
+        else:
+            paths.append(f"{layer} {end - start} ( {middle} {y1} ) ( {middle} {y2} )")
+    return paths
 
 
 def replace_section(text, match, name, entries):
