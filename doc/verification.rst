@@ -176,3 +176,36 @@ modules and 19 of 20 in control logic. Two survived, and no test that catches th
 * The reset term of the ring node's count enable stuck at true. The counters' clock gate
   then stays open in every cycle, and a counter without an event loads its own value, so
   only power changes.
+
+Checks on the layout
+--------------------
+
+The sign-off command judges the layouts. The project's own checks cover what it does not
+measure, and each is seen to fail on a bad input in ``tests/cases/`` (``make check_cases``,
+``make views_case`` and ``make check_floorplan_case``).
+
+==========================  ================================================  ================================
+Check                       What it judges                                    Bad input
+==========================  ================================================  ================================
+scan shift                  every chain shifts with the recorded length and   ``scan_skip_flop.py``
+                            polarity on sign-off's netlist
+control outputs after       no control output is unknown after either reset,  ``core_reset_skipped.f``
+reset                       four-state, on the RTL and the netlist
+SLVT share                  at most 25% of the cells                          ``slvt_over_limit.v``
+clocks                      skew 80 ps and insertion 350 ps at SS, TT, FF,    placed design without a tree,
+                            macro clock pins within 30 ps                     ``late_macro_clock.tcl``
+outline                     3:2 die within 2 nm, long side east-west, 53%     ``outline_1p48.def``,
+                            starting utilization within half a point          ``outline_no_rows.def``
+floorplan and scan          utilization, keep-outs, pin sides and refill      ``refill_out_east.tcl``
+                            order, macro orientation, chains, layers
+ECO touched cells           cells added, removed, resized or moved against    ``eco_touched_over_limit.py``
+                            the base, at most 4%
+ECO clock cells             clock buffers, gates and macros, clock nets with  ``eco_clock_buffer_moved.py``,
+                            their wires, and every flop's clock net as in     ``eco_clock_leaf_changed.py``
+                            the base
+hand-off views              every view read back, models in corner order,     fast model with the slow delays,
+                            constraints read without the sign-off files       ``sdc_needs_signoff.sdc``
+==========================  ================================================  ================================
+
+The scan, reset, SLVT, clock and outline checks run on both revisions in ``make signoff``,
+the ECO checks on the base and ECO layouts, and the view check on both revisions' views.
