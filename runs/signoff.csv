@@ -28,16 +28,16 @@ bpu,bench_sensitive_threshold_0,12
 bpu,bench_sensitive_threshold_1,4
 bpu,bench_sensitive_threshold_3,12
 bpu,bench_stress_errors,2793
-bpu,cell_area_um2,4907.13
-bpu,core_area_um2,17243.2
-bpu,die_area_um2,18419.9
+bpu,cell_area_um2,4907.91
+bpu,core_area_um2,17204.8
+bpu,die_area_um2,18381.7
 bpu,excepted_endpoints,464
 bpu,exceptions,6
-bpu,hold_slack_ns,0.008936
+bpu,hold_slack_ns,0.008068
 bpu,max_delays_ns,1.111
 bpu,period_ns,1.111
-bpu,power_mw,141.772
-bpu,setup_slack_ns,0.040534
+bpu,power_mw,141.656
+bpu,setup_slack_ns,0.070942
 bpu,synth_cells,17738
 bpu,timed_endpoints,42102
-bpu,wire_length_um,339186
+bpu,wire_length_um,334343
