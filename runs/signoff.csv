@@ -41,3 +41,45 @@ bpu,setup_slack_ns,0.070942
 bpu,synth_cells,17738
 bpu,timed_endpoints,42102
 bpu,wire_length_um,334343
+bpu_eco,bench_alternating_bypasses,0
+bpu_eco,bench_alternating_predictions,194
+bpu_eco,bench_brt_hit_rate_pct,56.6
+bpu_eco,bench_brt_hit_rate_thread0_pct,83.3
+bpu_eco,bench_brt_hit_rate_thread1_pct,85.5
+bpu_eco,bench_bypasses,5159
+bpu_eco,bench_collisions_brt,21
+bpu_eco,bench_collisions_lht,49
+bpu_eco,bench_collisions_pht,16
+bpu_eco,bench_cycles,4669
+bpu_eco,bench_loop_bypasses,0
+bpu_eco,bench_loop_lookups_after_exit,1149
+bpu_eco,bench_mispredicted_blocks,287
+bpu_eco,bench_ordering_errors,9
+bpu_eco,bench_pht_update_index_checks,1682
+bpu_eco,bench_pht_updates_observed,2135
+bpu_eco,bench_prediction_rate_pct,100
+bpu_eco,bench_predictions,4215
+bpu_eco,bench_redirect_latency_max_cycles,5
+bpu_eco,bench_redirects,287
+bpu_eco,bench_redirects_timed,410
+bpu_eco,bench_retires,3052
+bpu_eco,bench_ring_packets,225
+bpu_eco,bench_ring_packets_lost_at_reset,2
+bpu_eco,bench_sensitive_bypass_off,47
+bpu_eco,bench_sensitive_threshold_0,12
+bpu_eco,bench_sensitive_threshold_1,4
+bpu_eco,bench_sensitive_threshold_3,12
+bpu_eco,bench_stress_errors,2793
+bpu_eco,cell_area_um2,4908.78
+bpu_eco,core_area_um2,17204.8
+bpu_eco,die_area_um2,18381.7
+bpu_eco,excepted_endpoints,464
+bpu_eco,exceptions,6
+bpu_eco,hold_slack_ns,0.006373
+bpu_eco,max_delays_ns,1.111
+bpu_eco,period_ns,1.111
+bpu_eco,power_mw,142.194
+bpu_eco,setup_slack_ns,0.043828
+bpu_eco,synth_cells,17738
+bpu_eco,timed_endpoints,42102
+bpu_eco,wire_length_um,352487
