@@ -1,33 +1,49 @@
 Hinsdale-BPU integration notes
 ==============================
 
-The block ``bpu`` is one flat level in ASAP7, 165.186 x 111.51 um, with 20
+The block ``bpu`` is one flat level in ASAP7, 166.05 x 110.70 um, with 20
 ``fakeregfile_128x64`` register files inside. It is placed as a hard block, with its supply
 pins on M7, and it uses every layer from M1 to M7 over its whole outline. Its ports and
 their behaviour are given in the interface specification.
 
+Two revisions ship. The base revision has the base port budgets and the refill exit in the
+western third of the south edge. The ECO revision is the base's routed layout with the
+redirect and prediction budgets tightened to 55% and 50% and the ``refill_out`` pins moved
+to the eastern third of the south edge. Its netlist differs from the base's only in the
+sizes of four cells. Both have the same outline, the same clock tree, the same register
+files in the same places and the same ports, so a top can take either with the same
+floorplan except for the refill exit.
+
 Views
 -----
 
-``make views`` writes the hand-off views of the routed layout in ``build/flow/`` (``FLOW=``
-names another flow folder) into ``build/views/``. It runs after ``make final``, and each
-step reruns only when its inputs change. The router writes the abstract, the netlists, the
-parasitics and the timing models from the routed database, and the GDS is the final layout
-as ``make final`` wrote it.
+``make views`` writes the hand-off views of both revisions: the base's routed layout in
+``build/flow/`` into ``build/views/``, and the ECO's in ``build/eco/`` into
+``build/views_eco/``. It runs after ``make final`` and ``make eco``, and each step reruns only
+when its inputs change. The router writes the abstract, the netlists, the parasitics, the
+timing models and the constraints after the tree from the routed database, and the GDS is the
+final layout as the flow wrote it.
 
-==========================================  ==================================================
-File in ``build/views/``                    Contents
-==========================================  ==================================================
-``bpu.gds``                                 Layout, the register files as empty cells
-``bpu.lef``                                 Abstract, 1,579 signal pins, ``VDD`` and ``VSS``
-``lib/bpu_SS.lib``, ``_TT``, ``_FF``        Timing models, libraries ``bpu_SS`` and so on
-``bpu.v``                                   Netlist, 24,148 cells, no supplies, fill or taps
-``bpu_power.v``                             Netlist with supplies, fill and taps
-``spef/bpu_SS.spef``, ``_TT``, ``_FF``      Parasitics of every net of ``bpu.v``
-``sdc/bpu_func.sdc``, ``bpu_shift.sdc``     Constraints by mode as written, with ``bpu.sdc``
-``sdc/bpu_func_routed.sdc``                 Functional constraints after the clock tree
-``check.rpt``                               Result of reading every view back
-==========================================  ==================================================
+==============================================  ==================================================
+File in either folder                           Contents
+==============================================  ==================================================
+``bpu.gds``                                     Layout, the register files as empty cells
+``bpu.lef``                                     Abstract, 1,579 signal pins, ``VDD`` and ``VSS``
+``lib/bpu_SS.lib``, ``_TT``, ``_FF``            Timing models, libraries ``bpu_SS`` and so on
+``bpu.v``                                       Netlist, 25,405 cells, no supplies, fill or taps
+``bpu_power.v``                                 Netlist with supplies, fill and taps
+``spef/bpu_SS.spef``, ``_TT``, ``_FF``          Parasitics of every net of ``bpu.v``
+``sdc/bpu_func.sdc``, ``bpu_shift.sdc``         Constraints by mode as written, with ``bpu.sdc``
+``sdc/bpu_eco_func.sdc``                        ECO only: the functional mode at the final budgets
+``sdc/bpu_func_routed.sdc``                     Functional constraints written back after the tree
+``sdc/bpu_shift_routed.sdc``                    Shift constraints written back after the tree
+``model/sdc/``                                  The constraints that the models were written from
+``check.rpt``                                   Result of reading every view back
+==============================================  ==================================================
+
+For the ECO revision, ``sdc/bpu_eco_func.sdc`` is its functional mode and
+``sdc/bpu_func_routed.sdc`` in ``build/views_eco/`` holds the final budgets. The shift mode is the
+same in both revisions.
 
 The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at 0.70 V and
 25 C, FF at 0.77 V and 0 C. Each timing model is written in a session of its own with
@@ -48,15 +64,19 @@ three SPEF files hold the same values and differ only in the numbering of inner 
 Sign-off runs its own extraction, so its parasitics, and the clock figures below, which
 come from them, differ a little from these files.
 
-The constraints as written read the sign-off command's procedures for the mean clock
-arrival, so they need that command installed. ``bpu_func_routed.sdc`` does not. Every
-port delay in it is referenced to the clock pin of the register nearest the mean arrival.
+The constraints as written take the mean clock arrival from the sign-off command's procedures
+when that command is installed. Without it they count each port budget from the clock edge at
+the port. The constraints written back after the tree hold the result, with every port delay
+referenced to the clock pin of the register nearest the mean arrival, and need nothing else.
+Every handed-over constraint file is read onto the netlist in a session whose mount namespace
+hides the sign-off installation (``make views``, ``standalone`` lines of ``check.rpt``), and
+``make views_case`` shows that read failing on constraints that need the installation.
 
 ``make views`` reads every view back in OpenROAD and fails when a view is missing, empty
 or inconsistent. The netlist is linked against the kit's cells and the register file,
 each SPEF is annotated onto it with no net left out, and the routed constraints are read
-onto it (worst setup slack at SS +88.6 ps on these parasitics, against +97.8 ps at
-sign-off). The abstract's signal pins and each model's pins must equal the netlist's
+onto it (worst setup slack at SS +66.2 ps on these parasitics for the base and +40.7 ps for
+the ECO, against +70.9 ps and +43.8 ps at sign-off, not judged). The abstract's signal pins and each model's pins must equal the netlist's
 ports, the supply pins must lie on M7, every routing layer must be blocked, and the
 minimum period of the models must fall from SS to FF. KLayout reads the GDS, whose top
 cell must be ``bpu`` with the abstract's size. ``make views_case`` runs the same check on
@@ -66,31 +86,33 @@ with flat timing of the netlist, and no view was used at a top level.
 Outline and pins
 ----------------
 
-The outline is 165.186 um east-west by 111.51 um north-south, with the origin at its
+The outline is 166.05 um east-west by 110.70 um north-south, with the origin at its
 south-west corner. Every pin sits on the outline. Pins on the west and east edges lie on
 M4 and M6, and pins on the north and south edges on M5 and M7. The layer of each pin is in
-the abstract.
+the abstract. Only the ``refill_out`` row differs between the revisions.
 
-=====  ===================================  =====  =====================  ==========
-Edge   Ports                                Pins   Span, um               Layers
-=====  ===================================  =====  =====================  ==========
-west   ``fetch_*``, ``redirect_*``          107    y 56.8 to 75.7         M4, M6
-west   ``clk``, ``rst_n``                   2      y 55.74 and 54.74      M4
-west   ``pred_*``                           98     y 39.1 to 53.7         M4, M6
-east   ``retire_*``                         147    y 55.8 to 75.7         M4, M6
-east   ``ring_*``, ``ring_clk``,            104    y 41.8 to 55.7         M4, M6
+=====  ===================================  =====  ========================  ==========
+Edge   Ports                                Pins   Span, um                  Layers
+=====  ===================================  =====  ========================  ==========
+west   ``fetch_*``, ``redirect_*``          107    y 56.36 to 74.90          M4, M6
+west   ``clk``, ``rst_n``                   2      y 55.36 and 54.35         M4
+west   ``pred_*``                           98     y 38.99 to 53.29          M4, M6
+east   ``retire_*``                         147    y 55.40 to 74.90          M4, M6
+east   ``ring_*``, ``ring_clk``,            104    y 41.77 to 55.31          M4, M6
        ``ring_rst_n``
-east   ``scan_*``                           17     y 35.8 to 41.7         M4, M6
-north  ``refill_in``                        552    x 55.1 to 110.1        M5, M7
-south  ``refill_out``                       552    x 3.2 to 55.0          M5, M7
-=====  ===================================  =====  =====================  ==========
+east   ``scan_*``                           17     y 35.82 to 41.74          M4, M6
+north  ``refill_in``                        552    x 55.40 to 110.67         M5, M7
+south  ``refill_out``, base                 552    x 3.23 to 55.31           M5, M7
+south  ``refill_out``, ECO                  552    x 110.75 to 162.83        M5, M7
+=====  ===================================  =====  ========================  ==========
 
-The refill bus keeps the L2's bit order on both edges. Bit 0 is the westernmost pin and
-the bits rise eastward at a pitch of about 0.1 um, ``refill_in`` over the middle third of
-the north edge and ``refill_out`` over the western third of the south edge. Even bits lie
-on M5 and odd bits on M7, except that a bit which would meet a supply strap of its layer
-at the edge takes the other layer. The ECO revision moves ``refill_out`` to the eastern
-third of the south edge in the same order. Its views are not built yet.
+The refill bus keeps the L2's bit order on both edges and in both revisions. Bit 0 is the
+westernmost pin and the bits rise eastward at a pitch of about 0.094 um, ``refill_in`` over
+the middle third of the north edge and ``refill_out`` over the western third of the south
+edge in the base and over its eastern third in the ECO. The thirds end at x = 55.35 um and
+x = 110.70 um. Even bits lie on M5 and odd bits on M7, except that a bit which would meet a
+supply strap of its layer at the edge takes the other layer. The second refill stage sits
+midway along the die in both revisions, so its exit wires are about as long to either third.
 
 Supplies
 --------
@@ -128,23 +150,27 @@ Clock latency
 -------------
 
 The table gives the clock latency from the port to the register clock pins, measured at
-sign-off parasitics on the routed layout by the project's clock check (``make
-check_clocks``) on the base sign-off run. Insertion is the latest arrival at a
-register and skew the spread of the arrivals.
+sign-off parasitics on the routed layouts by the project's clock check (``make checks``) on
+the sign-off runs of both revisions. Insertion is the latest arrival at a register and skew
+the spread of the arrivals. The ECO keeps the base's clock tree cell for cell and wire for
+wire, so its figures differ only through the coupling of the rerouted signal wires, which
+added about 17 ps of insertion at SS.
 
-=======  ==================  =============  =======================
-Corner   ``clk`` insertion   ``clk`` skew   ``ring_clk`` insertion
-=======  ==================  =============  =======================
-SS       243.2 ps            25.6 ps        109.2 ps
-TT       175.1 ps            17.2 ps        79.7 ps
-FF       137.9 ps            14.6 ps        63.6 ps
-=======  ==================  =============  =======================
+=======  =====================  =====================  =======================
+Corner   ``clk`` insertion,     ``clk`` skew,          ``ring_clk`` insertion,
+         base / ECO             base / ECO             base / ECO
+=======  =====================  =====================  =======================
+SS       248.3 / 265.8 ps       26.7 / 35.8 ps         108.6 / 109.6 ps
+TT       184.5 / 196.0 ps       18.9 / 24.8 ps         79.4 / 80.3 ps
+FF       151.4 / 159.7 ps       17.9 / 20.9 ps         63.4 / 64.3 ps
+=======  =====================  =====================  =======================
 
-The port budgets count from the mean clock arrival at the block's registers, 209.4 ps at
-SS as the sign-off command takes it (midway between early and late arrival, where the
-insertion above is the latest arrival with the late derate). A top whose registers talk to the block must see its own clock at
-about that latency, or take the difference out of the budgets. The timing models carry the
-tree as clock tree path arcs, so a top timed with them accounts for it.
+The port budgets count from the mean clock arrival at the block's registers, 215.1 ps at
+SS in the base and 226.1 ps in the ECO as the sign-off command takes it (midway between early and late
+arrival, where the insertion above is the latest arrival with the late derate). A top whose
+registers talk to the block should balance its clock to about that latency, or take the
+difference out of the budgets. The timing models carry the tree as clock tree path arcs,
+so a top timed with them accounts for it.
 
 Port budgets
 ------------
@@ -171,7 +197,9 @@ scan, chain 7      ``scan_in[7]``, ``scan_out[7]``          40%, 4 ns     40%, 4
 =================  =======================================  ============  ============
 
 In shift mode every port has 40% of the 10 ns period. The base revision is held to the
-base budgets and the ECO revision to the ECO budgets.
+base budgets and the ECO revision to the ECO budgets. Use the constraints and views of the
+revision that the top integrates: ``build/views/`` with ``bpu_func.sdc`` for the base, and
+``build/views_eco/`` with ``bpu_eco_func.sdc`` for the ECO.
 
 Register ring
 -------------
@@ -185,6 +213,16 @@ input is captured in one, so a link between two nodes is a short path on ``ring_
 which the top times with the models.
 The node holds a packet while ``ring_out_ready`` is low, and ``ring_in_ready`` is low in
 ring reset.
+
+Ring reset
+----------
+
+A ring reset of one node alone is safe for the other nodes' packets that have not reached
+it, because ``ring_in_ready`` is low during the reset and the previous node holds its packet
+until the node accepts it. Up to two packets already held inside the node when its own ring
+reset starts, and one transferred in at the edge where the reset is first sampled, are lost,
+because the node's state must clear for a known power-up. The ring's owner must retry a
+packet that does not come back. This is the open residual of design review row R2-3.
 
 Scan
 ----
@@ -204,10 +242,18 @@ Chain    Clock         Flops     Inverting
 =======  ============  ========  =========
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. A shift simulation through every
-chain passed on the netlist of the base sign-off run.
+chain passed on the netlists of the sign-off runs of both revisions.
 
-Register file layout
---------------------
+Register files
+--------------
+
+The register file ``fakeregfile_128x64`` has a typical timing view only. The constraints
+derate it by 1.45 late at SS and 0.72 early at FF, as the kit's cells scale between those
+corners, with the 10% minimum on the other side. Every figure that passes through a register
+file is therefore an estimate: the lookup loop's paths (path groups L1 and L2), the update
+writes, the timing models' arcs through them, the block's power (most of which the register
+files take) and the IR drop. A top that has a characterized view of the register file must
+time the block again with it.
 
 The kit ships no layout for ``fakeregfile_128x64``, so ``bpu.gds`` holds its 20 instances
 as empty cells of that name with only their place and outline. The top's GDS merge must

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record here. Timing is at SS for setup and at SS and FF for hold,
-in ps, on placement estimates up to the clock tree and on extracted parasitics after routing.
+in ps, on placement estimates up to the clock tree and on the flow's post-route timing after routing,
+which is on global-route estimates (``eco.rst``). Sign-off rows are the sign-off command's figures.
 
 =================== ================= ======== ======== ========== ========== ========= =========
 Record              Stage reached     WNS      TNS      Hold WNS   Overflow   Router    Cell area
@@ -20,9 +21,17 @@ power_grid          extracted         +54.5    0        +4.2       0          0 
 refill_height       extracted         +19.3    0        +10.3      0          0         5,018
 signoff_first       sign-off          +97.8    0        +4.0       0          0         4,793
 signoff_base        sign-off          +40.5    0        +8.9       0          0         4,907
+outline_3to2        sign-off          +70.9    0        +8.1       0          0         4,908
+eco (exit alone)    detailed route    stopped                      60         109-428
+eco (all nets)      repaired          -        -        -          0          0         1,082 touched
+eco (clock held)    repaired          -        -        -          0          0         1,495 touched
+eco (no slew fix)   sign-off          met      0        met        0          0         4 touched
+eco (odd patches)   sign-off          +44.8    0        +5.7       0          2         31 touched
+eco                 sign-off          +43.8    0        +6.4       0          0         4,909
 =================== ================= ======== ======== ========== ========== ========= =========
 
-Cell area is that of the standard cells and taps, without the macros and fill, except in the two sign-off rows,
-whose figure leaves the taps out as the sign-off command counts it. The sign-off rows take setup and hold as
+Cell area is that of the standard cells and taps, without the macros and fill, except in the sign-off rows,
+whose figure leaves the taps out as the sign-off command counts it. The ECO rows give the touched cells
+where the attempt stopped before sign-off. The sign-off rows take setup and hold as
 the worst over both modes and all three corners. Stage times are kept by the flow in
 ``logs/times.log`` of its build folder.

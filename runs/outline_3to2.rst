@@ -27,8 +27,23 @@ limits were copied again (``cells`` now 50,000 and a goal of at most 18,480 um2 
 Before and after
 ----------------
 
-Both columns are whole sign-off runs in both modes at SS, TT and FF. Skew and insertion are from the
-project's clock check on sign-off's parasitics.
+Both columns are whole sign-off runs in both modes at SS, TT and FF: the old outline's from
+``signoff_base.rst``, the new one's from ``make signoff`` on a clean checkout of commit ``d5fd137``,
+which gave SIGNOFF PASS (``runs/signoff.csv`` holds its figures). An earlier run of the same layout in the
+working tree, before the ECO was added to ``make signoff``, gave the same figures. Skew and insertion are
+from the project's clock check on sign-off's parasitics.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 771 s
+   PASS  clocks       16 of 16 items passed, 2033 s
+   PASS  ir           2 of 2 items passed, 1593 s
+   PASS  drc          3 of 3 items passed, 1530 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS bpu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The clean checkout has no locked limits beside it, so that run left the lock check out, and ``--record``
+wrote the figures instead of comparing them. The release runs, given in the release note, ran both.
 
 ================================ ====================== ======================
 Figure                           165.19 x 111.51 um     166.05 x 110.70 um

@@ -8,53 +8,66 @@ folded global history and the block's local history, and a result table with a c
 well-predicted block bypass the pattern table. The block is one flat level, `bpu`, in ASAP7 at 900 MHz,
 with 20 register-file macros, and it carries the L2's 552-bit refill bus through two register stages.
 
+Two revisions ship. The base revision has the refill exit in the western third of the south edge. The
+ECO revision, made by a script on the base's routed database, moves the exit to the eastern third in the
+same bit order and tightens the redirect and prediction budgets; its clock tree, macros and netlist are the
+base's except for 32 repair cells.
+
 ![Routed layout: register files in two rows, clock tree in the middle band](doc/images/bpu_routed.png)
 
-The picture is the routed block of the run in `runs/signoff_base.rst`, drawn by `flow/image.tcl`
-(`make final`): register files in green, clock tree wiring in colour, standard cells in grey.
+The picture is the routed base block of the run in `runs/outline_3to2.rst`, drawn by `flow/image.tcl`
+(`make final`): register files in green, clock tree wiring in colour, standard cells in grey. The refill
+exit wiring of the two revisions is in `doc/images/bpu_base_exit.png` and `doc/images/bpu_eco_exit.png`
+(`eco/exit_image.py`).
 
 ## Targets and results
 
-Every figure below comes from the whole sign-off run recorded in `runs/signoff_base.rst`, which gave
-SIGNOFF PASS on the layout that `make signoff` rebuilds from commit `5a30ac9`, or from the project's own
-checks run on that run's netlist and parasitics. Figures on paths through the register files rest on
-their typical-only timing view and are estimates.
+Every figure below comes from the whole sign-off runs of `make signoff` on a clean checkout of commit
+`d5fd137`, recorded in `runs/outline_3to2.rst` (base) and `runs/eco.rst` (ECO), which both gave
+SIGNOFF PASS, or from the project's own checks run on those runs' netlists and parasitics. Figures on
+paths through the register files rest on their typical-only timing view and are estimates.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV | setup +40.5 ps at SS, hold +8.9 ps at FF | sign-off `slack` |
-| register ring, scan shift | 100 MHz | setup +900 ps in shift mode | sign-off `slack` |
-| uncertainty | 30 ps setup, 8 ps hold | as specified | sign-off `sdc` |
-| port budgets (base) | fetch 40%, redirect 45%, prediction 40%, retire 50%, refill 50%, ring 45% | all met | sign-off `sdc`, `slack` |
-| prediction rate | one per cycle (100%) | 100% over a 1,000-cycle window | bench `workload` |
-| redirect to first prediction | at most 6 cycles | 5 cycles at most | bench `redirect_latency` |
-| clock skew | 80 ps | 25.6 ps at SS, 17.2 ps at TT, 14.6 ps at FF | `make check_clocks` |
-| insertion delay | 350 ps | 243 ps at SS, 175 ps at TT, 138 ps at FF | `make check_clocks` |
-| SLVT share | at most 25% of cells | 1.4% | `make check_slvt` |
-| static IR drop | 2% per rail at 1.5 mW per macro | 1.04% (register files counted at 6.5 mW) | sign-off `ir` |
-| starting utilization | 53% | 53.0% at the floorplan, 61.7% routed | `make check_floorplan`, sign-off |
-| outline | 3:2, long side east-west | die 165.19 x 111.51 um (18,420 um2) | sign-off `placement` |
-| layers | M1 to M7 | signals M2 to M7, supply pins on M7 | sign-off `routing` |
-| DRC, LVS | clean | clean (no marker beyond stock rules) | sign-off `drc`, `lvs` |
-| size | about 50,000 placed cells (plan) | 17,738 synthesized, 25,008 placed | sign-off `size`, `placement` |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` |
-| mutants | 85% and 70% caught | 96.7% and 95% | sign-off `mutants` |
+| Target | Specification | Base | ECO | Source |
+|---|---|---|---|---|
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV | setup +70.9 ps at SS, hold +8.1 ps at FF | setup +43.8 ps at SS, hold +6.4 ps at FF | sign-off `slack` |
+| register ring, scan shift | 100 MHz | setup +901 ps in shift mode | setup +901 ps in shift mode | sign-off `slack` |
+| uncertainty | 30 ps setup, 8 ps hold | as specified | as specified | sign-off `sdc` |
+| redirect, prediction budgets | 45% and 40%; 55% and 50% after the ECO | met at 45% and 40% | met at 55% and 50% | sign-off `sdc`, `slack` |
+| other port budgets | fetch 40%, retire 50%, refill 50%, ring 45% | met | met | sign-off `sdc`, `slack` |
+| refill exit | western third, then eastern third, L2 bit order | x 3.23 to 55.31 um | x 110.75 to 162.83 um | `make check_floorplan`, `runs/eco.rst` |
+| prediction rate | one per cycle (100%) | 100% over a 1,000-cycle window | same RTL | bench `workload` |
+| redirect to first prediction | at most 6 cycles | 5 cycles at most | same RTL | bench `redirect_latency` |
+| clock skew | 80 ps | 26.7 ps at SS, 18.9 ps at TT, 17.9 ps at FF | 35.8 ps at SS, 24.8 ps at TT, 20.9 ps at FF | `make checks` (clocks) |
+| insertion delay | 350 ps | 248 ps at SS, 185 ps at TT, 151 ps at FF | 266 ps at SS, 196 ps at TT, 160 ps at FF | `make checks` (clocks) |
+| ECO changes | at most 4% of cells; clock cells, nets and macros as the base | | 32 of 25,385 cells (0.13%); tree identical | `make eco_checks`, sign-off `frozen` |
+| SLVT share | at most 25% of cells | 2.2% | 2.3% | `make checks` (SLVT) |
+| static IR drop | 2% per rail at 1.5 mW per macro | 1.06% | 1.07% | sign-off `ir` |
+| outline | 3:2, long side east-west, 53% starting utilization | die 166.05 x 110.70 um (18,382 um2), 3:2 exactly, 53.15% | same | `make checks` (outline), sign-off `goals` |
+| layers | M1 to M7 | signals M2 to M7, supply pins on M7 | same | sign-off `routing` |
+| DRC, LVS | clean | clean (no marker beyond stock rules) | clean (no marker beyond stock rules) | sign-off `drc`, `lvs` |
+| size | about 25,000 placed cells (corrected plan) | 17,738 synthesized, 25,385 placed | 25,396 placed | sign-off `size`, `placement` |
+| coverage | 90% of lines and branches | 100% and 100% | same RTL | sign-off `coverage` |
+| mutants | 85% and 70% caught | 96.7% and 95% | same RTL | sign-off `mutants` |
 
-The plan's 50,000 cells rest on an estimate by source. At 48 checkpoints, the largest number that the
-specification accepts, the design synthesizes to 17,758 cells, so the planned size is corrected to the
-measured count and no logic is added (design review DR-6).
+The IR drop is judged by the sign-off command with each register file at its own Liberty power (about
+4.97 mW at the workload) plus the specification's 1.5 mW, so at about 6.5 mW a macro. That is stricter than
+the specification's 1.5 mW per macro.
 
 ## Status
 
-The base revision is signed off: the whole sign-off run gave SIGNOFF PASS, and the project's own checks
-pass. Two rows of `signoff/pending` record where the locked limits file differs from the specification
-(the planned cell count, and macro power added to the register file's own Liberty power); neither hides a
-failing check. The RTL is frozen (see below). The ECO revision is not started.
+Both revisions are signed off: the whole sign-off runs gave SIGNOFF PASS on each, and the project's own
+checks pass on each (`runs/outline_3to2.rst`, `runs/eco.rst`). `signoff/pending` is empty. Release 1.0 is
+described in `doc/release.rst`. The RTL is frozen (see below).
 
-RTL freeze: the RTL of this revision is frozen. Synthesized standard-cell area is 3,526 um2 beside
-5,618 um2 of macros, and 53% starting utilization gives a core of 160.87 x 107.19 um and a die of
-165.19 x 111.51 um (18,420 um2). A later RTL change needs a reason from a report, a review or a failing
-test.
+Open, none of them a failing check: the ring-reset residual of design review row R2-3 (up to three packets
+inside a node when its own ring reset starts are lost, and the ring's owner must retry); two surviving
+mutants with no catching test, listed in `doc/verification.rst`; `scan_out` unknown after reset in
+functional mode, which the reset check reports and does not judge; and every figure through the register
+files, which rests on their typical-only view.
+
+RTL freeze: the RTL is frozen. Synthesized standard-cell area is 3,526 um2 beside 5,618 um2 of macros, and
+53% starting utilization on a 3:2 die gives a core of 161.73 x 106.38 um and a die of 166.05 x 110.70 um
+(18,382 um2). A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Building and testing
 
@@ -64,19 +77,22 @@ The test command, which CI runs on every landing, is:
 
 It runs the testbench in Verilator and the four-state simulator, the sign-off command's lock, design,
 bench, coverage and mutants checks, synthesis and placement through global placement with their checks,
-equivalence of the placed netlist with the RTL, the floorplan and scan check with its failing case, and
-the sign-off command's early checks on the placed DEF. It took about 5 minutes on a clean clone.
+equivalence of the placed netlist with the RTL, the floorplan and scan check with its failing case, the
+sign-off command's early checks on the placed DEF, and reads the ECO's sign-off configuration with its
+lock and design checks. It took about 7 minutes on a clean clone, with other jobs running.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make final` | synthesis, floorplan, placement, clock tree, routing, GDS and picture in `build/flow/` |
-| `make signoff` | a clean rebuild to GDS, the whole sign-off run and the project's own checks |
+| `make final` | synthesis, floorplan, placement, clock tree, routing, GDS and picture of the base in `build/flow/` |
+| `make eco` | the ECO revision from the base's routed database, in `build/eco/` (`eco/`) |
+| `make signoff` | a clean rebuild of both revisions, the whole sign-off run on each, and the project's own checks on each |
 | `make checks` | scan shift through every chain, control outputs after reset, SLVT share, clocks, outline |
+| `make eco_checks` | the ECO's touched cells against 4%, and its clock cells, nets, wires and flop clock pins against the base |
 | `make check_cases` | each own check on its bad input from `tests/cases/`, which must fail |
 | `make bench`, `make bench_simulator` | the twelve testbench runs in Verilator or in the simulator |
-| `make views` | hand-off views of the routed block in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC |
+| `make views` | hand-off views of both revisions in `build/views/` and `build/views_eco/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC |
 
 `build/` is made by the flow and never committed. Each stage saves a database and is redone only when
 the content of its inputs changes.
@@ -85,9 +101,9 @@ the content of its inputs changes.
 
 The project needs the sign-off command `signoff`, which judges the design; only its SIGNOFF PASS is
 signed off. Synthesis, layout, simulation and equivalence use the tools listed with their versions in
-`tools/README.rst`, which also says which tool runs each step. OpenROAD draws the pictures, KLayout merges
-the GDS, and Verilator runs the testbench beside the four-state simulator. `scripts/install_deps.sh` checks
-for them and installs the Debian packages that the scripts use.
+`tools/README.rst`, which also says which tool runs each step. OpenROAD draws the pictures and reads the
+views back, KLayout merges the GDS, and Verilator runs the testbench beside the four-state simulator.
+`scripts/install_deps.sh` checks for them and installs the Debian packages that the scripts use.
 
 ## Repository
 
@@ -97,10 +113,11 @@ for them and installs the Debian packages that the scripts use.
 | `sim/` | simulation models of the register file and the clock-gate cell |
 | `tb/` | reference model and testbench; `tb/scan/` and `tb/reset/` for the own checks |
 | `sdc/` | constraints by mode, `func` and `shift` |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing and GDS scripts |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, GDS and view scripts |
+| `eco/` | the ECO script, its constraints and its routing helper |
 | `tools/` | synthesis script, tool commands and notes |
 | `scripts/` | the project's own checks and the CI driver |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, design review, verification plan |
+| `signoff/` | sign-off configurations of both revisions, locked limits and open items |
+| `doc/` | specification, interface, design review, verification plan, integration notes, release note |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs on which each own check is seen to fail |
