@@ -30,7 +30,7 @@ File in either folder                           Contents
 ``bpu.gds``                                     Layout, the register files as empty cells
 ``bpu.lef``                                     Abstract, 1,579 signal pins, ``VDD`` and ``VSS``
 ``lib/bpu_SS.lib``, ``_TT``, ``_FF``            Timing models, libraries ``bpu_SS`` and so on
-``bpu.v``                                       Netlist, 25,405 cells, no supplies, fill or taps
+``bpu.v``                                       Netlist, 25,405 cells (ECO 25,416), no supplies, fill or taps
 ``bpu_power.v``                                 Netlist with supplies, fill and taps
 ``spef/bpu_SS.spef``, ``_TT``, ``_FF``          Parasitics of every net of ``bpu.v``
 ``sdc/bpu_func.sdc``, ``bpu_shift.sdc``         Constraints by mode as written, with ``bpu.sdc``
@@ -75,7 +75,7 @@ hides the sign-off installation (``make views``, ``standalone`` lines of ``check
 ``make views`` reads every view back in OpenROAD and fails when a view is missing, empty
 or inconsistent. The netlist is linked against the kit's cells and the register file,
 each SPEF is annotated onto it with no net left out, and the routed constraints are read
-onto it (worst setup slack at SS +66.2 ps on these parasitics for the base and +40.7 ps for
+onto it (worst setup slack at SS +66.2 ps on these parasitics for the base and +27.1 ps for
 the ECO, against +70.9 ps and +43.8 ps at sign-off, not judged). The abstract's signal pins and each model's pins must equal the netlist's
 ports, the supply pins must lie on M7, every routing layer must be blocked, and the
 minimum period of the models must fall from SS to FF. KLayout reads the GDS, whose top
