@@ -4,10 +4,18 @@ Hinsdale-BPU release 1.0
 Release 1.0 holds both revisions of the block ``bpu``: the base revision and the ECO revision that
 moves the refill exit to the eastern third of the south edge and tightens the redirect and prediction
 budgets to 55% and 50%. Both were rebuilt by ``make signoff`` from a clean checkout of commit
-``d5fd137`` and gave SIGNOFF PASS, and the project's own checks passed on both. The release runs,
-``signoff run signoff/bpu.toml --release`` and ``signoff run signoff/bpu_eco.toml --release`` on the same
-layouts, passed with nothing open. The figures are those of ``runs/outline_3to2.rst``, ``runs/eco.rst``
-and ``runs/signoff.csv``.
+``d5fd137`` and gave SIGNOFF PASS, and the project's own checks passed on both. The figures are those of
+``runs/outline_3to2.rst``, ``runs/eco.rst`` and ``runs/signoff.csv``, which that run wrote and commit
+``22264f4`` holds. The release runs, ``signoff run signoff/bpu.toml --release`` and ``signoff run
+signoff/bpu_eco.toml --release``, then ran in the project beside its locked limits, on layouts that the
+flow rebuilt byte for byte, and compared the lock and the recorded figures with nothing open:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed         (bpu; bpu_eco 1 of 1)
+   PASS  record       44 of 44 items passed       (each)
+   SIGNOFF PASS bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Contents
 --------

@@ -79,7 +79,7 @@ It runs the testbench in Verilator and the four-state simulator, the sign-off co
 bench, coverage and mutants checks, synthesis and placement through global placement with their checks,
 equivalence of the placed netlist with the RTL, the floorplan and scan check with its failing case, the
 sign-off command's early checks on the placed DEF, and reads the ECO's sign-off configuration with its
-lock and design checks. It took about 7 minutes on a clean clone, with other jobs running.
+lock and design checks. It took about 7 minutes on a clean clone, with other jobs running (10 passed, 0 failed).
 
 Other targets:
 
