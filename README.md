@@ -114,7 +114,7 @@ views back, KLayout merges the GDS, and Verilator runs the testbench beside the 
 | `tb/` | reference model and testbench; `tb/scan/` and `tb/reset/` for the own checks |
 | `sdc/` | constraints by mode, `func` and `shift` |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, GDS and view scripts |
-| `eco/` | the ECO script, its constraints and its routing helper |
+| `eco/` | the ECO scripts, their constraints and the clock-wiring hold and restore |
 | `tools/` | synthesis script, tool commands and notes |
 | `scripts/` | the project's own checks and the CI driver |
 | `signoff/` | sign-off configurations of both revisions, locked limits and open items |
