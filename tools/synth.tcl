@@ -20,7 +20,8 @@ set_dont_use {
 read_rtl -top $::env(SYNTH_TOP) -parameter CHECKPOINTS=$::env(CHECKPOINTS) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+# effort: medium for the 900 MHz revisions as released, high for a speed grade (tools.mk)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 write_netlist $out/bpu.v
 
 report_results > $out/results.rpt

@@ -2,7 +2,10 @@ SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
 EQUIVALENCE_TOOL := eqcheck
 
-SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH = env SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_TOOL) tools/synth.tcl
+# synthesis effort: the released revisions at the default, a speed grade at the higher one, which searches
+# longer for faster logic on the deep paths
+SYNTH_EFFORT = $(if $(GRADE),high,medium)
 PNR = $(PNR_TOOL) -exit
 EQUIVALENCE = tclsh tools/eqcheck.tcl
 
