@@ -5,7 +5,12 @@ THREADS := 8
 RTL ?= $(sort $(wildcard rtl/*.sv))
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
-FLOW ?= build/flow
+
+# speed grade: empty for the 900 MHz base, or 1ghz for the 1.0 GHz grade, which has its own settings, constraints
+# by mode and build folder
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+FLOW ?= build/flow$(GRADE_SUFFIX)
 LIB_DIR := build/flow/lib
 STAGE = env LOG_FAULTS='$(LOG_FAULTS)' tclsh flow/stage.tcl
 
@@ -21,14 +26,17 @@ SLOW_LIBS := $(patsubst asap7sc7p5t_SEQ%,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ%,$
 FAST_LIBS := $(patsubst asap7sc7p5t_SEQ%,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ%,$(call lib_names,FF)) \
   $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 
-CONFIG ?= flow/$(DESIGN)/config.tcl
+CONFIG ?= flow/$(DESIGN)$(GRADE_SUFFIX)/config.tcl
 SDC_DIR ?= sdc
-SDC_FILES := $(SDC_DIR)/$(DESIGN).sdc $(SDC_DIR)/$(DESIGN)_func.sdc
+FUNC_SDC := $(SDC_DIR)/$(DESIGN)$(GRADE_SUFFIX)_func.sdc
+SHIFT_SDC := $(SDC_DIR)/$(DESIGN)$(GRADE_SUFFIX)_shift.sdc
+SDC_FILES := $(SDC_DIR)/$(DESIGN).sdc $(SDC_DIR)/$(DESIGN)_period.sdc $(SDC_DIR)/$(DESIGN)_func.sdc \
+  $(if $(GRADE),$(FUNC_SDC))
 FLOW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
-  FLOW_LIBS="$(SLOW_LIBS)" FLOW_NETLIST=$(FLOW)/1_synth/$(DESIGN).v FLOW_SDC=$(SDC_DIR)/$(DESIGN)_func.sdc
-FLOW_SCRIPTS := flow/setup.tcl $(CONFIG) flow/checks.tcl $(SDC_FILES)
+  FLOW_LIBS="$(SLOW_LIBS)" FLOW_NETLIST=$(FLOW)/1_synth/$(DESIGN).v FLOW_SDC=$(FUNC_SDC)
+FLOW_SCRIPTS := flow/setup.tcl $(CONFIG) $(if $(GRADE),flow/$(DESIGN)/config.tcl) flow/checks.tcl $(SDC_FILES)
 
-.PHONY: eco eco_pins eco_route eco_repair eco_reroute eco_final ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case flow \
+.PHONY: estimate eco eco_pins eco_route eco_repair eco_reroute eco_final ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case flow \
   cts route gds final views views_one views_case views_gds views_sdc views_layout views_standalone \
   views_routed_func views_routed_shift views_SS views_TT views_FF
 
@@ -42,7 +50,7 @@ synth: libs
 	@$(STAGE) synth $(FLOW)/logs/1_synth.log "$(RTL) $(SYNTH_TOOL_FILES) $(SDC_FILES)" \
 	  "$(FLOW)/1_synth/$(DESIGN).v" \
 	  env SYNTH_DIR=$(FLOW)/1_synth SYNTH_TOP=$(DESIGN) CHECKPOINTS=$(CHECKPOINTS) THREADS=$(THREADS) \
-	  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_DIR)/$(DESIGN)_func.sdc $(SYNTH)
+	  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) $(SYNTH)
 
 floorplan: synth
 	@$(STAGE) floorplan $(FLOW)/logs/2_floorplan.log \
@@ -82,6 +90,8 @@ final: gds
 	  "$(FLOW)/6_final.png" \
 	  env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/6_final.def IMAGE_NAME=$(FLOW)/6_final IMAGE_WIDTH=800 IMAGE_CLOCK_ONLY=1 \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
+	@$(STAGE) image_exit $(FLOW)/logs/image_exit.log "$(FLOW)/6_final.def eco/exit_image.py" "$(FLOW)/6_final_exit.png" \
+	  python3 eco/exit_image.py $(PLATFORM)/lef $(FLOW)/6_final.def $(FLOW)/6_final_exit.png
 	@cat $(FLOW)/logs/times.log
 
 # ECO revision on the base's routed database: refill exit to the eastern third, redirect and prediction
@@ -132,15 +142,17 @@ eco: eco_final gds
 # hand-off views of one routed layout in $(FLOW), which make final or make eco builds first
 VIEWS ?= build/views
 VIEW_CORNERS := SS TT FF
-VIEW_FUNC_SDC ?= $(SDC_DIR)/$(DESIGN)_func.sdc
-VIEW_SHIFT_SDC := $(SDC_DIR)/$(DESIGN)_shift.sdc
-VIEW_SDC_FILES ?= $(SDC_FILES) $(VIEW_SHIFT_SDC)
+VIEW_FUNC_SDC ?= $(FUNC_SDC)
+VIEW_SHIFT_SDC ?= $(SHIFT_SDC)
+VIEW_SDC_FILES ?= $(SDC_FILES) $(if $(GRADE),$(SDC_DIR)/$(DESIGN)_shift.sdc) $(VIEW_SHIFT_SDC)
 view_libs = $(patsubst $(LIB_DIR)/%,$(PLATFORM)/lib/NLDM/%.gz,$(patsubst asap7sc7p5t_SEQ%,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ%, \
   $(call lib_names,$(1)))) $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 VIEW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) VIEWS_DIR=$(VIEWS)
 VIEW_MODES := func shift
 VIEW_SDC_NAMES = $(notdir $(VIEW_SDC_FILES)) $(DESIGN)_func_routed.sdc $(DESIGN)_shift_routed.sdc
-VIEW_STANDALONE = $(addprefix $(VIEWS)/standalone/,$(addsuffix .rpt,$(filter-out $(DESIGN).sdc,$(VIEW_SDC_NAMES))))
+# files that only the mode constraints source, and that are not read alone
+VIEW_SDC_PARTS := $(DESIGN).sdc $(DESIGN)_period.sdc
+VIEW_STANDALONE = $(addprefix $(VIEWS)/standalone/,$(addsuffix .rpt,$(filter-out $(VIEW_SDC_PARTS),$(VIEW_SDC_NAMES))))
 VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v \
   $(addprefix $(VIEWS)/sdc/,$(VIEW_SDC_NAMES)) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/$(DESIGN)_$(corner).lib $(VIEWS)/spef/$(DESIGN)_$(corner).spef)
@@ -189,7 +201,7 @@ view_standalone = unshare -m --propagation private sh -c "mount -t tmpfs none /o
   openroad -no_init -no_splash -threads $(THREADS) -exit flow/views_standalone.tcl"
 views_standalone: views_layout $(addprefix views_routed_,$(VIEW_MODES))
 	@mkdir -p $(VIEWS)/standalone
-	@for sdc in $(filter-out $(DESIGN).sdc,$(VIEW_SDC_NAMES)); do \
+	@for sdc in $(filter-out $(VIEW_SDC_PARTS),$(VIEW_SDC_NAMES)); do \
 	  rm -f $(VIEWS)/standalone/$$sdc.rpt; \
 	  $(call view_standalone,$(VIEWS)/sdc/$$sdc,$(VIEWS)/standalone/$$sdc.rpt) \
 	  > $(VIEWS)/logs/standalone_$$sdc.log 2>&1 || { tail -5 $(VIEWS)/logs/standalone_$$sdc.log; exit 1; }; \
@@ -197,7 +209,7 @@ views_standalone: views_layout $(addprefix views_routed_,$(VIEW_MODES))
 
 # every view read back once: the abstract, models, netlist and parasitics together, the GDS by KLayout
 view_check = env $(VIEW_ENV) VIEWS_DIR=$(1) VIEW_CORNERS="$(VIEW_CORNERS)" FLOW_LIBS="$(call view_libs,SS)" \
-  VIEW_SDC_NAMES="$(filter-out $(DESIGN).sdc,$(VIEW_SDC_NAMES))" \
+  VIEW_SDC_NAMES="$(filter-out $(VIEW_SDC_PARTS),$(VIEW_SDC_NAMES))" \
   openroad -no_init -no_splash -threads $(THREADS) -exit flow/views_check.tcl
 views_one: views_gds views_sdc views_layout $(addprefix views_routed_,$(VIEW_MODES)) $(addprefix views_,$(VIEW_CORNERS)) \
   views_standalone
@@ -208,11 +220,12 @@ views_one: views_gds views_sdc views_layout $(addprefix views_routed_,$(VIEW_MOD
 	  "$(VIEWS)/check.rpt" $(call view_check,$(VIEWS))
 	@cat $(VIEWS)/check.rpt
 
-# both revisions, the base from $(FLOW) and the ECO from $(ECO)
+# all three: the base from $(FLOW), the ECO from $(ECO) and the 1.0 GHz grade from its own build folder
 views:
 	@$(MAKE) --no-print-directory views_one
 	@$(MAKE) --no-print-directory views_one FLOW=$(ECO) VIEWS=build/views_eco \
 	  VIEW_FUNC_SDC=eco/$(DESIGN)_eco_func.sdc VIEW_SDC_FILES="eco/$(DESIGN)_eco_func.sdc $(SDC_FILES) $(VIEW_SHIFT_SDC)"
+	@$(MAKE) --no-print-directory views_one GRADE=1ghz VIEWS=build/views_1ghz
 
 # the check on views whose fast model holds the slow corner's delays, which must fail
 views_case: views_one
@@ -257,6 +270,17 @@ equivalence: place
 	  EQ_STAGES=$(FLOW)/1_synth/stages EQ_DIR=$(FLOW)/equivalence EQ_BUDGET=900 CHECKPOINTS=$(CHECKPOINTS) THREADS=$(THREADS) \
 	  $(EQUIVALENCE)
 
+# a routed layout, the base's by default, timed at this grade's functional constraints with its extracted
+# parasitics, to plan a grade before its own layout exists
+ESTIMATE_FROM ?= build/flow
+ESTIMATE_DIR := build/estimate$(GRADE_SUFFIX)
+estimate: libs
+	@$(STAGE) estimate $(ESTIMATE_DIR)/logs/estimate.log \
+	  "$(ESTIMATE_FROM)/5_route.odb $(ESTIMATE_FROM)/5_route.spef flow/estimate.tcl flow/reports.tcl $(FLOW_SCRIPTS)" \
+	  "$(ESTIMATE_DIR)/groups.rpt" env $(FLOW_ENV) $(CORNER_ENV) ESTIMATE_DB=$(ESTIMATE_FROM)/5_route.odb \
+	  ESTIMATE_SPEF=$(ESTIMATE_FROM)/5_route.spef ESTIMATE_DIR=$(ESTIMATE_DIR) $(PNR) flow/estimate.tcl
+	@cat $(ESTIMATE_DIR)/groups.rpt $(ESTIMATE_DIR)/histogram.rpt
+
 # placed design for the early sign-off run
 early_def: place
 	@$(STAGE) early_def $(FLOW)/logs/early_def.log "$(FLOW)/3_1_global.def" "$(FLOW)/$(DESIGN)_placed.def" \
@@ -265,20 +289,23 @@ early_def: place
 
 # floorplan and scan targets on the placed design
 FLOORPLAN_PLACED ?= $(FLOW)/3_1_global.def
-FLOORPLAN_CHECK = env FLOORPLAN_SETTINGS=$(CONFIG) FLOORPLAN_DEF=$(FLOW)/2_floorplan.def \
+# the refill exit's third: western in the base, eastern in the 1.0 GHz grade, as the interface has it
+FLOORPLAN_EXIT := $(if $(GRADE),east,west)
+FLOORPLAN_CASE := $(if $(GRADE),tests/cases/refill_out_west.tcl,tests/cases/refill_out_east.tcl)
+FLOORPLAN_CHECK = env FLOORPLAN_SETTINGS=$(CONFIG) FLOORPLAN_DEF=$(FLOW)/2_floorplan.def FLOORPLAN_EXIT=$(FLOORPLAN_EXIT) \
   PLACED_DEF=$(FLOORPLAN_PLACED) SCAN_CHAINS=$(FLOW)/scan_chains.txt \
   openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 check_floorplan: place
 	@$(FLOORPLAN_CHECK) 2>&1 | grep -v '^\[INFO ODB\|^OpenROAD\|^Features\|license'; exit $${PIPESTATUS[0]}
 
-# the same check on a refill exit moved to the eastern third, which must fail
+# the same check on a refill exit moved to the other third, which must fail
 check_floorplan_case: place
-	@if FLOORPLAN_CHANGES=tests/cases/refill_out_east.tcl $(FLOORPLAN_CHECK) > $(FLOW)/logs/check_floorplan_case.log 2>&1; then \
-	  echo "check_floorplan_case: the check passed a refill exit in the eastern third"; exit 1; \
+	@if FLOORPLAN_CHANGES=$(FLOORPLAN_CASE) $(FLOORPLAN_CHECK) > $(FLOW)/logs/check_floorplan_case.log 2>&1; then \
+	  echo "check_floorplan_case: the check passed a refill exit outside the $(FLOORPLAN_EXIT)ern third"; exit 1; \
 	fi
 	@grep '^FAIL' $(FLOW)/logs/check_floorplan_case.log
 	@grep -q '^FAIL refill_out_order' $(FLOW)/logs/check_floorplan_case.log
-	@echo "check_floorplan_case: failed on the refill exit, as it must"
+	@echo "check_floorplan_case: failed on the refill exit outside the $(FLOORPLAN_EXIT)ern third, as it must"
 
 # testbench runs of design.json, in Verilator and in the four-state simulator
 bench:
@@ -292,19 +319,41 @@ ci:
 	@bash scripts/ci.sh
 include scripts/checks.mk
 
-# both revisions from a clean checkout to GDS, then the whole sign-off run and the project's own checks on each
+# all three from a clean checkout to GDS (the base, the ECO revision and the 1.0 GHz grade), then the whole
+# sign-off run and the project's own checks on each; the three sign-off runs share the machine's cores
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_ECO_OUT := build/signoff/$(DESIGN)_eco
+SIGNOFF_GRADE := 1ghz
+SIGNOFF_GRADE_FLOW := build/flow_$(SIGNOFF_GRADE)
+SIGNOFF_GRADE_OUT := build/signoff/$(DESIGN)_$(SIGNOFF_GRADE)
+SIGNOFF_JOBS := 5
 signoff_checks = $(MAKE) --no-print-directory -k checks FLOW=$(1) CHECK_DIR=$(3) FINAL_NETLIST=$(2)/layout/final.v \
-  CLOCK_SPEF_SS=$(2)/parasitics/SS.spef CLOCK_SPEF_TT=$(2)/parasitics/TT.spef CLOCK_SPEF_FF=$(2)/parasitics/FF.spef
+  CLOCK_SPEF_SS=$(2)/parasitics/SS.spef CLOCK_SPEF_TT=$(2)/parasitics/TT.spef CLOCK_SPEF_FF=$(2)/parasitics/FF.spef $(4)
+# the floorplan and scan check on the legal placement, with the exit's third of the revision
+floorplan_checks = $(MAKE) --no-print-directory check_floorplan FLOW=$(1) FLOORPLAN_PLACED=$(1)/3_3_detail.def $(2)
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(2) $(SIGNOFF_FLAGS) > $(2).log 2>&1
 signoff:
-	rm -rf $(FLOW) $(ECO)
+	rm -rf $(FLOW) $(ECO) $(SIGNOFF_GRADE_FLOW)
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory final GRADE=$(SIGNOFF_GRADE)
+	@mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j 8 --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(call signoff_checks,$(FLOW),$(SIGNOFF_OUT),build/checks) || status=1; \
-	$(call signoff_checks,$(ECO),$(SIGNOFF_ECO_OUT),build/checks_eco) || status=1; \
+	($(call signoff_run,$(DESIGN),$(SIGNOFF_OUT))) & base=$$!; \
+	($(call signoff_run,$(DESIGN)_eco,$(SIGNOFF_ECO_OUT))) & eco=$$!; \
+	($(call signoff_run,$(DESIGN)_$(SIGNOFF_GRADE),$(SIGNOFF_GRADE_OUT))) & grade=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; \
+	for out in $(SIGNOFF_OUT) $(SIGNOFF_ECO_OUT) $(SIGNOFF_GRADE_OUT); do \
+	  echo "== $$out"; grep -E '^ *(PASS|FAIL|N/A|SIGNOFF)' $$out.log; \
+	done; \
+	($(call signoff_checks,$(FLOW),$(SIGNOFF_OUT),build/checks) && $(call floorplan_checks,$(FLOW))) \
+	  > build/checks.log 2>&1 & base=$$!; \
+	($(call signoff_checks,$(ECO),$(SIGNOFF_ECO_OUT),build/checks_eco) > build/checks_eco.log 2>&1) & eco=$$!; \
+	($(call signoff_checks,$(SIGNOFF_GRADE_FLOW),$(SIGNOFF_GRADE_OUT),build/checks_$(SIGNOFF_GRADE),GRADE=$(SIGNOFF_GRADE)) && \
+	  $(call floorplan_checks,$(SIGNOFF_GRADE_FLOW),GRADE=$(SIGNOFF_GRADE))) > build/checks_$(SIGNOFF_GRADE).log 2>&1 & grade=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; \
+	for log in build/checks.log build/checks_eco.log build/checks_$(SIGNOFF_GRADE).log; do \
+	  echo "== $$log"; grep -E '^(PASS|FAIL|ok|info) ' $$log; \
+	done; \
 	$(MAKE) --no-print-directory eco_checks BASE_DEF=$(FLOW)/6_final.def ECO_DEF=$(ECO)/6_final.def || status=1; \
 	exit $$status

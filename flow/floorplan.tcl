@@ -28,13 +28,23 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 # The core then takes whole rows, rounded down so that the die stays within that area, the die width is
 # aspect x die height on the database grid, and the core width whole sites inside it. What the site grid
 # leaves over lies at the core's east edge; it is printed as the residual.
+# A configuration that gives die_size takes that die as it is, so that a later grade keeps an earlier outline.
 set m2 [expr {2 * $core_margin}]
-set b [expr {($aspect + 1) * $m2}]
-set die_estimate [expr {($b + sqrt($b * $b - 4 * $aspect * ($m2 * $m2 - $core_area))) / (2 * $aspect)}]
-set rows [expr {int(floor(($die_estimate - $m2) / $row_height + 1e-9))}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + $m2}]
-set die_width [expr {round($aspect * $die_height * $dbu) / double($dbu)}]
+if {[info exists die_size]} {
+  lassign $die_size die_width die_height
+  set rows [expr {int(floor(($die_height - $m2) / $row_height + 1e-9))}]
+  set core_height [expr {$rows * $row_height}]
+  if {abs($core_height + $m2 - $die_height) > 0.5 / $dbu} {
+    error [format "outline: a die %.3f um high holds no whole rows inside its margin" $die_height]
+  }
+} else {
+  set b [expr {($aspect + 1) * $m2}]
+  set die_estimate [expr {($b + sqrt($b * $b - 4 * $aspect * ($m2 * $m2 - $core_area))) / (2 * $aspect)}]
+  set rows [expr {int(floor(($die_estimate - $m2) / $row_height + 1e-9))}]
+  set core_height [expr {$rows * $row_height}]
+  set die_height [expr {$core_height + $m2}]
+  set die_width [expr {round($aspect * $die_height * $dbu) / double($dbu)}]
+}
 set sites [expr {int(floor(($die_width - $m2) / $site_width + 1e-9))}]
 set core_width [expr {$sites * $site_width}]
 set residual [expr {$die_width - $m2 - $core_width}]

@@ -35,7 +35,12 @@ proc place_bus {bus width edge left right} {
   }
 }
 place_bus refill_in 552 top [expr {$die_width / 3}] [expr {2 * $die_width / 3}]
-place_bus refill_out 552 bottom [expr {$core_margin + 1}] [expr {$die_width / 3}]
+# the exit in the western third, or in the eastern third where the configuration says so
+if {[info exists refill_exit] && $refill_exit eq "east"} {
+  place_bus refill_out 552 bottom [expr {2 * $die_width / 3}] [expr {$die_width - $core_margin - 1}]
+} else {
+  place_bus refill_out 552 bottom [expr {$core_margin + 1}] [expr {$die_width / 3}]
+}
 
 # clock and reset at the middle of the west edge
 place_pin -pin_name clk -layer M4 -location [list 0 $middle] -force_to_die_boundary

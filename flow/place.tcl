@@ -27,15 +27,28 @@ set band_bottom [expr {$band_bottom + $halo}]
 set band_top [expr {$band_top - $halo}]
 
 # refill stages
-# The second stage stands midway between the western and eastern thirds of the south edge, so that the exit can
-# move to the eastern third without moving the stage. The boxes are fences: the placer keeps every other cell out.
+# In the base, the second stage stands midway between the western and eastern thirds of the south edge, so that
+# the exit can move to the eastern third without moving the stage. The boxes are fences: the placer keeps every
+# other cell out.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set die [$block getDieArea]
-set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 set half_width [expr {round($refill_stage_width * $dbu / 2)}]
 set height [expr {round($refill_stage_height * $dbu / $row_height) * $row_height}]
+# A stage whose entry ends in 'exit' stands centred over the pins that it drives instead, within the core.
 foreach stage $refill_stages {
-  lassign $stage pattern side ports
+  lassign $stage pattern side ports where
+  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  if {$where eq "exit"} {
+    set xs {}
+    foreach bterm [$block getBTerms] {
+      if {[string match $ports [$bterm getName]]} {
+        lappend xs [lindex [$bterm getFirstPinLocation] 1]
+      }
+    }
+    if {![llength $xs]} { error "no port matches $ports" }
+    set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set centre [expr {max([$core xMin] + $half_width, min([$core xMax] - $half_width, $centre))}]
+  }
   if {$side eq "top"} {
     set top [expr {$band_top - ($band_top - [$core yMin]) % $row_height}]
     set bottom [expr {$top - $height}]

@@ -12,10 +12,15 @@ proc stop {message} {
   exit 1
 }
 
-foreach name {FLOORPLAN_SETTINGS FLOORPLAN_DEF PLACED_DEF SCAN_CHAINS} {
+foreach name {FLOORPLAN_SETTINGS FLOORPLAN_DEF PLACED_DEF SCAN_CHAINS FLOORPLAN_EXIT} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
-    stop "$name is not given or not readable"
+    if {$name ne "FLOORPLAN_EXIT"} { stop "$name is not given or not readable" }
   }
+}
+# the third of the south edge that the refill exit must take: the base's western, or the eastern of the ECO
+# revision's final interface
+if {![info exists ::env(FLOORPLAN_EXIT)] || $::env(FLOORPLAN_EXIT) ni {west east}} {
+  stop "FLOORPLAN_EXIT is not given as west or east"
 }
 
 # settings, each of which the checks need
@@ -272,8 +277,13 @@ proc check_bus {bus width first last} {
 }
 set faults [check_bus refill_in 552 [expr {1 / 3.0}] [expr {2 / 3.0}]]
 result refill_in_order [expr {![llength $faults]}] "[llength $faults] faults [lrange $faults 0 1], wanted north middle third"
-set faults [check_bus refill_out 552 0.0 [expr {1 / 3.0}]]
-result refill_out_order [expr {![llength $faults]}] "[llength $faults] faults [lrange $faults 0 1], wanted south western third"
+if {$::env(FLOORPLAN_EXIT) eq "east"} {
+  set faults [check_bus refill_out 552 [expr {2 / 3.0}] 1.0]
+} else {
+  set faults [check_bus refill_out 552 0.0 [expr {1 / 3.0}]]
+}
+result refill_out_order [expr {![llength $faults]}] \
+  "[llength $faults] faults [lrange $faults 0 1], wanted south $::env(FLOORPLAN_EXIT)ern third"
 
 # scan chains traced through the placed netlist, from scan_in to scan_out
 proc clock_root {inst} {

@@ -39,6 +39,8 @@ ASPECT_RESIDUAL_UM = 0.002
 # the same target and tolerance as the floorplan check
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.005
+# a die given by --die: equal to the database unit, with 1 nm allowed
+DIE_TOLERANCE_UM = 0.001
 TAP = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -89,6 +91,9 @@ def main():
     parser.add_argument("def_file", help="final layout")
     parser.add_argument("start_def", help="floorplan, before scan, taps and repair add cells")
     parser.add_argument("lefs", nargs="+")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="a die that the layout must equal, in um, for a grade that keeps an earlier outline; "
+                             "starting utilization is then reported against the target, not judged")
     arguments = parser.parse_args()
     try:
         sizes, site_height = read_sizes(arguments.lefs)
@@ -113,6 +118,12 @@ def main():
     failures += not ok
     print(f"{'PASS' if ok else 'FAIL'} long_side                     "
           f"{'east-west' if ok else 'north-south'}: width {width:.3f} um, height {height:.3f} um")
+    if arguments.die:
+        want_width, want_height = arguments.die
+        ok = abs(width - want_width) <= DIE_TOLERANCE_UM and abs(height - want_height) <= DIE_TOLERANCE_UM
+        failures += not ok
+        print(f"{'PASS' if ok else 'FAIL'} same_die                      die {width:.3f} x {height:.3f} um against "
+              f"{want_width:.3f} x {want_height:.3f} um (allowed {DIE_TOLERANCE_UM * 1000:.0f} nm a side)")
     if start["die"] != final["die"] or start["core"] != final["core"]:
         failures += 1
         print(f"FAIL same_outline                  floorplan die {start['die']} core {start['core']} against final "
@@ -120,8 +131,12 @@ def main():
     start_area = start["core"][0] * start["core"][1]
     utilization = (start["cells"][1] + start["macros"][1]) / start_area
     ok = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE
-    failures += not ok
-    print(f"{'PASS' if ok else 'FAIL'} starting_utilization          {100 * utilization:.2f}% of the core "
+    if arguments.die:
+        verdict = "info"
+    else:
+        failures += not ok
+        verdict = "PASS" if ok else "FAIL"
+    print(f"{verdict:<4} starting_utilization          {100 * utilization:.2f}% of the core "
           f"(target {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.1f} points): "
           f"{start['cells'][0]} cells {start['cells'][1]:.1f} um2 without taps, "
           f"{start['macros'][0]} macros {start['macros'][1]:.1f} um2")

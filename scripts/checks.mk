@@ -10,7 +10,7 @@ FINAL_NETLIST ?= $(FLOW)/5_route.v
 FINAL_DEF ?= $(FLOW)/6_final.def
 SCAN_RECORD ?= $(FLOW)/scan_chains.txt
 CLOCK_DEF ?= $(FINAL_DEF)
-CLOCK_SDC ?= $(SDC_DIR)/$(DESIGN)_func.sdc
+CLOCK_SDC ?= $(FUNC_SDC)
 CLOCK_SPEF ?= $(FLOW)/5_route.spef
 CLOCK_SPEF_SS ?= $(CLOCK_SPEF)
 CLOCK_SPEF_TT ?= $(CLOCK_SPEF)
@@ -130,10 +130,13 @@ check_clocks_case:
 	@grep -q '^FAIL SS_clk_macro_spread' $(CHECK_DIR)/clocks/case_late.log
 	@echo "check_clocks_case: failed without a tree and on a late macro clock pin, as it must"
 
-# die aspect and side of the final layout, starting utilization at the floorplan
+# die aspect and side of the final layout, starting utilization at the floorplan; a grade keeps release 1.0's die
+# (166.05 x 110.70 um) and has its starting utilization reported against the target
 START_DEF ?= $(FLOW)/2_floorplan.def
+RELEASE_1_0_DIE := 166.05 110.70
+OUTLINE_OPTIONS := $(if $(GRADE),--die $(RELEASE_1_0_DIE))
 check_outline:
-	@python3 scripts/check_outline.py $(FINAL_DEF) $(START_DEF) $(CHECK_LEFS)
+	@python3 scripts/check_outline.py $(FINAL_DEF) $(START_DEF) $(CHECK_LEFS) $(OUTLINE_OPTIONS)
 
 check_outline_case:
 	@mkdir -p $(CHECK_DIR)
@@ -145,10 +148,15 @@ check_outline_case:
 	@if [ "$$(grep -c '^FAIL' $(CHECK_DIR)/outline_case.log)" != 1 ]; then \
 	  echo "check_outline_case: the 1.48:1 case failed on more than its aspect"; exit 1; \
 	fi
+	@if python3 scripts/check_outline.py tests/cases/outline_3to2_small.def tests/cases/outline_3to2_small.def $(CHECK_LEFS) \
+	  --die $(RELEASE_1_0_DIE) > $(CHECK_DIR)/outline_case_die.log; then \
+	  echo "check_outline_case: the check passed a 3:2 die other than release 1.0's"; exit 1; \
+	fi
+	@grep '^FAIL same_die' $(CHECK_DIR)/outline_case_die.log
 	@if python3 scripts/check_outline.py tests/cases/outline_no_rows.def tests/cases/outline_no_rows.def $(CHECK_LEFS); then \
 	  echo "check_outline_case: the check passed a layout without rows"; exit 1; \
 	fi
 	@if python3 scripts/check_outline.py $(CHECK_DIR)/missing.def $(START_DEF) $(CHECK_LEFS); then \
 	  echo "check_outline_case: the check passed a missing layout"; exit 1; \
 	fi
-	@echo "check_outline_case: failed on a 1.48:1 die, without rows and without a layout, as it must"
+	@echo "check_outline_case: failed on a 1.48:1 die, on a 3:2 die other than release 1.0's, without rows and without a layout, as it must"

@@ -42,6 +42,12 @@ step signoff_early signoff run signoff/bpu.toml --early build/flow/bpu_placed.de
 step eco_validate signoff validate signoff/bpu_eco.toml
 step eco_signoff_design signoff run signoff/bpu_eco.toml --only lock,design -j 2 --out "$out/eco_design"
 
+# the 1.0 GHz grade: its configuration, lock and design checks, and its placed floorplan with the eastern exit
+step grade_validate signoff validate signoff/bpu_1ghz.toml
+step grade_signoff_design signoff run signoff/bpu_1ghz.toml --only lock,design -j 2 --out "$out/grade_design"
+step grade_check_floorplan make --no-print-directory check_floorplan GRADE=1ghz
+step grade_check_floorplan_case make --no-print-directory check_floorplan_case GRADE=1ghz
+
 start=$SECONDS
 if wait "$function_job"; then
   passed=$((passed + 1))

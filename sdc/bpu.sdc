@@ -6,10 +6,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # crossings between clk and ring_clk
 # The clocks are asynchronous and every crossing lands in a two-flop synchronizer or in a word held by a
-# toggle handshake, so only the skew between bits matters: it is held under one core cycle.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# toggle handshake, so only the skew between bits matters: it is held under one functional core cycle, in
+# both modes and at every speed grade.
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same bound from the ring back to the core
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # asynchronous clocks have no hold relation; the synchronizers take metastability
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same from the ring back to the core

@@ -1,0 +1,14 @@
+# 1.0 GHz speed grade: the base's settings, except where the grade differs
+source [file join [file dirname [info script]] .. bpu config.tcl]
+
+# outline of release 1.0, so that a top can take the grade in the same place; the starting utilization follows
+# from the grade's synthesized area and is printed by the floorplan
+set die_size {166.05 110.70}
+
+# refill exit in the eastern third of the south edge, in the L2's bit order, from the floorplan on
+set refill_exit east
+
+# The second refill stage, which drives the exit, stands right above it, so that its 552 wires drop straight
+# over the south macro row on the vertical layers. The 552-bit jog east is made between the stages, in the
+# middle band, where the horizontal layers are free; over the macro row only M6 runs east-west.
+set refill_stages {{u_refill_first.* top {}} {u_refill_second.* bottom refill_out* exit}}

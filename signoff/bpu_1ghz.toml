@@ -1,0 +1,50 @@
+# 1.0 GHz speed grade: the same RTL laid out fresh at a core period of 1.000 ns, on the ECO revision's final
+# interface and release 1.0's outline
+include = "signoff/bpu_1ghz.limits.toml"
+design = "design_1ghz.json"
+
+[vars]
+flow = "build/flow_1ghz"
+
+[files]
+synth = "$flow/1_synth/bpu.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/bpu_1ghz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/bpu_1ghz_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched into eight chains after the floorplan"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_request", "u_ring.config_ack", "u_ring.snapshot_request", "u_ring.snapshot_ack"]
+reason = "toggles of the configuration and counter handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_word", "u_ring.snapshot_word"]
+reason = "words that their handshake holds still while the other side loads them, on a synchronized toggle"
+
+[[allow]]
+what = "unread_input"
+names = ["fetch_pc[0]", "fetch_pc[1]", "redirect_pc[0]", "redirect_pc[1]", "retire_pc[0]", "retire_pc[1]",
+         "retire_target[0]", "retire_target[1]", "retire_pc[20]", "retire_pc[21]", "retire_pc[22]", "retire_pc[23]",
+         "retire_pc[24]", "retire_pc[25]", "retire_pc[26]", "retire_pc[27]", "retire_pc[28]", "retire_pc[29]",
+         "retire_pc[30]", "retire_pc[31]", "retire_pc[32]", "retire_pc[33]", "retire_pc[34]", "retire_pc[35]",
+         "retire_pc[36]", "retire_pc[37]", "retire_pc[38]", "retire_pc[39]", "retire_pc[40]", "retire_pc[41]",
+         "retire_pc[42]", "retire_pc[43]", "retire_pc[44]", "retire_pc[45]", "retire_pc[46]", "retire_pc[47]"]
+reason = "instructions are 4-byte aligned, so PC bits 1:0 carry nothing, and an update indexes and tags its entries with retire_pc[19:2] alone; the ports keep the full 48-bit addresses of the interface"
