@@ -12,3 +12,11 @@ set refill_exit east
 # over the south macro row on the vertical layers. The 552-bit jog east is made between the stages, in the
 # middle band, where the horizontal layers are free; over the macro row only M6 runs east-west.
 set refill_stages {{u_refill_first.* top {}} {u_refill_second.* bottom refill_out* exit}}
+
+# hold repair margin at both corners, in ps, as the base has it, on the flow's own parasitics; sign-off reads
+# hold a few ps below it at FF. HOLD_MARGIN in the environment replaces it, to price the margin in buffers
+# (runs/grade_1ghz.rst).
+set hold_margin 10
+if {[info exists ::env(HOLD_MARGIN)]} {
+  set hold_margin $::env(HOLD_MARGIN)
+}
