@@ -34,7 +34,7 @@ SDC_FILES := $(SDC_DIR)/$(DESIGN).sdc $(SDC_DIR)/$(DESIGN)_period.sdc $(SDC_DIR)
   $(if $(GRADE),$(FUNC_SDC))
 FLOW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
   FLOW_LIBS="$(SLOW_LIBS)" FLOW_NETLIST=$(FLOW)/1_synth/$(DESIGN).v FLOW_SDC=$(FUNC_SDC)
-FLOW_SCRIPTS := flow/setup.tcl $(CONFIG) $(if $(GRADE),flow/$(DESIGN)/config.tcl) flow/checks.tcl $(SDC_FILES)
+FLOW_SCRIPTS := flow/setup.tcl $(CONFIG) $(if $(GRADE),flow/$(DESIGN)/config.tcl $(wildcard $(dir $(CONFIG))pin_plan.tcl)) flow/checks.tcl $(SDC_FILES)
 
 .PHONY: estimate eco eco_pins eco_route eco_repair eco_reroute eco_final ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case flow \
   cts route gds final views views_one views_case views_gds views_sdc views_layout views_standalone \
@@ -276,10 +276,10 @@ ESTIMATE_FROM ?= build/flow
 ESTIMATE_DIR := build/estimate$(GRADE_SUFFIX)
 estimate: libs
 	@$(STAGE) estimate $(ESTIMATE_DIR)/logs/estimate.log \
-	  "$(ESTIMATE_FROM)/5_route.odb $(ESTIMATE_FROM)/5_route.spef flow/estimate.tcl flow/reports.tcl $(FLOW_SCRIPTS)" \
+	  "$(ESTIMATE_FROM)/5_route.odb $(ESTIMATE_FROM)/5_route.spef flow/estimate.tcl flow/reports.tcl eco/reports.tcl $(FLOW_SCRIPTS)" \
 	  "$(ESTIMATE_DIR)/groups.rpt" env $(FLOW_ENV) $(CORNER_ENV) ESTIMATE_DB=$(ESTIMATE_FROM)/5_route.odb \
 	  ESTIMATE_SPEF=$(ESTIMATE_FROM)/5_route.spef ESTIMATE_DIR=$(ESTIMATE_DIR) $(PNR) flow/estimate.tcl
-	@cat $(ESTIMATE_DIR)/groups.rpt $(ESTIMATE_DIR)/histogram.rpt
+	@cat $(ESTIMATE_DIR)/groups.rpt $(ESTIMATE_DIR)/ports.rpt $(ESTIMATE_DIR)/histogram.rpt
 
 # placed design for the early sign-off run
 early_def: place

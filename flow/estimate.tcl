@@ -2,6 +2,7 @@
 # slack by path group and the worst paths. Used to plan a grade before its own layout exists.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] .. eco reports.tcl]
 read_db $::env(ESTIMATE_DB)
 set ::clock_tree_built 1
 read_constraints
@@ -9,6 +10,8 @@ read_spef $::env(ESTIMATE_SPEF)
 set out $::env(ESTIMATE_DIR)
 file mkdir $out
 report_groups $out/groups.rpt
+# the ports that the final interface changes: redirect inputs, prediction outputs and the refill exit
+report_eco_paths $out/ports.rpt
 
 # endpoints by setup slack at the slow corner, in 25 ps bins below 100 ps
 set channel [open $out/histogram.rpt w]

@@ -1,3 +1,29 @@
+# A configuration that names a pin plan takes every signal pin from it, layer, box and status as they stand
+# there (scripts/pin_plan.py), so that a grade keeps another layout's pins; the rest of this file then does
+# not run.
+if {[info exists pin_plan_file]} {
+  source [file join [file dirname $::env(DESIGN_CONFIG)] $pin_plan_file]
+  set plan_block [ord::get_db_block]
+  set planned 0
+  foreach entry $pin_plan {
+    lassign $entry name layer x0 y0 x1 y1 status
+    set bterm [$plan_block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pin plan: the netlist has no port $name" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    # the database's name for a DEF pin that is FIXED is FIRM
+    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+    incr planned
+  }
+  foreach bterm [$plan_block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} { error "pin plan: port [$bterm getName] is not in the plan" }
+  }
+  puts "pins: $planned from the plan $pin_plan_file"
+  return
+}
+
 set band_bottom [expr {$core_margin + $macro_height}]
 set band_top [expr {$core_margin + $core_height - $macro_height}]
 set middle [expr {$die_height / 2}]

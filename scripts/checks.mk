@@ -19,11 +19,13 @@ CHECK_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121
 MACRO_MODEL := sim/fakeregfile_128x64.v
 
 .PHONY: checks check_cases check_scan check_scan_case check_reset check_reset_case check_slvt check_slvt_case \
-  check_clocks check_clocks_case check_outline check_outline_case
+  check_clocks check_clocks_case check_outline check_outline_case \
+  check_pins check_pins_case
 
-checks: check_scan check_reset check_slvt check_clocks check_outline
+checks: check_scan check_reset check_slvt check_clocks check_outline $(if $(GRADE),check_pins)
 
-check_cases: check_scan_case check_reset_case check_slvt_case check_clocks_case check_outline_case eco_check_cases
+check_cases: check_scan_case check_reset_case check_slvt_case check_clocks_case check_outline_case eco_check_cases \
+  check_pins_case
 
 # cell models: the kit's behavioural cells for four states, and functions read from Liberty for Verilator,
 # which takes no table primitives; the clock gate has no function in Liberty and comes from sim/
@@ -160,3 +162,20 @@ check_outline_case:
 	  echo "check_outline_case: the check passed a missing layout"; exit 1; \
 	fi
 	@echo "check_outline_case: failed on a 1.48:1 die, on a 3:2 die other than release 1.0's, without rows and without a layout, as it must"
+
+# a grade's signal pins against the ECO revision's, layer and box, so that a top takes it in the same place
+PINS_REFERENCE ?= build/eco/6_final.def
+check_pins:
+	@python3 scripts/check_pins.py $(PINS_REFERENCE) $(FINAL_DEF)
+
+# the base's pins, whose refill exit lies in the western third, and a missing layout; both must fail
+check_pins_case:
+	@mkdir -p $(CHECK_DIR)
+	@if python3 scripts/check_pins.py $(PINS_REFERENCE) build/flow/6_final.def > $(CHECK_DIR)/pins_case.log; then \
+	  cat $(CHECK_DIR)/pins_case.log; echo "check_pins_case: the check passed the base's pins"; exit 1; \
+	fi
+	@grep -q '^FAIL pins_equal .* 552 on another layer or box' $(CHECK_DIR)/pins_case.log
+	@if python3 scripts/check_pins.py $(PINS_REFERENCE) $(CHECK_DIR)/missing.def > $(CHECK_DIR)/pins_case_missing.log; then \
+	  echo "check_pins_case: the check passed a missing layout"; exit 1; \
+	fi
+	@echo "check_pins_case: failed on the base's refill exit and on a missing layout, as it must"

@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] .. bpu config.tcl]
 # from the grade's synthesized area and is printed by the floorplan
 set die_size {166.05 110.70}
 
-# refill exit in the eastern third of the south edge, in the L2's bit order, from the floorplan on
+# refill exit in the eastern third of the south edge, in the L2's bit order, from the floorplan on; the pins
+# themselves come from the pin plan below
 set refill_exit east
 
 # The second refill stage, which drives the exit, stands right above it, so that its 552 wires drop straight
@@ -20,3 +21,7 @@ set hold_margin 10
 if {[info exists ::env(HOLD_MARGIN)]} {
   set hold_margin $::env(HOLD_MARGIN)
 }
+
+# every signal pin where the ECO revision of release 1.0 has it: the exit in the eastern third in the L2's bit
+# order, every other pin where the base has it, so that a top takes the grade in the same place
+set pin_plan_file pin_plan.tcl
