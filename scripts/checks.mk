@@ -85,6 +85,7 @@ check_reset: $(CHECK_DIR)/cells/kit_cells.v
 
 # the core reset left unapplied, which must fail
 check_reset_case:
+	@mkdir -p $(CHECK_DIR)/reset
 	@rm -f $(CHECK_DIR)/reset/case.log
 	@if ($(call reset_run,case,$(RESET_RTL_FILES),$(RESET_CASE_OPTIONS))) > $(CHECK_DIR)/reset/case.result; then \
 	  cat $(CHECK_DIR)/reset/case.result; echo "check_reset_case: the check passed an unapplied reset"; exit 1; \
