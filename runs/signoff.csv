@@ -41,6 +41,48 @@ bpu,setup_slack_ns,0.070942
 bpu,synth_cells,17738
 bpu,timed_endpoints,42102
 bpu,wire_length_um,334343
+bpu_1ghz,bench_alternating_bypasses,0
+bpu_1ghz,bench_alternating_predictions,190
+bpu_1ghz,bench_brt_hit_rate_pct,51
+bpu_1ghz,bench_brt_hit_rate_thread0_pct,82.2
+bpu_1ghz,bench_brt_hit_rate_thread1_pct,81
+bpu_1ghz,bench_bypasses,5156
+bpu_1ghz,bench_collisions_brt,22
+bpu_1ghz,bench_collisions_lht,55
+bpu_1ghz,bench_collisions_pht,17
+bpu_1ghz,bench_cycles,4707
+bpu_1ghz,bench_loop_bypasses,0
+bpu_1ghz,bench_loop_lookups_after_exit,1130
+bpu_1ghz,bench_mispredicted_blocks,329
+bpu_1ghz,bench_ordering_errors,9
+bpu_1ghz,bench_pht_update_index_checks,1677
+bpu_1ghz,bench_pht_updates_observed,2151
+bpu_1ghz,bench_prediction_rate_pct,100
+bpu_1ghz,bench_predictions,4207
+bpu_1ghz,bench_redirect_latency_max_cycles,5
+bpu_1ghz,bench_redirects,329
+bpu_1ghz,bench_redirects_timed,416
+bpu_1ghz,bench_retires,2828
+bpu_1ghz,bench_ring_packets,225
+bpu_1ghz,bench_ring_packets_lost_at_reset,2
+bpu_1ghz,bench_sensitive_bypass_off,40
+bpu_1ghz,bench_sensitive_threshold_0,12
+bpu_1ghz,bench_sensitive_threshold_1,4
+bpu_1ghz,bench_sensitive_threshold_3,13
+bpu_1ghz,bench_stress_errors,3010
+bpu_1ghz,cell_area_um2,4916.58
+bpu_1ghz,core_area_um2,17204.8
+bpu_1ghz,die_area_um2,18381.7
+bpu_1ghz,excepted_endpoints,464
+bpu_1ghz,exceptions,6
+bpu_1ghz,hold_slack_ns,0.007251
+bpu_1ghz,max_delays_ns,1
+bpu_1ghz,period_ns,1
+bpu_1ghz,power_mw,153.213
+bpu_1ghz,setup_slack_ns,0.068091
+bpu_1ghz,synth_cells,17761
+bpu_1ghz,timed_endpoints,42102
+bpu_1ghz,wire_length_um,335572
 bpu_eco,bench_alternating_bypasses,0
 bpu_eco,bench_alternating_predictions,194
 bpu_eco,bench_brt_hit_rate_pct,56.6
