@@ -6,21 +6,30 @@ The block ``bpu`` is one flat level in ASAP7, 166.05 x 110.70 um, with 20
 pins on M7, and it uses every layer from M1 to M7 over its whole outline. Its ports and
 their behaviour are given in the interface specification.
 
-Two revisions ship. The base revision has the base port budgets and the refill exit in the
-western third of the south edge. The ECO revision is the base's routed layout with the
-redirect and prediction budgets tightened to 55% and 50% and the ``refill_out`` pins moved
-to the eastern third of the south edge. Its netlist differs from the base's only in the
-sizes of four cells. Both have the same outline, the same clock tree, the same register
-files in the same places and the same ports, so a top can take either with the same
-floorplan except for the refill exit.
+Two revisions ship at 900 MHz. The base revision has the base port budgets and the refill
+exit in the western third of the south edge. The ECO revision is the base's routed layout
+with the redirect and prediction budgets tightened to 55% and 50% and the ``refill_out``
+pins moved to the eastern third of the south edge. Its netlist differs from the base's in
+32 cells: 11 buffers added and 21 cells resized, none of them on the clock tree (``make
+eco_checks`` and the sign-off command's ``frozen`` check, ``runs/eco.rst``). Both have the
+same outline, the same clock tree, the same register files in the same places and the same
+ports, so a top can take either with the same floorplan except for the refill exit.
+
+The 1.0 GHz grade ``bpu_1ghz`` is the same RTL laid out anew at a core period of 1.000 ns
+(``runs/grade_1ghz.rst``). It has the ECO revision's interface, budgets and pins, every pin
+on the same layer with the same box, and release 1.0's outline, so a top takes it in the
+place of the ECO revision. Its netlist, placement and clock tree are its own. It is not
+signed off: one requirement of the locked testbench fails at 1.000 ns (``tb/pending``),
+while every layout, timing, power and drop check of the sign-off command passes.
 
 Views
 -----
 
-``make views`` writes the hand-off views of both revisions: the base's routed layout in
-``build/flow/`` into ``build/views/``, and the ECO's in ``build/eco/`` into
-``build/views_eco/``. It runs after ``make final`` and ``make eco``, and each step reruns only
-when its inputs change. The router writes the abstract, the netlists, the parasitics, the
+``make views`` writes the hand-off views of all three: the base's routed layout in
+``build/flow/`` into ``build/views/``, the ECO's in ``build/eco/`` into
+``build/views_eco/``, and the 1.0 GHz grade's in ``build/flow_1ghz/`` into
+``build/views_1ghz/``. It runs after ``make final``, ``make eco`` and ``make final GRADE=1ghz``,
+and each step reruns only when its inputs change. The router writes the abstract, the netlists, the parasitics, the
 timing models and the constraints after the tree from the routed database, and the GDS is the
 final layout as the flow wrote it.
 
@@ -30,11 +39,13 @@ File in either folder                           Contents
 ``bpu.gds``                                     Layout, the register files as empty cells
 ``bpu.lef``                                     Abstract, 1,579 signal pins, ``VDD`` and ``VSS``
 ``lib/bpu_SS.lib``, ``_TT``, ``_FF``            Timing models, libraries ``bpu_SS`` and so on
-``bpu.v``                                       Netlist, 25,405 cells (ECO 25,416), no supplies, fill or taps
+``bpu.v``                                       Netlist, 25,405 cells (ECO 25,416, grade 25,319), no supplies, fill or taps
 ``bpu_power.v``                                 Netlist with supplies, fill and taps
 ``spef/bpu_SS.spef``, ``_TT``, ``_FF``          Parasitics of every net of ``bpu.v``
 ``sdc/bpu_func.sdc``, ``bpu_shift.sdc``         Constraints by mode as written, with ``bpu.sdc``
+``sdc/bpu_period.sdc``                          The functional core period, which the modes source
 ``sdc/bpu_eco_func.sdc``                        ECO only: the functional mode at the final budgets
+``sdc/bpu_1ghz_func.sdc``, ``_shift.sdc``       Grade only: both modes at 1.000 ns
 ``sdc/bpu_func_routed.sdc``                     Functional constraints written back after the tree
 ``sdc/bpu_shift_routed.sdc``                    Shift constraints written back after the tree
 ``model/sdc/``                                  The constraints that the models were written from
@@ -43,7 +54,9 @@ File in either folder                           Contents
 
 For the ECO revision, ``sdc/bpu_eco_func.sdc`` is its functional mode and
 ``sdc/bpu_func_routed.sdc`` in ``build/views_eco/`` holds the final budgets. The shift mode is the
-same in both revisions.
+same in both revisions. For the grade, ``sdc/bpu_1ghz_func.sdc`` and ``sdc/bpu_1ghz_shift.sdc`` are its
+modes, and ``sdc/bpu_func_routed.sdc`` and ``bpu_shift_routed.sdc`` in ``build/views_1ghz/`` hold them
+after its tree.
 
 The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at 0.70 V and
 25 C, FF at 0.77 V and 0 C. Each timing model is written in a session of its own with
@@ -55,8 +68,13 @@ the inputs, clock-to-output arcs at the outputs, and the minimum and maximum clo
 path of ``clk`` and ``ring_clk``. ``scan_en`` is held at 0, so the scan ports have no arcs.
 The register file has a typical view only, which the constraints derate by 1.45 late at SS
 and 0.72 early at FF, so every figure of a model that passes through a register file, such
-as the minimum period of ``clk`` (1,022 ps at SS, 739 ps at TT, 651 ps at FF), is an
-estimate. The models leave out the block's crossing bounds between ``clk`` and
+as the models' minimum period of ``clk``, is an estimate. The models of the views built for
+release 1.1 give a ``minimum_period`` arc of 1,111, 778 and 680 ps at SS, TT and FF for the base,
+1,111, 811 and 707 ps for the ECO revision and 1,000, 709 and 607 ps for the grade. At SS each equals
+its revision's period to the picosecond, while the router's ``report_clock_min_period`` on the base's
+routed layout with the same constraints and parasitics reads 1,045 ps (paths from and to ports left
+out), and the views of release 1.0 gave 1,022, 739 and 651 ps. What sets the arc was not traced, so it
+should not be read as the block's minimum period; the sign-off runs' slack is the figure to use. The models leave out the block's crossing bounds between ``clk`` and
 ``ring_clk``, which concern no port.
 
 The kit has one set of extraction rules, so one extraction serves all three corners. The
@@ -75,8 +93,9 @@ hides the sign-off installation (``make views``, ``standalone`` lines of ``check
 ``make views`` reads every view back in OpenROAD and fails when a view is missing, empty
 or inconsistent. The netlist is linked against the kit's cells and the register file,
 each SPEF is annotated onto it with no net left out, and the routed constraints are read
-onto it (worst setup slack at SS +66.2 ps on these parasitics for the base and +27.1 ps for
-the ECO, against +70.9 ps and +43.8 ps at sign-off, not judged). The abstract's signal pins and each model's pins must equal the netlist's
+onto it (worst setup slack at SS +66.2 ps on these parasitics for the base, +27.1 ps for
+the ECO and +61.8 ps for the grade at 1.000 ns, against +70.9 ps, +43.8 ps and +68.1 ps at
+sign-off, not judged). The abstract's signal pins and each model's pins must equal the netlist's
 ports, the supply pins must lie on M7, every routing layer must be blocked, and the
 minimum period of the models must fall from SS to FF. KLayout reads the GDS, whose top
 cell must be ``bpu`` with the abstract's size. ``make views_case`` runs the same check on
@@ -89,7 +108,9 @@ Outline and pins
 The outline is 166.05 um east-west by 110.70 um north-south, with the origin at its
 south-west corner. Every pin sits on the outline. Pins on the west and east edges lie on
 M4 and M6, and pins on the north and south edges on M5 and M7. The layer of each pin is in
-the abstract. Only the ``refill_out`` row differs between the revisions.
+the abstract. Only the ``refill_out`` row differs between the revisions. The 1.0 GHz grade
+takes every pin from the ECO revision (``flow/bpu_1ghz/pin_plan.tcl``), and ``make check_pins``
+finds all 1,579 signal pins on the same layer and box in both.
 
 =====  ===================================  =====  ========================  ==========
 Edge   Ports                                Pins   Span, um                  Layers
@@ -103,7 +124,7 @@ east   ``ring_*``, ``ring_clk``,            104    y 41.77 to 55.31          M4,
 east   ``scan_*``                           17     y 35.82 to 41.74          M4, M6
 north  ``refill_in``                        552    x 55.40 to 110.67         M5, M7
 south  ``refill_out``, base                 552    x 3.23 to 55.31           M5, M7
-south  ``refill_out``, ECO                  552    x 110.75 to 162.83        M5, M7
+south  ``refill_out``, ECO and grade        552    x 110.75 to 162.83        M5, M7
 =====  ===================================  =====  ========================  ==========
 
 The refill bus keeps the L2's bit order on both edges and in both revisions. Bit 0 is the
@@ -112,7 +133,9 @@ the middle third of the north edge and ``refill_out`` over the western third of 
 edge in the base and over its eastern third in the ECO. The thirds end at x = 55.35 um and
 x = 110.70 um. Even bits lie on M5 and odd bits on M7, except that a bit which would meet a
 supply strap of its layer at the edge takes the other layer. The second refill stage sits
-midway along the die in both revisions, so its exit wires are about as long to either third.
+midway along the die in both 900 MHz revisions, so its exit wires are about as long to either
+third. In the grade it stands over the eastern third, and the exit wires drop straight to
+their pins.
 
 Supplies
 --------
@@ -128,7 +151,9 @@ flat level, so the whole 2% belongs to it; a top must budget its own drop from t
 to the M7 straps on top of the block's. The sign-off command adds the specification's 1.5 mW
 a macro to each register file's own Liberty power (about 4.97 mW at the workload), so the drop is
 judged with about 6.5 mW in each register file. That is stricter than the specification's 1.5 mW, and
-the figures below are measured that way.
+the figures here are measured that way: the worst static drop of either rail at sign-off is 1.06% in the
+base (141.7 mW), 1.07% in the ECO revision (142.2 mW) and 1.12% in the 1.0 GHz grade (153.2 mW), whose
+grid is the base's.
 
 Clocks and resets
 -----------------
@@ -136,7 +161,7 @@ Clocks and resets
 ================  ==================================================================
 Port              What the top provides
 ================  ==================================================================
-``clk``           900 MHz (1.111 ns), 10 ns in scan shift
+``clk``           900 MHz (1.111 ns), 10 ns in scan shift; 1.0 GHz (1.000 ns) for the grade
 ``ring_clk``      100 MHz (10 ns), asynchronous to ``clk``, 10 ns in scan shift
 ``rst_n``         Active low, synchronous, already synchronized to ``clk``
 ``ring_rst_n``    Active low, synchronous, already synchronized to ``ring_clk``
@@ -144,7 +169,9 @@ Port              What the top provides
 ================  ==================================================================
 
 Either reset may be asserted alone. The block's synchronizers take every crossing
-between the two clocks, so the top needs no timing relation between them.
+between the two clocks, so the top needs no timing relation between them. Inside the block
+the crossings are bounded to one functional core period (1.111 ns, 1.000 ns in the grade) in
+both modes (``sdc/bpu_period.sdc``).
 
 Clock latency
 -------------
@@ -156,17 +183,19 @@ the spread of the arrivals. The ECO keeps the base's clock tree cell for cell an
 wire, so its figures differ only through the coupling of the rerouted signal wires, which
 added about 17 ps of insertion at SS.
 
-=======  =====================  =====================  =======================
-Corner   ``clk`` insertion,     ``clk`` skew,          ``ring_clk`` insertion,
-         base / ECO             base / ECO             base / ECO
-=======  =====================  =====================  =======================
-SS       248.3 / 265.8 ps       26.7 / 35.8 ps         108.6 / 109.6 ps
-TT       184.5 / 196.0 ps       18.9 / 24.8 ps         79.4 / 80.3 ps
-FF       151.4 / 159.7 ps       17.9 / 20.9 ps         63.4 / 64.3 ps
-=======  =====================  =====================  =======================
+=======  ===========================  ===========================  ===========================
+Corner   ``clk`` insertion,           ``clk`` skew,                ``ring_clk`` insertion,
+         base / ECO / grade           base / ECO / grade           base / ECO / grade
+=======  ===========================  ===========================  ===========================
+SS       248.3 / 265.8 / 240.2 ps     26.7 / 35.8 / 30.1 ps        108.6 / 109.6 / 110.1 ps
+TT       184.5 / 196.0 / 178.4 ps     18.9 / 24.8 / 25.6 ps        79.4 / 80.3 / 81.0 ps
+FF       151.4 / 159.7 / 144.0 ps     17.9 / 20.9 / 22.9 ps        63.4 / 64.3 / 64.8 ps
+=======  ===========================  ===========================  ===========================
+
+The grade has a tree of its own, built by the same settings for its own placement.
 
 The port budgets count from the mean clock arrival at the block's registers, 215.1 ps at
-SS in the base and 226.1 ps in the ECO as the sign-off command takes it (midway between early and late
+SS in the base, 226.1 ps in the ECO and 206.7 ps in the grade as the sign-off command takes it (midway between early and late
 arrival, where the insertion above is the latest arrival with the late derate). A top whose
 registers talk to the block should balance its clock to about that latency, or take the
 difference out of the budgets. The timing models carry the tree as clock tree path arcs,
@@ -181,25 +210,27 @@ port, for an output the time that the outside path may take. The earliest arriva
 input and the outside hold requirement at every output are 0. The block assumes that
 ``BUFx4_ASAP7_75t_R`` drives every input and that every output drives 4 fF.
 
-=================  =======================================  ============  ============
-Interface          Ports                                    Base          ECO
-=================  =======================================  ============  ============
-fetch request      ``fetch_*``                              40%, 444 ps   40%, 444 ps
-redirect           ``redirect_*``                           45%, 500 ps   55%, 611 ps
-prediction         ``pred_*``                               40%, 444 ps   50%, 556 ps
-retire             ``retire_*``                             50%, 556 ps   50%, 556 ps
-refill             ``refill_in``, ``refill_out``            50%, 556 ps   50%, 556 ps
-core reset         ``rst_n``                                50%, 556 ps   50%, 556 ps
-register ring      ``ring_*``, ``ring_rst_n``               45%, 4.5 ns   45%, 4.5 ns
-scan, chains 0-6   ``scan_in[6:0]``, ``scan_out[6:0]``,     40%, 444 ps   40%, 444 ps
+=================  =======================================  ============  ============  ============
+Interface          Ports                                    Base          ECO           Grade
+=================  =======================================  ============  ============  ============
+fetch request      ``fetch_*``                              40%, 444 ps   40%, 444 ps   40%, 400 ps
+redirect           ``redirect_*``                           45%, 500 ps   55%, 611 ps   55%, 550 ps
+prediction         ``pred_*``                               40%, 444 ps   50%, 556 ps   50%, 500 ps
+retire             ``retire_*``                             50%, 556 ps   50%, 556 ps   50%, 500 ps
+refill             ``refill_in``, ``refill_out``            50%, 556 ps   50%, 556 ps   50%, 500 ps
+core reset         ``rst_n``                                50%, 556 ps   50%, 556 ps   50%, 500 ps
+register ring      ``ring_*``, ``ring_rst_n``               45%, 4.5 ns   45%, 4.5 ns   45%, 4.5 ns
+scan, chains 0-6   ``scan_in[6:0]``, ``scan_out[6:0]``,     40%, 444 ps   40%, 444 ps   40%, 400 ps
                    ``scan_en``
-scan, chain 7      ``scan_in[7]``, ``scan_out[7]``          40%, 4 ns     40%, 4 ns
-=================  =======================================  ============  ============
+scan, chain 7      ``scan_in[7]``, ``scan_out[7]``          40%, 4 ns     40%, 4 ns     40%, 4 ns
+=================  =======================================  ============  ============  ============
 
 In shift mode every port has 40% of the 10 ns period. The base revision is held to the
-base budgets and the ECO revision to the ECO budgets. Use the constraints and views of the
-revision that the top integrates: ``build/views/`` with ``bpu_func.sdc`` for the base, and
-``build/views_eco/`` with ``bpu_eco_func.sdc`` for the ECO.
+base budgets, the ECO revision to the ECO budgets and the grade to the same shares of its
+1.000 ns period. Use the constraints and views of the revision that the top integrates:
+``build/views/`` with ``bpu_func.sdc`` for the base, ``build/views_eco/`` with
+``bpu_eco_func.sdc`` for the ECO, and ``build/views_1ghz/`` with ``bpu_1ghz_func.sdc`` for
+the grade.
 
 Register ring
 -------------

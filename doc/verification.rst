@@ -164,6 +164,22 @@ run to their wrap at 2\ :sup:`32`. Scan shift is not simulated here, and ``scan_
 not checked, because scan insertion connects it. Where a bound is checked, the bench
 accepts any timing within it and does not measure how close the design comes to it.
 
+A listed miss at 1.000 ns
+-------------------------
+
+The 1.0 GHz grade runs the same bench with ``+period_ns=1``. Its ``reset_core`` run fails one
+requirement: after the second core reset, with THRESHOLD written to 3 during the reset, no prediction
+in the following 900 cycles is threshold-sensitive (one whose direction the written threshold changes
+against the reference threshold of 1), so the run cannot show the written value. Every prediction of
+the run matched the model. A probe of the same build (a bound module that prints the core side's
+threshold) showed it at 3 from 2,270 ns, after the reset. Which blocks reach a sensitive state in that
+window depends on the traffic, and the traffic's timing on the period: in sweeps of ``+seed`` 1 to 12
+the requirement failed for seeds 1 and 4 at 1.000 ns, seed 11 at 1.111 ns and seed 9 at 0.999 ns, and
+the runs at 0.95, 0.98, 1.001, 1.02, 1.05 and 1.1 ns with the default seed passed. The bench is locked,
+so the run stays as it is and the miss is listed in ``tb/pending``, with the coverage, mutant and
+gate-level checks that run ``reset_core`` at the grade's period. The bench would need a longer window or
+a stimulus that builds confidence-1 and confidence-2 entries after the reset.
+
 Mutants that survive
 --------------------
 
@@ -195,9 +211,12 @@ SLVT share                  at most 25% of the cells                          ``
 clocks                      skew 80 ps and insertion 350 ps at SS, TT, FF,    placed design without a tree,
                             macro clock pins within 30 ps                     ``late_macro_clock.tcl``
 outline                     3:2 die within 2 nm, long side east-west, 53%     ``outline_1p48.def``,
-                            starting utilization within half a point          ``outline_no_rows.def``
-floorplan and scan          utilization, keep-outs, pin sides and refill      ``refill_out_east.tcl``
-                            order, macro orientation, chains, layers
+                            starting utilization within half a point; for     ``outline_no_rows.def``,
+                            the 1.0 GHz grade release 1.0's die within 1 nm,  ``outline_3to2_small.def``
+                            utilization reported
+floorplan and scan          utilization, keep-outs, pin sides and refill      ``refill_out_east.tcl`` (base),
+                            order in the revision's third, macro              ``refill_out_west.tcl`` (grade)
+                            orientation, chains, layers
 ECO touched cells           cells added, removed, resized or moved against    ``eco_touched_over_limit.py``
                             the base, at most 4%
 ECO clock cells             clock buffers, gates and macros, clock nets with  ``eco_clock_buffer_moved.py``,
@@ -207,5 +226,6 @@ hand-off views              every view read back, models in corner order,     fa
                             constraints read without the sign-off files       ``sdc_needs_signoff.sdc``
 ==========================  ================================================  ================================
 
-The scan, reset, SLVT, clock and outline checks run on both revisions in ``make signoff``,
-the ECO checks on the base and ECO layouts, and the view check on both revisions' views.
+The scan, reset, SLVT, clock and outline checks run on all three layouts in ``make signoff`` (base,
+ECO revision and 1.0 GHz grade), the floorplan and scan check on the base and the grade, the ECO checks
+on the base and ECO layouts, and the view check on all three sets of views.

@@ -28,10 +28,17 @@ eco (clock held)    repaired          -        -        -          0          0 
 eco (no slew fix)   sign-off          met      0        met        0          0         4 touched
 eco (odd patches)   sign-off          +44.8    0        +5.7       0          2         31 touched
 eco                 sign-off          +43.8    0        +6.4       0          0         4,909
+grade_1ghz_plan     base, 1.000 ns    -45.4    -530     +6.1       -          -         estimate
+grade_1ghz (pins)   sign-off          +46.3    0        +7.9       0          0         4,928
+grade_1ghz (hold 0) extracted         +36.2    0        +0.1       0          0         4,959
+grade_1ghz          sign-off          +68.1    0        +7.3       0          0         4,917
 =================== ================= ======== ======== ========== ========== ========= =========
 
 Cell area is that of the standard cells and taps, without the macros and fill, except in the sign-off rows,
 whose figure leaves the taps out as the sign-off command counts it. The ECO rows give the touched cells
 where the attempt stopped before sign-off. The sign-off rows take setup and hold as
-the worst over both modes and all three corners. Stage times are kept by the flow in
+the worst over both modes and all three corners. The 1.0 GHz grade's rows are at 1.000 ns: the plan's row
+is the base's layout timed at the grade's constraints (TNS of clk and L2 together), "pins" is the first
+attempt, whose pins the second attempt took from the ECO revision, and "hold 0" the second attempt's
+layout repaired without the hold margin. Stage times are kept by the flow in
 ``logs/times.log`` of its build folder.
