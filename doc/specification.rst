@@ -43,7 +43,10 @@ Levels, modes and clocks
 There is one level, ``bpu``, implemented flat. Both pipeline cycles pass through macros
 spread over the whole outline, so a partition boundary would cut a macro read from its bank
 multiplexer. The ECO revision is a second sign-off configuration of the same level,
-``bpu_eco``.
+``bpu_eco``. The 1.0 GHz speed grade is a third, ``bpu_1ghz``: the same RTL laid out anew
+with the core clock at 1.000 ns, a quarter of the 4.0 GHz memory clock of DDR5-8000, on the
+ECO revision's interface, budgets and pins and on release 1.0's outline. Everything else in
+this specification holds for it unchanged.
 
 =====  ============  =====================  ==========  ===============================
 Clock  Port          Period, functional     Period,     Domain
@@ -95,8 +98,9 @@ refill out             south  ``refill_out``, western third (ECO:        50%    
 =====================  =====  =========================================  ==========  ==========
 
 In shift mode every port has 40% of the 10 ns period. The paths between the two clock
-domains carry a maximum delay of one core period, ignoring clock latency, and are false
-paths for hold.
+domains carry a maximum delay of one functional core period (1.111 ns, or 1.000 ns in the
+1.0 GHz grade) in both modes, ignoring clock latency, and are false paths for hold. The
+grade's budgets are the ECO column's shares of its own period.
 
 Units
 -----
