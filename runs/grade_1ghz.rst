@@ -126,6 +126,18 @@ grade's period and fail on it alone, and ``tb/pending`` lists each: ``bench`` (r
 ``gatesim`` (``reset_core`` on the synthesized and the final netlist). Every other bench and gate-level
 run passes at 1.000 ns.
 
+The 900 MHz revisions after these changes
+-----------------------------------------
+
+The grade changed shared files: the constraints (the functional period in ``sdc/bpu_period.sdc``, which the
+crossing bound now follows), the floorplan, pin and placement scripts (a fixed die, a pin plan, a stage over
+its exit), the synthesis script (its effort) and the Makefile. The base and the ECO revision take none of
+the new settings. The same ``make signoff`` run rebuilt both from scratch to DEFs byte for byte equal to
+release 1.0's (sha256 ``069aad72...`` for the base and ``6c797e79...`` for the ECO revision, as the clean
+checkout of ``d5fd137`` gave), both gave SIGNOFF PASS again, and ``--record`` left their rows in
+``runs/signoff.csv`` unchanged. A rebuild in the project after the constraint change, before the pin plan,
+had given the same two DEFs.
+
 Before and after
 ----------------
 
