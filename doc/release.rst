@@ -48,3 +48,53 @@ These are open without failing any check, and are described in the integration n
 review: the packets inside a ring node when its own ring reset starts are lost (row R2-3); paths,
 power and drop through the register files rest on their typical-only view; the register files have
 no layout, so the GDS holds them as empty cells; two mutants survive with no catching test.
+
+Release 1.1
+===========
+
+Release 1.1 adds the 1.0 GHz grade ``bpu_1ghz`` beside the two 900 MHz revisions of release 1.0, which it
+keeps as they were. All three were rebuilt by ``make signoff`` from a clean checkout of commit ``2a905a3``
+beside the locked limits, which ran the sign-off command and the project's own checks on each and recorded
+the figures (commit ``c21205f`` holds ``runs/signoff.csv``). The base and the ECO revision rebuilt to DEFs
+byte for byte equal to release 1.0's and gave SIGNOFF PASS again. The grade passed every layout, timing,
+power and drop check and is SIGNOFF OPEN: it is not signed off, because one requirement of the locked
+testbench fails at 1.000 ns (``runs/grade_1ghz.rst``, ``tb/pending``). Its best figures are setup
++68.1 ps at SS and hold +7.3 ps at FF at 1.000 ns.
+
+The release runs, ``signoff run signoff/NAME.toml --release`` for each of the three, ran in the project at
+commit ``c21205f`` beside its locked limits on the same layouts (the flow rebuilds them byte for byte), with the lock and the
+recorded figures compared. The base and the ECO revision passed with nothing open. The grade's release
+run fails, as it must while items are listed: the release bars take no open item, and its four open checks
+fail there; every other check, the lock and the record passed.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed         (bpu, bpu_1ghz; bpu_eco 2 of 2)
+   PASS  record       44 of 44 items passed       (each of the three)
+   SIGNOFF PASS bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   FAIL  bench        15 of 16 items passed       (bpu_1ghz: run test=reset_core)
+   SIGNOFF FAIL bpu_1ghz (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim;
+         not applicable: frozen, antenna, rebuilt, levels, faults
+
+What changed since 1.0
+----------------------
+
+- The 1.0 GHz grade: the same RTL laid out fresh at 1.000 ns on the ECO revision's interface, budgets and
+  pins and release 1.0's outline (``make final GRADE=1ghz``, ``signoff/bpu_1ghz.toml``,
+  ``design_1ghz.json``, ``sdc/bpu_1ghz_*.sdc``, ``flow/bpu_1ghz/``), with its views in
+  ``build/views_1ghz/``.
+- The crossing bound between ``clk`` and ``ring_clk`` follows the functional core period
+  (``sdc/bpu_period.sdc``) in both modes instead of a typed 1111 ps; for the 900 MHz revisions it is the
+  same 1.111 ns.
+- Open items are listed in ``tb/pending``, beside the locked testbench; ``signoff/pending`` is gone.
+- Own checks: the floorplan check takes the exit's third, the outline check a fixed die, and a new check
+  compares a layout's pins with the ECO revision's, each with a bad input that must fail.
+- The integration notes give the ECO revision's netlist difference as the run found it: 11 buffers added
+  and 21 cells resized.
+
+Known limitations
+-----------------
+
+Those of release 1.0, and: the 1.0 GHz grade is not signed off while the locked testbench's
+``reset_core`` requirement fails at 1.000 ns; its hold margin at FF is as thin as the 900 MHz revisions'.
