@@ -238,12 +238,23 @@ views_case: views_one
 	fi
 	@grep '^FAIL' $(VIEWS)/case/check.rpt.new
 	@grep -q '^FAIL liberty_order' $(VIEWS)/case/check.rpt.new
+	@rm -rf $(VIEWS)/case_period && mkdir -p $(VIEWS)/case_period/lib
+	@cd $(VIEWS)/case_period && ln -s ../$(DESIGN).gds ../$(DESIGN).lef ../$(DESIGN).v ../$(DESIGN)_power.v ../spef \
+	  ../sdc ../standalone . && ln -s ../../lib/$(DESIGN)_TT.lib ../../lib/$(DESIGN)_FF.lib lib
+	@period=$$(sed -n 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' $(VIEWS)/sdc/$(DESIGN)_func_routed.sdc); \
+	  python3 scripts/model_with_period.py $(VIEWS)/lib/$(DESIGN)_SS.lib clk "$$period" $(DESIGN)_SS \
+	  $(VIEWS)/case_period/lib/$(DESIGN)_SS.lib
+	@if $(call view_check,$(VIEWS)/case_period) > $(VIEWS)/case_period/check.log 2>&1; then \
+	  echo "views_case: the check passed a slow model whose minimum period is the constraint's period"; exit 1; \
+	fi
+	@grep '^FAIL' $(VIEWS)/case_period/check.rpt.new
+	@grep -q '^FAIL liberty_period' $(VIEWS)/case_period/check.rpt.new
 	@if $(call view_standalone,tests/cases/sdc_needs_signoff.sdc,$(VIEWS)/case/standalone.rpt) \
 	  > $(VIEWS)/case/standalone.log 2>&1 || [ -e $(VIEWS)/case/standalone.rpt ]; then \
 	  echo "views_case: constraints that need the sign-off installation were read without it"; exit 1; \
 	fi
 	@grep -m1 -i 'error' $(VIEWS)/case/standalone.log
-	@echo "views_case: failed on the corner order and on constraints that need the sign-off installation, as it must"
+	@echo "views_case: failed on the corner order, on a minimum period that is the constraint's, and on constraints that need the sign-off installation, as it must"
 
 images: detail
 	@$(STAGE) image_2_floorplan $(FLOW)/logs/image_2_floorplan.log "$(FLOW)/2_floorplan.def flow/image.tcl" \
@@ -313,6 +324,7 @@ bench:
 
 bench_simulator:
 	@SIMULATOR="$(SIMULATOR)" python3 scripts/run_bench.py simulator
+
 
 # everything a landing is held to
 ci:

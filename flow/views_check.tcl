@@ -47,6 +47,10 @@ set slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 result sdc [expr {$clocks eq {clk ring_clk} && $propagated == 2}] \
   "clocks $clocks propagated, worst setup slack $slack ps on the router's parasitics, not judged"
 
+# minimum period of clk, register to register, from the timer on the slow parasitics
+read_spef $views/spef/${design}_SS.spef
+set timer_period [format %.2f [expr {[sta::find_clk_min_period [sta::find_clock clk] 0] * 1e12}]]
+
 # every handed-over constraint file, read alone without the sign-off installation
 foreach name $::env(VIEW_SDC_NAMES) {
   set file $views/standalone/$name.rpt
@@ -116,6 +120,10 @@ foreach corner $corners {
   lappend min_periods $period
   result liberty_$corner [expr {$model_pins eq $ports}] "[llength $model_pins] pins, clk minimum period $period ps"
 }
+# the slow model's arc must be the period that the layout meets, within 3 ps
+set slow_period [lindex $min_periods [lsearch $corners SS]]
+result liberty_period [expr {$slow_period > 0 && abs($slow_period - $timer_period) <= 3.0}] \
+  "SS model $slow_period ps, timer $timer_period ps on the routed netlist and parasitics"
 # each model must hold its own corner's delays, slow to fast
 result liberty_order [expr {[lsort -real -decreasing $min_periods] eq $min_periods && \
   [llength [lsort -unique $min_periods]] == [llength $corners]}] "$corners at $min_periods ps"
