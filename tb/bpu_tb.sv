@@ -1128,11 +1128,14 @@ module bpu_tb;
       for (int kind = 0; kind < 6; kind++)
         collision_case(kind);
 
-    collisions = model.tables.collisions_brt_target;
     traffic.retire_enable = 1'b0;
     wait_cycles(4);
     ring_write(REG_CTRL, 32'h7);
     ring_settle();
+
+    // Count from here, because a retire sampled before the write may still collide with a
+    // lookup of its own thread that is checked up to four cycles later.
+    collisions = model.tables.collisions_brt_target;
     traffic.retire_enable = 1'b1;
     collision_case(CASE_BRT_TARGET);
     require(model.tables.collisions_brt_target == collisions, "collision counted with the update enable off");
