@@ -36,7 +36,7 @@ FLOW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
   FLOW_LIBS="$(SLOW_LIBS)" FLOW_NETLIST=$(FLOW)/1_synth/$(DESIGN).v FLOW_SDC=$(FUNC_SDC)
 FLOW_SCRIPTS := flow/setup.tcl $(CONFIG) $(if $(GRADE),flow/$(DESIGN)/config.tcl $(wildcard $(dir $(CONFIG))pin_plan.tcl)) flow/checks.tcl $(SDC_FILES)
 
-.PHONY: estimate eco eco_pins eco_route eco_repair eco_reroute eco_final ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case flow \
+.PHONY: seeds seeds_case estimate eco eco_pins eco_route eco_repair eco_reroute eco_final ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case flow \
   cts route gds final views views_one views_case views_gds views_sdc views_layout views_standalone \
   views_routed_func views_routed_shift views_SS views_TT views_FF
 
@@ -325,6 +325,25 @@ bench:
 bench_simulator:
 	@SIMULATOR="$(SIMULATOR)" python3 scripts/run_bench.py simulator
 
+# seed regression: every test at seeds 1 to 40 at both shipped core periods in Verilator, and at a sample of
+# seeds in the four-state simulator
+SEEDS ?= 1-40
+SIMULATOR_SEEDS ?= 1-10
+seeds:
+	@python3 scripts/run_seeds.py verilator --seeds $(SEEDS) --jobs $(THREADS)
+	@SIMULATOR="$(SIMULATOR)" python3 scripts/run_seeds.py simulator --seeds $(SIMULATOR_SEEDS) --jobs $(THREADS)
+
+# the regression on RTL with a planted fault, which must fail in its runs rather than in the build
+SEEDS_CASE ?= tests/cases/update_enable_ignored.patch
+seeds_case:
+	@mkdir -p build/seeds
+	@if python3 scripts/run_seeds.py verilator --seeds 1-2 --patch $(SEEDS_CASE) --jobs $(THREADS) \
+	  --out build/seeds/case > build/seeds/case.log 2>&1; then \
+	  echo "seeds_case: the regression passed the RTL with $(SEEDS_CASE) applied"; exit 1; \
+	fi
+	@grep -m 3 '^FAIL' build/seeds/case.log
+	@tail -n 1 build/seeds/case.log | grep -E ' [1-9][0-9]* failed'
+	@echo "seeds_case: failed on the planted fault, as it must"
 
 # everything a landing is held to
 ci:
