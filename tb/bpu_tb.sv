@@ -13,6 +13,9 @@ module bpu_tb;
 
   localparam logic [47:0] BASE_THREAD0 = 48'h0000_0012_0000;
   localparam logic [47:0] BASE_THREAD1 = 48'h0000_0ABC_8000;
+  localparam logic [47:0] PROBE_THREAD0 = 48'h0000_0012_9000;
+  localparam logic [47:0] IDLE_THREAD0 = 48'h0000_0013_0000;
+  localparam logic [47:0] IDLE_THREAD1 = 48'h0000_0ABD_8000;
 
   typedef struct {
     bit          write;
@@ -730,6 +733,42 @@ module bpu_tb;
     print_common_figures();
   endtask
 
+  // a thread 0 entry of this confidence whose result is the complement of the counters that
+  // its next lookup reads, so the threshold alone decides that lookup's direction
+  task automatic confidence_probe(logic [47:0] pc, logic [1:0] confidence);
+    logic [47:0] target = pc + 48'h400;
+    logic [63:0] history;
+    logic [15:0] counters;
+    logic [7:0] outcome;
+    force_fetch(1'b0, target);
+    while (traffic.forced_fetch || traffic.inflight[0].size() == 0)
+      @(posedge clk);
+
+    // The outcome is never 0, so the LHT entry reads 1 at the lookup. The retire's own PHT
+    // write has lfold 0 and thread 1's retires are held, so these counters stay as read here.
+    history = {model.threads[0].committed[61:0], target[6:5]};
+    counters = model.tables.read_pht({fold_global(history), fold_local(16'd1)}, cycle + 64, 1'b0);
+    for (int i = 0; i < 8; i++)
+      outcome[i] = !counters[2*i + 1];
+    if (outcome == 8'd0)
+      outcome = 8'h7F;
+    force_retire(1'b0, pc, outcome, target, traffic.inflight[0][0].block.tag, 16'h5555, 16'h0000, confidence);
+    while (traffic.forced_retire)
+      @(posedge clk);
+    wait_cycles(2);
+    force_fetch(1'b0, pc);
+    wait_cycles(12);
+  endtask
+
+  // lookups that the threshold decides, on entries of confidence 1 and 2
+  task automatic threshold_probes();
+    traffic.mode[0] = MODE_MANUAL;
+    traffic.retire_hold[1] = 1'b1;
+    confidence_probe(PROBE_THREAD0, 2'd1);
+    confidence_probe(PROBE_THREAD0 + 48'h40, 2'd2);
+    traffic.retire_hold[1] = 1'b0;
+  endtask
+
   task automatic test_reset_core();
     int sensitive;
     logic [31:0] value;
@@ -764,10 +803,16 @@ module bpu_tb;
     require(model.ready_cycle == model.first_high_edge + 128, "ready did not rise in cycle s+128");
     traffic.start(1'b1, traffic.programs[1].block_pc(5));
     sensitive = model.threshold_sensitive;
+    threshold_probes();
+    restart_thread(1'b0, traffic.programs[0].block_pc(3), MODE_PROGRAM);
     wait_cycles(900);
     require(model.threshold_sensitive > sensitive, "no prediction showed the threshold written before the core reset");
 
-    // the second reset comes with both threads disabled, so that no lookup is in flight
+    // The second reset comes with both threads disabled, so that no lookup is in flight. The
+    // threads first move to code that the BRT has never held, because a hit whose target was
+    // never written predicts next PC 0 and would leave nothing for the reset to clear.
+    restart_thread(1'b0, IDLE_THREAD0, MODE_FOLLOW);
+    restart_thread(1'b1, IDLE_THREAD1, MODE_FOLLOW);
     ring_write(REG_CTRL, 32'hC);
     ring_settle();
     wait_cycles(20);
@@ -787,8 +832,12 @@ module bpu_tb;
     core_reset_request = 1'b0;
     wait_initialized();
     model.reference_config = {2'd1, 4'hF};
-    start_programs(40, 0);
     sensitive = model.threshold_sensitive;
+    start_programs(40, 0);
+    while (traffic.start_pending[0])
+      @(posedge clk);
+    threshold_probes();
+    restart_thread(1'b0, traffic.programs[0].block_pc(0), MODE_PROGRAM);
     wait_cycles(900);
     require(model.threshold_sensitive > sensitive, "no prediction showed the threshold written in core reset");
     model.reference_config = DEFAULT_CONFIG;
