@@ -139,8 +139,10 @@ than one mismatch before it stops.
        vectors (DR-10). Every retire is checked against its lookup history, and the
        counters of later predictions show the updates.
    * - ``shared_code``
-     - Both threads on one code trace (DR-11). Prints the BRT hit rate of each thread,
-       which must be at least 60%.
+     - Both threads on one code trace of 60 blocks (DR-11). A loop branches to itself and
+       every other branch to the next block, so each pass visits every block. After two
+       passes the BRT hit rate of each thread is measured over 1,500 cycles, and it must be
+       at least 60% over at least 500 lookups.
    * - ``ring``
      - Reads and writes of every register, bits outside the fields, unknown addresses,
        hop counts and packets already done, back-pressure and a stalled next node, a read

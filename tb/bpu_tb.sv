@@ -1307,26 +1307,46 @@ module bpu_tb;
   task automatic test_shared_code();
     int predictions [2];
     int hits [2];
+    int samples [2];
     real rate [2];
+    int last = 59;
     bring_up();
     for (int t = 0; t < 2; t++) begin
-      traffic.programs[t] = make_program(BASE_THREAD0, 60, 1, 64'd99 + 64'(seed), 1);
+      bpu_program code = make_program(BASE_THREAD0, last + 1, 1, 64'd99 + 64'(seed), 1);
+      // random targets can trap both threads in a few blocks, where a not-taken block misses on
+      // its own retire's write, so a loop branches to itself and every other branch to the next block
+      for (int i = 0; i < last; i++)
+        code.target[i] = (code.kind[i] == KIND_LOOP) ? code.block_pc(i) : code.block_pc(i + 1) | (code.target[i] & 48'h1C);
+      code.set_block(last, KIND_JUMP, 7, code.block_pc(0) | (code.target[last] & 48'h1C), 2);
+      traffic.programs[t] = code;
       traffic.mode[t] = MODE_PROGRAM;
-      traffic.start(t, traffic.programs[t].block_pc(0));
+      traffic.start(t, code.block_pc(0));
     end
+
+    // warm up over two passes, counted at the last block's jump
     wait_cycles(1200);
+    repeat (4000) begin
+      if (traffic.programs[0].visits[last] >= 2 && traffic.programs[1].visits[last] >= 2)
+        break;
+      @(posedge clk);
+    end
     for (int t = 0; t < 2; t++) begin
       predictions[t] = model.predictions_thread[t];
       hits[t] = model.hits_thread[t];
     end
+
     wait_cycles(1500);
     for (int t = 0; t < 2; t++) begin
-      rate[t] = 100.0 * (model.hits_thread[t] - hits[t]) / (model.predictions_thread[t] - predictions[t]);
+      samples[t] = model.predictions_thread[t] - predictions[t];
+      require(samples[t] >= 500, $sformatf("thread %0d gave %0d predictions on shared code", t, samples[t]));
+      rate[t] = 100.0 * (model.hits_thread[t] - hits[t]) / (samples[t] > 0 ? samples[t] : 1);
       require(rate[t] >= 60.0, $sformatf("thread %0d BRT hit rate %0.1f%% on shared code", t, rate[t]));
     end
     quiesce_and_read_counters();
     $display("FIGURE brt_hit_rate_thread0_pct %0.1f", rate[0]);
     $display("FIGURE brt_hit_rate_thread1_pct %0.1f", rate[1]);
+    $display("FIGURE brt_lookups_thread0 %0d", samples[0]);
+    $display("FIGURE brt_lookups_thread1 %0d", samples[1]);
     print_common_figures();
   endtask
 
