@@ -132,8 +132,9 @@ than one mismatch before it stops.
    * - ``bypass``
      - An alternating branch and a loop exit (DR-3). The alternating branch must not
        bypass late in the run, and the loop block must not bypass after its redirected
-       exit. Then THRESHOLD 1, 3 and 0 and a disabled bypass, each written over the ring
-       and seen in predictions.
+       exit. The late window lasts 2,000 cycles and is extended, by at most 2,000 more,
+       until the alternating branch has had more than 150 lookups. Then THRESHOLD 1, 3
+       and 0 and a disabled bypass, each written over the ring and seen in predictions.
    * - ``update_trace``
      - A long mixed trace with many not-taken blocks, fetch requests and random outcome
        vectors (DR-10). Every retire is checked against its lookup history, and the

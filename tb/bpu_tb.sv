@@ -1258,6 +1258,14 @@ module bpu_tb;
     wait_cycles(4000);
     watch_late = 1'b1;
     wait_cycles(2000);
+
+    // the pass length rests on how the shared pattern table predicts the loop, so the late
+    // window runs on until the alternating branch has enough lookups
+    repeat (2000) begin
+      if (watched_predictions[0] > 150)
+        break;
+      @(posedge clk);
+    end
     watch_late = 1'b0;
     require(watched_predictions[0] > 150, "alternating branch seldom predicted");
     require(watched_late_bypasses[0] == 0,
