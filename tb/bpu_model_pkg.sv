@@ -481,8 +481,11 @@ package bpu_model_pkg;
           detail = {detail, $sformatf(" or %0d..%0d held from before the core reset", held_low, held_high)};
         end
       end
+      // a read accepted less than 7 ring cycles after the first edge with ring_rst_n high may return 0
+      // (reads fall on ring edges, so the half cycle only keeps the compare clear of rounding)
       foreach (ring_reset_start[i])
-        if (read_ns >= ring_reset_start[i] && read_ns <= ring_reset_end[i] + 6.0 * RING_PERIOD_NS + margin_ns) begin
+        if (read_ns >= ring_reset_start[i] &&
+            read_ns - (ring_reset_end[i] + RING_PERIOD_NS) < 6.5 * RING_PERIOD_NS) begin
           accepted |= value == 32'd0;
           detail = {detail, " or 0 after the ring reset"};
         end
