@@ -190,14 +190,16 @@ module bpu_ring (
   //
   // After a ring reset the toggles that the core holds are unknown. Words carry the valid
   // bit low until the toggles are taken from the second snapshot after the reset; the
-  // first one may predate a clear that the core applied just before the reset.
+  // first one may predate a clear that the core applied just before the reset. A clear
+  // accepted before then is sent at once as a direct clear in the next word, which the core
+  // applies once, so that it is not held back until the toggles are known.
 
   logic [1:0] clear_state;
   logic       clear_adopt;
   logic       clear_known;
   logic [2:0] clear_toggle;
   logic [2:0] clear_toggle_next;
-  logic [2:0] clear_again;
+  logic [2:0] clear_direct;
   logic [2:0] clear_unsent;
   logic [2:0] clear_unsent_now;
   logic [2:0] clear_flight;
@@ -210,11 +212,11 @@ module bpu_ring (
 
   assign clear_adopt = clear_state == 2'd2;
   assign clear_known = clear_state == 2'd3;
-  assign clear_unsent_now = clear_unsent | clear_write | ({3{clear_adopt}} & clear_again);
+  assign clear_unsent_now = clear_unsent | clear_write;
 
   always_comb begin
     if (clear_adopt) begin
-      clear_toggle_next = echo_copy ^ (clear_again | clear_write);
+      clear_toggle_next = echo_copy ^ clear_unsent_now;
     end else if (clear_known) begin
       clear_toggle_next = clear_toggle ^ (clear_write & ~clear_unsent);
     end else begin
@@ -222,19 +224,19 @@ module bpu_ring (
     end
   end
 
-  assign clear_flip_out = {3{clear_state[1] && config_load}} & clear_unsent_now;
+  assign clear_flip_out = {3{config_load}} & clear_unsent_now;
 
   // A snapshot is known to follow a toggle flip only if it is captured at least three edges
   // after the load that confirmed the flip. The echo alone can't tell, because a second flip
   // restores it.
-  assign copy_fresh = clear_state[1] ? ~(clear_unsent | clear_flight | clear_settle_first | clear_settle_second) : 3'b111;
+  assign copy_fresh = ~(clear_unsent | clear_flight | clear_settle_first | clear_settle_second);
   assign count_visible = {3{clear_known}} & copy_valid & ~(echo_copy ^ clear_toggle);
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       clear_state <= 2'd0;
       clear_toggle <= 3'd0;
-      clear_again <= 3'd0;
+      clear_direct <= 3'd0;
       clear_unsent <= 3'd0;
       clear_flight <= 3'd0;
       clear_settle_first <= 3'd0;
@@ -245,8 +247,8 @@ module bpu_ring (
         clear_state <= clear_state + 2'd1;
       end
       clear_toggle <= clear_toggle_next;
-      clear_again <= {3{!clear_state[1]}} & (clear_again | clear_write);
-      clear_unsent <= {3{clear_state[1] && !config_load}} & clear_unsent_now;
+      clear_direct <= ({3{!clear_state[1]}} & clear_flip_out) | (clear_direct & {3{!config_load}});
+      clear_unsent <= {3{!config_load}} & clear_unsent_now;
       clear_flight <= clear_flip_out | (clear_flight & {3{!config_load}});
       clear_settle_first <= clear_flight & {3{config_load}} & ~clear_flip_out;
       clear_settle_second <= clear_settle_first;
@@ -282,7 +284,7 @@ module bpu_ring (
   // not reset, so that a ring reset never changes the word while the core captures it
   always_ff @(posedge ring_clk) begin
     if (ring_rst_n && config_load) begin
-      config_word <= {clear_unsent_now | clear_flight, clear_state[1], clear_toggle_next, ring_threshold_next, ring_ctrl_next};
+      config_word <= {clear_unsent_now | (clear_flight & ~clear_direct), clear_state[1], clear_toggle_next, ring_threshold_next, ring_ctrl_next};
     end
   end
 
@@ -336,9 +338,26 @@ module bpu_ring (
 
   logic [2:0] clear_echo;
   logic       clear_adopted;
+  logic       config_fresh;
   logic [2:0] clear_apply;
 
-  assign clear_apply = {3{config_copy[9]}} & (clear_adopted ? config_copy[8:6] ^ clear_echo : config_copy[12:10]);
+  always_comb begin
+    if (!config_copy[9]) begin
+      clear_apply = {3{config_fresh}} & config_copy[12:10];
+    end else if (clear_adopted) begin
+      clear_apply = config_copy[8:6] ^ clear_echo;
+    end else begin
+      clear_apply = config_copy[12:10];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_fresh <= 1'b0;
+    end else begin
+      config_fresh <= config_capture;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
