@@ -31,6 +31,8 @@ signoff run signoff/bpu.toml --only lock,design,bench,coverage,mutants -j 6 --ou
 function_job=$!
 
 step bench_simulator make --no-print-directory bench_simulator
+step seeds make --no-print-directory seeds
+step seeds_case make --no-print-directory seeds_case
 step place make --no-print-directory place
 step equivalence make --no-print-directory equivalence
 step check_floorplan make --no-print-directory check_floorplan
