@@ -59,48 +59,7 @@
       "+test=update_trace",
       "+test=shared_code",
       "+test=ring",
-      "+test=stress",
-      "+test=reset_core +seed=11 +period_ns=1.111",
-      "+test=reset_core +seed=20 +period_ns=1.111",
-      "+test=reset_core +seed=23 +period_ns=1.111",
-      "+test=reset_core +seed=26 +period_ns=1.111",
-      "+test=reset_core +seed=27 +period_ns=1.111",
-      "+test=reset_core +seed=28 +period_ns=1.111",
-      "+test=reset_core +seed=32 +period_ns=1.111",
-      "+test=reset_core +seed=36 +period_ns=1.111",
-      "+test=reset_core +seed=38 +period_ns=1.111",
-      "+test=reset_core +seed=1 +period_ns=1.0",
-      "+test=reset_core +seed=4 +period_ns=1.0",
-      "+test=reset_core +seed=21 +period_ns=1.0",
-      "+test=reset_core +seed=26 +period_ns=1.0",
-      "+test=reset_core +seed=35 +period_ns=1.0",
-      "+test=reset_core +seed=36 +period_ns=1.0",
-      "+test=reset_ring +seed=36 +period_ns=1.111",
-      "+test=reset_ring +seed=7 +period_ns=1.0",
-      "+test=reset_ring +seed=8 +period_ns=1.0",
-      "+test=reset_ring +seed=9 +period_ns=1.0",
-      "+test=reset_ring +seed=12 +period_ns=1.0",
-      "+test=reset_ring +seed=17 +period_ns=1.0",
-      "+test=reset_ring +seed=23 +period_ns=1.0",
-      "+test=reset_ring +seed=28 +period_ns=1.0",
-      "+test=reset_ring +seed=29 +period_ns=1.0",
-      "+test=reset_ring +seed=30 +period_ns=1.0",
-      "+test=reset_ring +seed=33 +period_ns=1.0",
-      "+test=reset_ring +seed=36 +period_ns=1.0",
-      "+test=collision +seed=5 +period_ns=1.111",
-      "+test=collision +seed=11 +period_ns=1.111",
-      "+test=collision +seed=29 +period_ns=1.111",
-      "+test=collision +seed=5 +period_ns=1.0",
-      "+test=collision +seed=11 +period_ns=1.0",
-      "+test=collision +seed=29 +period_ns=1.0",
-      "+test=shared_code +seed=12 +period_ns=1.111",
-      "+test=shared_code +seed=25 +period_ns=1.111",
-      "+test=shared_code +seed=34 +period_ns=1.111",
-      "+test=shared_code +seed=39 +period_ns=1.111",
-      "+test=shared_code +seed=12 +period_ns=1.0",
-      "+test=shared_code +seed=25 +period_ns=1.0",
-      "+test=shared_code +seed=39 +period_ns=1.0",
-      "+test=bypass +seed=38 +period_ns=1.111"
+      "+test=stress"
     ]
   },
   "spec": "doc/specification.rst",

@@ -46,3 +46,50 @@ names = ["fetch_pc[0]", "fetch_pc[1]", "redirect_pc[0]", "redirect_pc[1]", "reti
          "retire_pc[36]", "retire_pc[37]", "retire_pc[38]", "retire_pc[39]", "retire_pc[40]", "retire_pc[41]",
          "retire_pc[42]", "retire_pc[43]", "retire_pc[44]", "retire_pc[45]", "retire_pc[46]", "retire_pc[47]"]
 reason = "instructions are 4-byte aligned, so PC bits 1:0 carry nothing, and an update indexes and tags its entries with retire_pc[19:2] alone; the ports keep the full 48-bit addresses of the interface"
+
+[[extra_bench]]
+top = "bpu_tb"
+files = ["tb/bpu_model_pkg.sv", "tb/bpu_traffic_pkg.sv", "tb/bpu_tb.sv"]
+plusargs = [
+  "+test=reset_core +seed=11 +period_ns=1.111",
+  "+test=reset_core +seed=20 +period_ns=1.111",
+  "+test=reset_core +seed=23 +period_ns=1.111",
+  "+test=reset_core +seed=26 +period_ns=1.111",
+  "+test=reset_core +seed=27 +period_ns=1.111",
+  "+test=reset_core +seed=28 +period_ns=1.111",
+  "+test=reset_core +seed=32 +period_ns=1.111",
+  "+test=reset_core +seed=36 +period_ns=1.111",
+  "+test=reset_core +seed=38 +period_ns=1.111",
+  "+test=reset_core +seed=1 +period_ns=1.0",
+  "+test=reset_core +seed=4 +period_ns=1.0",
+  "+test=reset_core +seed=21 +period_ns=1.0",
+  "+test=reset_core +seed=26 +period_ns=1.0",
+  "+test=reset_core +seed=35 +period_ns=1.0",
+  "+test=reset_core +seed=36 +period_ns=1.0",
+  "+test=reset_ring +seed=36 +period_ns=1.111",
+  "+test=reset_ring +seed=7 +period_ns=1.0",
+  "+test=reset_ring +seed=8 +period_ns=1.0",
+  "+test=reset_ring +seed=9 +period_ns=1.0",
+  "+test=reset_ring +seed=12 +period_ns=1.0",
+  "+test=reset_ring +seed=17 +period_ns=1.0",
+  "+test=reset_ring +seed=23 +period_ns=1.0",
+  "+test=reset_ring +seed=28 +period_ns=1.0",
+  "+test=reset_ring +seed=29 +period_ns=1.0",
+  "+test=reset_ring +seed=30 +period_ns=1.0",
+  "+test=reset_ring +seed=33 +period_ns=1.0",
+  "+test=reset_ring +seed=36 +period_ns=1.0",
+  "+test=collision +seed=5 +period_ns=1.111",
+  "+test=collision +seed=11 +period_ns=1.111",
+  "+test=collision +seed=29 +period_ns=1.111",
+  "+test=collision +seed=5 +period_ns=1.0",
+  "+test=collision +seed=11 +period_ns=1.0",
+  "+test=collision +seed=29 +period_ns=1.0",
+  "+test=shared_code +seed=12 +period_ns=1.111",
+  "+test=shared_code +seed=25 +period_ns=1.111",
+  "+test=shared_code +seed=34 +period_ns=1.111",
+  "+test=shared_code +seed=39 +period_ns=1.111",
+  "+test=shared_code +seed=12 +period_ns=1.0",
+  "+test=shared_code +seed=25 +period_ns=1.0",
+  "+test=shared_code +seed=39 +period_ns=1.0",
+  "+test=bypass +seed=38 +period_ns=1.111",
+]
