@@ -49,6 +49,8 @@ the accepting edge, so such a lookup may use either value. A counter read must l
 between the counts at the two ends of its six-cycle age window. A clear, a core reset
 (which holds the counts from before it until after initialization) and a ring reset
 (which may return 0 for a short time) widen that window as the specification states.
+A clear and a read that both fall in quiet traffic leave a single count, and the runs
+that make such reads require the window to allow that count alone.
 Retires are held back while the update enable may be changing, because the tables would
 then be unknown to the model.
 
@@ -109,7 +111,9 @@ than one mismatch before it stops.
        node are lost, the packet held by the previous node is accepted in the first ring
        cycle after the reset ends and no other packet is lost or repeated. CTRL and
        THRESHOLD return to their defaults, the core adopts them within the bound, and the
-       counts are not cleared. Clears before the reset and one right after it.
+       counts are not cleared. Clears before the reset and one right after it. At the end
+       the counters are cleared in quiet traffic, thread 0 takes at least 48 redirects,
+       and once the traffic is quiet again each counter read must allow exactly one count.
    * - ``redirect_latency``
      - Redirects on random traces, each with its first prediction in cycle c+4 or c+5 and
        no old-path prediction from cycle c+2. A thread filled to C-1 checkpoints and
@@ -128,7 +132,7 @@ than one mismatch before it stops.
      - A retire timed to write the row that a lookup reads at the same edge (DR-9): PHT
        on the read slice and on another slice, LHT on the read slice and on another
        slice, BRT with and without the target, and a BRT case with the update enable
-       off. Each kind must occur.
+       off. Each kind must occur. The exact counter reads of ``reset_ring`` follow.
    * - ``bypass``
      - An alternating branch and a loop exit (DR-3). The alternating branch must not
        bypass late in the run, and the loop block must not bypass after its redirected
@@ -149,7 +153,9 @@ than one mismatch before it stops.
        hop counts and packets already done, back-pressure and a stalled next node, a read
        right after a write, a counter read right after its clear, clears next to
        configuration writes, two clears of one counter one to six ring cycles apart while
-       events arrive, thread enables and the update enable.
+       events arrive, thread enables and the update enable. The exact counter reads of
+       ``reset_ring`` close the run, with the redirects driven to tags that are never
+       allocated.
    * - ``stress``
      - Random retires (most with the oldest tag, some with any tag), redirects (most to an
        allocated checkpoint), fetch requests, thread and bypass enables and thresholds, on

@@ -492,6 +492,28 @@ package bpu_model_pkg;
       return accepted;
     endfunction
 
+    // whether check_count allows one value only for this read
+    function bit count_exact(int id, real read_ns, output int value);
+      int index = 0;
+      int high;
+      zero_point_t list [$];
+      counter_zeros(id, list);
+      foreach (list[i])
+        if (list[i].start_ns <= read_ns)
+          index = i;
+      count_range(id, list[index], read_ns, value, high);
+      if (value != high)
+        return 1'b0;
+      if (list[index].core_reset && index > 0 &&
+          (list[index].init_end_ns < 0.0 || read_ns <= list[index].init_end_ns + 6.0 * RING_PERIOD_NS + margin_ns))
+        return 1'b0;
+      foreach (ring_reset_start[i])
+        if (read_ns >= ring_reset_start[i] &&
+            read_ns - (ring_reset_end[i] + RING_PERIOD_NS) < 6.5 * RING_PERIOD_NS && value != 0)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
     // register access of a packet accepted at accept_ns
     function logic [31:0] access(bit write, logic [7:0] register, logic [31:0] data, real accept_ns,
                                  output int counter_id);

@@ -165,6 +165,7 @@ module bpu_tb;
   bit delivered [int];
   bit lost [int];
   logic [31:0] responses [int];
+  real accept_times [int];
   int next_packet_id = 0;
   int ring_transfers_in = 0;
   int ring_transfers_out = 0;
@@ -287,6 +288,7 @@ module bpu_tb;
     entry.packet = packet;
     entry.counter_id = -1;
     entry.accept_ns = accept_ns;
+    accept_times[packet.id] = accept_ns;
     if (!packet.done && packet.hop == 7'd0) begin
       logic [31:0] value = model.ring.access(packet.write, packet.register, packet.data, accept_ns, entry.counter_id);
       entry.packet.done = 1'b1;
@@ -476,16 +478,60 @@ module bpu_tb;
     wait_initialized();
   endtask
 
-  // quiet traffic, then the counters read exactly
-  task automatic quiesce_and_read_counters();
+  // threads that predict their own path, so that no redirect or error follows
+  task automatic quiesce_traffic();
     traffic.interrupt_per_mille = 0;
     for (int t = 0; t < 2; t++)
       if (traffic.mode[t] == MODE_PROGRAM)
         traffic.mode[t] = MODE_FOLLOW;
     while (traffic.redirect_pending[0] || traffic.redirect_pending[1] || !traffic.quiet())
       @(posedge clk);
+  endtask
+
+  // quiet traffic, then the counters read exactly
+  task automatic quiesce_and_read_counters();
+    quiesce_traffic();
     repeat (9) @(posedge ring_clk);
     ring_read_all();
+  endtask
+
+  task automatic exact_read(logic [7:0] register, int counter_id);
+    int id;
+    int count;
+    ring_send(1'b0, register, ring_random.next(), 7'd0, 1'b0, id);
+    ring_wait(id);
+    require(delivered.exists(id) && model.ring.count_exact(counter_id, accept_times[id], count),
+            $sformatf("counter %0d read in quiet traffic allows more than one count", counter_id));
+  endtask
+
+  // The counters are cleared and read with no event near either access, so that each read
+  // allows one count. Thread 0 takes at least 48 redirects in between, so that a count that
+  // goes wrong only after some tens of events still shows.
+  task automatic exact_counter_reads();
+    int first;
+    quiesce_traffic();
+    ring_write(REG_MISPREDICT0, 32'd0);
+    ring_write(REG_MISPREDICT1, 32'd0);
+    ring_write(REG_ERRORS, 32'd0);
+    ring_settle();
+    first = model.mispredicts[0];
+    if (traffic.programs[0] != null && traffic.programs[1] != null) begin
+      restart_thread(1'b0, traffic.programs[0].block_pc(0), MODE_PROGRAM);
+      restart_thread(1'b1, traffic.programs[1].block_pc(0), MODE_PROGRAM);
+      for (int i = 0; i < 2000 && model.mispredicts[0] - first < 48; i++)
+        @(posedge clk);
+      quiesce_traffic();
+    end
+    for (int i = 0; i < 16 || model.mispredicts[0] - first < 48; i++) begin
+      @(posedge clk);
+      force_redirect(i % 4 == 3, 6'd63, 48'h5000, 1'b0);
+      @(posedge clk);
+    end
+    quiesce_traffic();
+    repeat (8) @(posedge ring_clk);
+    exact_read(REG_MISPREDICT0, COUNTER_MISPREDICT0);
+    exact_read(REG_MISPREDICT1, COUNTER_MISPREDICT1);
+    exact_read(REG_ERRORS, COUNTER_ERRORS);
   endtask
 
   function automatic int phase_cycle(int earliest, bit thread);
@@ -912,6 +958,7 @@ module bpu_tb;
     require(model.threshold_sensitive > sensitive, "no prediction showed the default configuration after the ring reset");
     model.reference_config = DEFAULT_CONFIG;
     ring_read_all();
+    exact_counter_reads();
     quiesce_and_read_counters();
     $display("FIGURE ring_packets_lost_at_reset %0d", lost_count);
     print_common_figures();
@@ -1205,6 +1252,7 @@ module bpu_tb;
     $display("FIGURE collisions_lht %0d", model.tables.collisions_lht_same + model.tables.collisions_lht_other);
     $display("FIGURE collisions_brt %0d", model.tables.collisions_brt_target + model.tables.collisions_brt_miss);
     restart_thread(1'b0, traffic.programs[0].block_pc(0), MODE_FOLLOW);
+    exact_counter_reads();
     quiesce_and_read_counters();
     print_common_figures();
   endtask
@@ -1566,6 +1614,7 @@ module bpu_tb;
     ring_settle();
     traffic.retire_enable = 1'b1;
     wait_cycles(200);
+    exact_counter_reads();
     quiesce_and_read_counters();
     $display("FIGURE ring_packets %0d", ring_transfers_out);
     print_common_figures();
