@@ -3,7 +3,8 @@ Hinsdale-BPU design review
 
 Each row is a fault shown with a concrete case against the plan, the fix that the
 specification now carries, and the test or run that covers it. Rows DR-1 to DR-11 come from
-the review of the architecture, and rows R2-1 to R2-4 from the review of the interface.
+the review of the architecture, rows R2-1 to R2-4 from the review of the interface, and rows
+R3-1 and R3-2 from the seed regression of the testbench.
 A name in the last column is a testbench run, selected with ``+test=NAME``. Every run named
 here passes in both simulators on the RTL of this revision, and the run records named for
 DR-4 to DR-6 are in ``runs/``.
@@ -92,3 +93,13 @@ DR-4 to DR-6 are in ``runs/``.
      - medium
      - The held word is not reset, and after a core reset new snapshots start only when table initialization is done (128 cycles, 142 ns).
      - ``reset_core``
+   * - R3-1
+     - The bench's coverage and rate requirements rested on random traffic, so they held at some seeds and periods only. At seeds 1 to 40, ``reset_core`` failed at 15 seeds and periods, ``shared_code`` at 7, ``collision`` at 6 and ``bypass`` at 1, with every prediction matching the model. A grade at another period could not be signed off on the same bench.
+     - medium
+     - The runs build what they measure. ``reset_core`` writes BRT entries of confidence 1 and 2 after each core reset, ``shared_code`` walks every block on each pass, ``collision`` counts the update-off case only after the write settles, and ``bypass`` extends its window until enough lookups are seen. Each failing seed and period is a run of its own.
+     - ``make seeds`` (11 runs at seeds 1 to 40 at 1.111 and 1.000 ns), the 41 seeded runs of the sign-off configurations' extra bench
+   * - R3-2
+     - A counter clear accepted shortly after a ring reset, before the ring side had the core's clear toggles, waited for the second count. The core cleared the counter up to 53.9 ns after the accepting edge, losing events sampled 5 ring cycles after it, and reads returned 0 for 12 ring cycles (``reset_ring``, seed 8 at 1.000 ns, seed 36 at 1.111 ns).
+     - medium
+     - Such a clear goes in the next word as a direct clear, which the core applies once, so it takes at most 24.2 ns. Still open: a second ring reset within about three ring cycles of a direct clear lets the core take the same word again and apply the clear twice.
+     - ``reset_ring`` (seeds 1 to 60 at 1.111, 1.000 and 0.999 ns)

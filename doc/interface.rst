@@ -477,7 +477,10 @@ The ring node holds the configuration (CTRL and THRESHOLD) and a copy of each co
 core holds its own copy of the configuration, which lookups and retires use, and the
 counters themselves. The two copies are kept in step continuously, so a value in the core
 lags the ring by a bounded time. At the functional frequencies the bounds are as follows.
-No run has measured them yet.
+A probe of the held count word in the testbench (five tests at seeds 1 to 60 and core periods
+of 1.111, 1.000 and 0.999 ns) measured a count at most 57.999 ns old at the accepting edge. In
+the ``reset_ring`` runs at the same seeds and periods, the core applied each clear at most
+24.2 ns after its accepting edge.
 
 * A write to CTRL or THRESHOLD is used by every lookup whose L1 begins 5 ring cycles or
   more after the edge that accepted the packet, and by every retire sampled from then on,

@@ -277,7 +277,11 @@ applied clear toggles into a held word and sends it the same way. Each toggle is
 its own domain, so neither reset can leave the two sides disagreeing for longer than one
 handshake. The held word is not reset, and after a core reset new snapshots start only when
 table initialization is done, so the ring side never captures a word that changes under it.
-The interface specification states the resulting bounds.
+After a ring reset the ring side does not know the core's toggles until its second snapshot
+arrives. A clear accepted before then is sent at once as a direct clear in the next
+configuration word, and the core applies it once, in the cycle after it captures that word,
+so that the clear is not held back until the toggles are known. The interface specification
+states the resulting bounds.
 
 The node connects to the core units through these signals.
 

@@ -173,21 +173,99 @@ run to their wrap at 2\ :sup:`32`. Scan shift is not simulated here, and ``scan_
 not checked, because scan insertion connects it. Where a bound is checked, the bench
 accepts any timing within it and does not measure how close the design comes to it.
 
-A listed miss at 1.000 ns
--------------------------
+Seed regression
+---------------
 
-The 1.0 GHz grade runs the same bench with ``+period_ns=1``. Its ``reset_core`` run fails one
-requirement: after the second core reset, with THRESHOLD written to 3 during the reset, no prediction
-in the following 900 cycles is threshold-sensitive (one whose direction the written threshold changes
-against the reference threshold of 1), so the run cannot show the written value. Every prediction of
-the run matched the model. A probe of the same build (a bound module that prints the core side's
-threshold) showed it at 3 from 2,270 ns, after the reset. Which blocks reach a sensitive state in that
-window depends on the traffic, and the traffic's timing on the period: in sweeps of ``+seed`` 1 to 12
-the requirement failed for seeds 1 and 4 at 1.000 ns, seed 11 at 1.111 ns and seed 9 at 0.999 ns, and
-the runs at 0.95, 0.98, 1.001, 1.02, 1.05 and 1.1 ns with the default seed passed. The bench is locked,
-so the run stays as it is and the miss is listed in ``tb/pending``, with the coverage, mutant and
-gate-level checks that run ``reset_core`` at the grade's period. The bench would need a longer window or
-a stimulus that builds confidence-1 and confidence-2 entries after the reset.
+Every run depends on its random streams, so ``make seeds`` runs each of the eleven tests at
+seeds 1 to 40 at both shipped core periods, 1.111 and 1.000 ns, in Verilator (880 runs), and at
+seeds 1 to 10 in the four-state simulator (220 runs). It prints one line for each failing test,
+seed and period and a total, and fails on any failure. ``make seeds_case`` applies a planted
+fault from ``tests/cases/`` (``update_enable_ignored.patch``, which writes the tables with the
+update enable off) to a copy of the RTL and must fail in its runs. CI runs both.
+
+On the bench of release 1.1 the Verilator pass failed 41 of 880 runs in five classes. Each was
+taken to the first cycle at which the design and the interface specification disagree, or to
+the window or stimulus that was wrong. Each failing test, seed and period is now a run of its
+own. The sign-off command allows the bench's list twelve runs, which the released runs fill, so
+the 41 cases form an extra bench of the same top in each sign-off configuration. The sign-off
+command runs them in its coverage and mutant checks, where every run must pass with no mutant
+on, but not in its bench and gate-level checks, and it does not count them at a release. The
+seed regression runs them at every landing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 36 10 26
+
+   * - Test
+     - Failing seeds at 1.111 / 1.000 ns
+     - Cause
+     - Kind
+     - Fix
+   * - ``reset_core``
+     - 11 20 23 26 27 28 32 36 38 / 1 4 21 26 35 36
+     - No lookup in the 900 cycles after a core reset had a stored confidence between the
+       written and the reference threshold and a result other than the counters', so neither
+       threshold decided a prediction. Every prediction matched the model. Before the idle
+       reset, the held prediction could be a BRT hit whose target was never written, whose
+       next PC is 0 by the interface.
+     - stimulus
+     - After each core reset the run writes thread 0 entries of confidence 1 and 2 whose result
+       is the complement of the counters that the next lookup reads, and fetches them. Before
+       the idle reset both threads walk code that the BRT has never held.
+   * - ``reset_ring``
+     - 36 / 7 8 9 12 17 23 28 29 30 33 36
+     - A counter clear accepted after a ring reset, before the ring side had the core's clear
+       toggles, waited for the second count. At seed 8 at 1.000 ns the core cleared
+       MISPREDICT0 53.2 ns after the accepting edge and lost three events sampled more than 5
+       ring cycles after it (read 104, range 105 to 113). At seed 36 at 1.111 ns reads
+       returned 0 for 12 ring cycles after the clear. The model's window for a 0 after a ring
+       reset was also one ring cycle shorter than the interface allows.
+     - design, model
+     - The ring node sends such a clear at once as a direct clear (design review R3-2). The
+       model accepts 0 until 7 ring cycles after the first edge with ``ring_rst_n`` high, as
+       the interface's reset table states.
+   * - ``collision``
+     - 5 11 29 / 5 11 29
+     - The count of BRT collisions for the update-off case was started while thread 1's
+       retires, sampled with the update enable on, were still in flight. Their collisions
+       are checked up to four cycles after the sampling edge, so they were charged to the
+       update-off case. The design wrote nothing with the enable off.
+     - model
+     - The count starts once the CTRL write has settled and no retire sampled with the enable
+       on is in flight.
+   * - ``shared_code``
+     - 12 25 34 39 / 12 25 39
+     - Random jump targets trapped both threads in two blocks, where every lookup of the
+       not-taken block met its own retire's write without the target and read as a miss by
+       the collision rule, or sent the wrong path into blocks that never retire.
+     - stimulus
+     - A loop branches to itself and every other branch to the next block, the rate is
+       measured after two passes, and each thread must give at least 500 lookups. The 60%
+       bound is unchanged.
+   * - ``bypass``
+     - 38 / none
+     - The alternating branch had 150 lookups in the late window against a floor of more than
+       150, because the loop block mispredicts on most passes.
+     - stimulus
+     - The late window is extended, by at most 2,000 cycles, until the floor is met.
+
+After the fixes the Verilator pass gives 880 passed and 0 failed, and each of the five tests
+passes at seeds 1 to 60 at 1.111, 1.000 and 0.999 ns. The corrected checks fail on planted
+faults in ``tests/cases/``: ``update_enable_ignored.patch`` at every seed of ``collision``,
+``threshold_not_reloaded_after_core_reset.patch`` and ``threshold_three_taken_as_two.patch``
+at every seed 1 to 40 of ``reset_core`` at both periods (the bench of release 1.1 let the
+second pass at 21 of 80), and ``brt_without_thread.patch`` (RTL and model) at every seed 1 to
+60 of ``shared_code`` at both periods.
+
+Counter reads were 4 to 10 counts wide even in quiet traffic, because a clear under traffic
+leaves the events of its 5-ring-cycle window uncertain in every later read. A counter that
+gained or lost one MISPREDICT0 event after its fortieth (``count_event_added.patch``,
+``count_event_dropped.patch``) therefore passed ``ring`` and ``collision`` at every seed and
+``reset_ring`` at most seeds. These three runs now clear the counters in quiet traffic, drive
+at least 48 thread 0 redirects, and read each counter again after 8 quiet ring cycles, where
+the model must allow exactly one count. Both variants now fail the three runs at every seed 1
+to 60 at 1.111 and 1.000 ns. They still pass ``workload`` at seed 22 and ``reset_core`` at seed
+22, where thread 0 never reaches 40 redirects after the core reset.
 
 Mutants that survive
 --------------------

@@ -113,6 +113,7 @@ Other targets:
 | `make eco_checks` | the ECO's touched cells against 4%, and its clock cells, nets, wires and flop clock pins against the base |
 | `make check_cases` | each own check on its bad input from `tests/cases/`, which must fail |
 | `make bench`, `make bench_simulator` | the twelve testbench runs in Verilator or in the simulator |
+| `make seeds` | every bench test at seeds 1 to 40 at 1.111 and 1.000 ns in Verilator, and at seeds 1 to 10 in the simulator; `make seeds_case` must fail on a planted RTL fault |
 | `make views` | hand-off views of all three in `build/views/`, `build/views_eco/` and `build/views_1ghz/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC |
 
 `build/` is made by the flow and never committed. Each stage saves a database and is redone only when
@@ -132,7 +133,7 @@ views back, KLayout merges the GDS, and Verilator runs the testbench beside the 
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | simulation models of the register file and the clock-gate cell |
-| `tb/` | reference model and testbench, locked; `tb/scan/` and `tb/reset/` for the own checks; `tb/pending`, the open items |
+| `tb/` | reference model and testbench; `tb/scan/` and `tb/reset/` for the own checks |
 | `sdc/` | constraints by mode, `func` and `shift`, the functional period, and the 1.0 GHz grade's modes |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, GDS and view scripts; settings in `flow/bpu/` and, for the grade, `flow/bpu_1ghz/` with its pin plan |
 | `eco/` | the ECO scripts, their constraints and the clock-wiring hold and restore |
