@@ -185,14 +185,18 @@ $(addprefix views_routed_,$(VIEW_MODES)): views_routed_%: views_sdc
 	  env $(VIEW_ENV) FLOW_LIBS="$(call view_libs,SS)" FLOW_SDC=$(call view_mode_sdc,$*) \
 	  VIEW_ROUTED_SDC=$(VIEWS)/sdc/$(DESIGN)_$*_routed.sdc $(PNR) flow/views_sdc.tcl
 
-# parasitics and timing model, one corner a session
-$(addprefix views_,$(VIEW_CORNERS)): views_%: views_sdc
+# parasitics and timing model, one corner a session, then the model's minimum periods from OpenROAD's timer on
+# the routed netlist and those parasitics, in a session of their own
+view_corner_env = env $(VIEW_ENV) FLOW_LIBS="$(call view_libs,$(1))" VIEW_CORNER=$(1) \
+  VIEW_SDC=$(VIEWS)/model/sdc/$(notdir $(VIEW_FUNC_SDC))
+$(addprefix views_,$(VIEW_CORNERS)): views_%: views_sdc views_layout
 	@mkdir -p $(VIEWS)/lib $(VIEWS)/spef
 	@$(STAGE) views_$* $(VIEWS)/logs/$*.log \
-	  "$(FLOW)/5_route.odb flow/views_corner.tcl flow/setup.tcl $(CONFIG) $(VIEWS)/model/sdc/$(DESIGN).sdc" \
+	  "$(FLOW)/5_route.odb flow/views_corner.tcl flow/views_period.tcl flow/setup.tcl $(CONFIG) \
+	  $(VIEWS)/model/sdc/$(DESIGN).sdc $(VIEWS)/$(DESIGN).v" \
 	  "$(VIEWS)/lib/$(DESIGN)_$*.lib $(VIEWS)/spef/$(DESIGN)_$*.spef" \
-	  env $(VIEW_ENV) FLOW_LIBS="$(call view_libs,$*)" VIEW_CORNER=$* \
-	  VIEW_SDC=$(VIEWS)/model/sdc/$(notdir $(VIEW_FUNC_SDC)) $(PNR) flow/views_corner.tcl
+	  sh -c '$(call view_corner_env,$*) $(PNR) flow/views_corner.tcl && \
+	  $(call view_corner_env,$*) openroad -no_init -no_splash -threads $(THREADS) -exit flow/views_period.tcl'
 
 # Every handed-over constraint file is read onto the netlist in a session that cannot see the sign-off
 # command's installation: a private mount namespace lays an empty file system over it.
