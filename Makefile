@@ -34,7 +34,8 @@ SDC_FILES := $(SDC_DIR)/$(DESIGN).sdc $(SDC_DIR)/$(DESIGN)_period.sdc $(SDC_DIR)
   $(if $(GRADE),$(FUNC_SDC))
 FLOW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
   FLOW_LIBS="$(SLOW_LIBS)" FLOW_NETLIST=$(FLOW)/1_synth/$(DESIGN).v FLOW_SDC=$(FUNC_SDC)
-FLOW_SCRIPTS := flow/setup.tcl $(CONFIG) $(if $(GRADE),flow/$(DESIGN)/config.tcl $(wildcard $(dir $(CONFIG))pin_plan.tcl)) flow/checks.tcl $(SDC_FILES)
+FLOW_SCRIPTS := flow/setup.tcl $(CONFIG) $(if $(GRADE),flow/$(DESIGN)/config.tcl) $(wildcard $(dir $(CONFIG))pin_plan.tcl) flow/checks.tcl \
+  $(SDC_FILES)
 
 .PHONY: seeds seeds_case estimate eco eco_pins eco_route eco_repair eco_reroute eco_final ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case flow \
   cts route gds final views views_one views_case views_gds views_sdc views_layout views_standalone \

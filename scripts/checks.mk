@@ -22,7 +22,7 @@ MACRO_MODEL := sim/fakeregfile_128x64.v
   check_clocks check_clocks_case check_outline check_outline_case \
   check_pins check_pins_case
 
-checks: check_scan check_reset check_slvt check_clocks check_outline $(if $(GRADE),check_pins)
+checks: check_scan check_reset check_slvt check_clocks check_outline check_pins
 
 check_cases: check_scan_case check_reset_case check_slvt_case check_clocks_case check_outline_case eco_check_cases \
   check_pins_case
@@ -164,19 +164,26 @@ check_outline_case:
 	fi
 	@echo "check_outline_case: failed on a 1.48:1 die, on a 3:2 die other than release 1.0's, without rows and without a layout, as it must"
 
-# a grade's signal pins against the ECO revision's, layer and box, so that a top takes it in the same place
-PINS_REFERENCE ?= build/eco/6_final.def
+# signal pins, layer and box, against the interface that a top already has: a grade's against the ECO
+# revision's layout, the base's against release 1.0's base (its pin plan) and the ECO revision's against
+# release 1.0's ECO revision (the plan that the grade takes)
+PINS_REFERENCE ?= $(if $(GRADE),build/eco/6_final.def,$(if $(filter $(ECO),$(FLOW)),flow/$(DESIGN)_1ghz/pin_plan.tcl,flow/$(DESIGN)/pin_plan.tcl))
 check_pins:
 	@python3 scripts/check_pins.py $(PINS_REFERENCE) $(FINAL_DEF)
 
-# the base's pins, whose refill exit lies in the western third, and a missing layout; both must fail
+# the base's pins against the ECO revision's, whose refill exits differ, a missing layout and a plan with an
+# unread line; each must fail
 check_pins_case:
 	@mkdir -p $(CHECK_DIR)
-	@if python3 scripts/check_pins.py $(PINS_REFERENCE) build/flow/6_final.def > $(CHECK_DIR)/pins_case.log; then \
+	@if python3 scripts/check_pins.py build/eco/6_final.def build/flow/6_final.def > $(CHECK_DIR)/pins_case.log; then \
 	  cat $(CHECK_DIR)/pins_case.log; echo "check_pins_case: the check passed the base's pins"; exit 1; \
 	fi
 	@grep -q '^FAIL pins_equal .* 552 on another layer or box' $(CHECK_DIR)/pins_case.log
-	@if python3 scripts/check_pins.py $(PINS_REFERENCE) $(CHECK_DIR)/missing.def > $(CHECK_DIR)/pins_case_missing.log; then \
+	@if python3 scripts/check_pins.py flow/$(DESIGN)/pin_plan.tcl $(CHECK_DIR)/missing.def > $(CHECK_DIR)/pins_case_missing.log; then \
 	  echo "check_pins_case: the check passed a missing layout"; exit 1; \
 	fi
-	@echo "check_pins_case: failed on the base's refill exit and on a missing layout, as it must"
+	@if python3 scripts/check_pins.py tests/cases/pin_plan_unread.tcl build/flow/6_final.def > $(CHECK_DIR)/pins_case_plan.log; then \
+	  echo "check_pins_case: the check passed a plan with an unread line"; exit 1; \
+	fi
+	@grep -q '^FAIL pins_equal .*unread line' $(CHECK_DIR)/pins_case_plan.log
+	@echo "check_pins_case: failed on the base's refill exit, on a missing layout and on a plan with an unread line, as it must"

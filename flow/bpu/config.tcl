@@ -60,3 +60,7 @@ set scan_ring_chain 7
 set scan_flop_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_sync_first_stage {*.stage1*}
 set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# every signal pin where release 1.0 has it, so that a new netlist keeps the interface: the pin placer orders
+# pins by the netlist, and a resynthesis moved 386 of them
+set pin_plan_file pin_plan.tcl
