@@ -68,13 +68,25 @@ the inputs, clock-to-output arcs at the outputs, and the minimum and maximum clo
 path of ``clk`` and ``ring_clk``. ``scan_en`` is held at 0, so the scan ports have no arcs.
 The register file has a typical view only, which the constraints derate by 1.45 late at SS
 and 0.72 early at FF, so every figure of a model that passes through a register file, such
-as the models' minimum period of ``clk``, is an estimate. The models of the views built for
-release 1.1 give a ``minimum_period`` arc of 1,111, 778 and 680 ps at SS, TT and FF for the base,
-1,111, 811 and 707 ps for the ECO revision and 1,000, 709 and 607 ps for the grade. At SS each equals
-its revision's period to the picosecond, while the router's ``report_clock_min_period`` on the base's
-routed layout with the same constraints and parasitics reads 1,045 ps (paths from and to ports left
-out), and the views of release 1.0 gave 1,022, 739 and 651 ps. What sets the arc was not traced, so it
-should not be read as the block's minimum period; the sign-off runs' slack is the figure to use. The models leave out the block's crossing bounds between ``clk`` and
+as the models' minimum period of ``clk``, is an estimate. Each model's ``minimum_period`` arcs of
+``clk`` and ``ring_clk`` are the register-to-register minimum periods of OpenROAD's timer, which the
+sign-off command also uses, on the routed netlist with that corner's parasitics and the model's
+constraints. They are written by ``flow/views_period.tcl`` in a session of their own after the model,
+because the model writer's own arc does not follow its timer: for release 1.1 it read 1,111 ps at SS on
+the base, the constraint's period to within 0.005 ps, where the timer gave 1,045 ps. The 1,022 ps that the
+release 1.0 notes gave came from the views of an earlier layout, before the 3:2 outline, and was not
+measured again for that release. The views of release 1.2 give these arcs for ``clk``.
+
+=============  =========  =========  =========
+Revision       SS, ps     TT, ps     FF, ps
+=============  =========  =========  =========
+base           1,037.28   753.94     650.39
+ECO            1,082.50   809.68     712.48
+1.0 GHz grade  952.54     708.10     621.92
+=============  =========  =========  =========
+
+A top that runs the block at a shorter period than its revision's must also time the ports, whose
+budgets are shares of the revision's period. The models leave out the block's crossing bounds between ``clk`` and
 ``ring_clk``, which concern no port.
 
 The kit has one set of extraction rules, so one extraction serves all three corners. The
@@ -97,9 +109,12 @@ onto it (worst setup slack at SS +66.2 ps on these parasitics for the base, +27.
 the ECO and +61.8 ps for the grade at 1.000 ns, against +70.9 ps, +43.8 ps and +68.1 ps at
 sign-off, not judged). The abstract's signal pins and each model's pins must equal the netlist's
 ports, the supply pins must lie on M7, every routing layer must be blocked, and the
-minimum period of the models must fall from SS to FF. KLayout reads the GDS, whose top
+minimum period of the models must fall from SS to FF. The SS model's ``clk`` arc must lie within
+3 ps of the minimum period that the check's own timer reads on the routed netlist, the slow parasitics
+and the routed constraints. KLayout reads the GDS, whose top
 cell must be ``bpu`` with the abstract's size. ``make views_case`` runs the same check on
-a fast model that holds the slow delays, which must fail. The models were not compared
+a fast model that holds the slow delays, and on a slow model whose arc is the constraint's period,
+and both must fail. The models were not compared
 with flat timing of the netlist, and no view was used at a top level.
 
 Outline and pins
@@ -108,9 +123,12 @@ Outline and pins
 The outline is 166.05 um east-west by 110.70 um north-south, with the origin at its
 south-west corner. Every pin sits on the outline. Pins on the west and east edges lie on
 M4 and M6, and pins on the north and south edges on M5 and M7. The layer of each pin is in
-the abstract. Only the ``refill_out`` row differs between the revisions. The 1.0 GHz grade
-takes every pin from the ECO revision (``flow/bpu_1ghz/pin_plan.tcl``), and ``make check_pins``
-finds all 1,579 signal pins on the same layer and box in both.
+the abstract. Only the ``refill_out`` row differs between the revisions. The pins are those of
+release 1.0 in every later release: the base takes each pin from release 1.0's base layout
+(``flow/bpu/pin_plan.tcl``), the ECO script moves the exit from there, and the 1.0 GHz grade
+takes each pin from release 1.0's ECO revision (``flow/bpu_1ghz/pin_plan.tcl``). ``make checks``
+finds all 1,579 signal pins of each revision on the same layer and box as that interface, and
+the grade's equal to the ECO layout's.
 
 =====  ===================================  =====  ========================  ==========
 Edge   Ports                                Pins   Span, um                  Layers

@@ -309,10 +309,17 @@ ECO touched cells           cells added, removed, resized or moved against    ``
 ECO clock cells             clock buffers, gates and macros, clock nets with  ``eco_clock_buffer_moved.py``,
                             their wires, and every flop's clock net as in     ``eco_clock_leaf_changed.py``
                             the base
+pins                        every signal pin on the layer and box of the      the base's pins against the ECO
+                            interface that a top has: release 1.0's base and  revision's, a missing layout,
+                            ECO pins, and the ECO layout's for the grade      ``pin_plan_unread.tcl``
 hand-off views              every view read back, models in corner order,     fast model with the slow delays,
-                            constraints read without the sign-off files       ``sdc_needs_signoff.sdc``
+                            the SS model's minimum period within 3 ps of the  an SS model whose arc is the
+                            timer's, constraints read without the sign-off    constraint's period,
+                            files                                             ``sdc_needs_signoff.sdc``
+seed regression             every bench test at seeds 1 to 40 at 1.111 and    ``update_enable_ignored.patch``
+                            1.000 ns, and at seeds 1 to 10 in the simulator
 ==========================  ================================================  ================================
 
-The scan, reset, SLVT, clock and outline checks run on all three layouts in ``make signoff`` (base,
+The scan, reset, SLVT, clock, outline and pin checks run on all three layouts in ``make signoff`` (base,
 ECO revision and 1.0 GHz grade), the floorplan and scan check on the base and the grade, the ECO checks
 on the base and ECO layouts, and the view check on all three sets of views.
