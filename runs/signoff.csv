@@ -2,8 +2,10 @@ name,figure,value
 bpu,bench_alternating_bypasses,0
 bpu,bench_alternating_predictions,194
 bpu,bench_brt_hit_rate_pct,56.6
-bpu,bench_brt_hit_rate_thread0_pct,83.3
-bpu,bench_brt_hit_rate_thread1_pct,85.5
+bpu,bench_brt_hit_rate_thread0_pct,93
+bpu,bench_brt_hit_rate_thread1_pct,95.8
+bpu,bench_brt_lookups_thread0,640
+bpu,bench_brt_lookups_thread1,639
 bpu,bench_bypasses,5159
 bpu,bench_collisions_brt,21
 bpu,bench_collisions_lht,49
@@ -21,31 +23,33 @@ bpu,bench_redirect_latency_max_cycles,5
 bpu,bench_redirects,287
 bpu,bench_redirects_timed,410
 bpu,bench_retires,3052
-bpu,bench_ring_packets,225
+bpu,bench_ring_packets,231
 bpu,bench_ring_packets_lost_at_reset,2
 bpu,bench_sensitive_bypass_off,47
 bpu,bench_sensitive_threshold_0,12
 bpu,bench_sensitive_threshold_1,4
 bpu,bench_sensitive_threshold_3,12
 bpu,bench_stress_errors,2793
-bpu,cell_area_um2,4907.91
+bpu,cell_area_um2,4833.65
 bpu,core_area_um2,17204.8
 bpu,die_area_um2,18381.7
 bpu,excepted_endpoints,464
 bpu,exceptions,6
-bpu,hold_slack_ns,0.008068
+bpu,hold_slack_ns,0.008017
 bpu,max_delays_ns,1.111
 bpu,period_ns,1.111
-bpu,power_mw,141.656
-bpu,setup_slack_ns,0.070942
-bpu,synth_cells,17738
-bpu,timed_endpoints,42102
-bpu,wire_length_um,334343
+bpu,power_mw,141.376
+bpu,setup_slack_ns,0.109419
+bpu,synth_cells,17609
+bpu,timed_endpoints,42106
+bpu,wire_length_um,334948
 bpu_1ghz,bench_alternating_bypasses,0
 bpu_1ghz,bench_alternating_predictions,190
 bpu_1ghz,bench_brt_hit_rate_pct,51
-bpu_1ghz,bench_brt_hit_rate_thread0_pct,82.2
-bpu_1ghz,bench_brt_hit_rate_thread1_pct,81
+bpu_1ghz,bench_brt_hit_rate_thread0_pct,93.6
+bpu_1ghz,bench_brt_hit_rate_thread1_pct,92.8
+bpu_1ghz,bench_brt_lookups_thread0,643
+bpu_1ghz,bench_brt_lookups_thread1,639
 bpu_1ghz,bench_bypasses,5156
 bpu_1ghz,bench_collisions_brt,22
 bpu_1ghz,bench_collisions_lht,55
@@ -63,31 +67,33 @@ bpu_1ghz,bench_redirect_latency_max_cycles,5
 bpu_1ghz,bench_redirects,329
 bpu_1ghz,bench_redirects_timed,416
 bpu_1ghz,bench_retires,2828
-bpu_1ghz,bench_ring_packets,225
+bpu_1ghz,bench_ring_packets,231
 bpu_1ghz,bench_ring_packets_lost_at_reset,2
 bpu_1ghz,bench_sensitive_bypass_off,40
 bpu_1ghz,bench_sensitive_threshold_0,12
 bpu_1ghz,bench_sensitive_threshold_1,4
 bpu_1ghz,bench_sensitive_threshold_3,13
 bpu_1ghz,bench_stress_errors,3010
-bpu_1ghz,cell_area_um2,4916.58
+bpu_1ghz,cell_area_um2,4904.73
 bpu_1ghz,core_area_um2,17204.8
 bpu_1ghz,die_area_um2,18381.7
 bpu_1ghz,excepted_endpoints,464
 bpu_1ghz,exceptions,6
-bpu_1ghz,hold_slack_ns,0.007251
+bpu_1ghz,hold_slack_ns,0.008378
 bpu_1ghz,max_delays_ns,1
 bpu_1ghz,period_ns,1
-bpu_1ghz,power_mw,153.213
-bpu_1ghz,setup_slack_ns,0.068091
-bpu_1ghz,synth_cells,17761
-bpu_1ghz,timed_endpoints,42102
-bpu_1ghz,wire_length_um,335572
+bpu_1ghz,power_mw,153.575
+bpu_1ghz,setup_slack_ns,0.050439
+bpu_1ghz,synth_cells,17676
+bpu_1ghz,timed_endpoints,42106
+bpu_1ghz,wire_length_um,333411
 bpu_eco,bench_alternating_bypasses,0
 bpu_eco,bench_alternating_predictions,194
 bpu_eco,bench_brt_hit_rate_pct,56.6
-bpu_eco,bench_brt_hit_rate_thread0_pct,83.3
-bpu_eco,bench_brt_hit_rate_thread1_pct,85.5
+bpu_eco,bench_brt_hit_rate_thread0_pct,93
+bpu_eco,bench_brt_hit_rate_thread1_pct,95.8
+bpu_eco,bench_brt_lookups_thread0,640
+bpu_eco,bench_brt_lookups_thread1,639
 bpu_eco,bench_bypasses,5159
 bpu_eco,bench_collisions_brt,21
 bpu_eco,bench_collisions_lht,49
@@ -105,23 +111,23 @@ bpu_eco,bench_redirect_latency_max_cycles,5
 bpu_eco,bench_redirects,287
 bpu_eco,bench_redirects_timed,410
 bpu_eco,bench_retires,3052
-bpu_eco,bench_ring_packets,225
+bpu_eco,bench_ring_packets,231
 bpu_eco,bench_ring_packets_lost_at_reset,2
 bpu_eco,bench_sensitive_bypass_off,47
 bpu_eco,bench_sensitive_threshold_0,12
 bpu_eco,bench_sensitive_threshold_1,4
 bpu_eco,bench_sensitive_threshold_3,12
 bpu_eco,bench_stress_errors,2793
-bpu_eco,cell_area_um2,4908.78
+bpu_eco,cell_area_um2,4834.2
 bpu_eco,core_area_um2,17204.8
 bpu_eco,die_area_um2,18381.7
 bpu_eco,excepted_endpoints,464
 bpu_eco,exceptions,6
-bpu_eco,hold_slack_ns,0.006373
+bpu_eco,hold_slack_ns,0.00217
 bpu_eco,max_delays_ns,1.111
 bpu_eco,period_ns,1.111
-bpu_eco,power_mw,142.194
-bpu_eco,setup_slack_ns,0.043828
-bpu_eco,synth_cells,17738
-bpu_eco,timed_endpoints,42102
-bpu_eco,wire_length_um,352487
+bpu_eco,power_mw,142.087
+bpu_eco,setup_slack_ns,0.063327
+bpu_eco,synth_cells,17609
+bpu_eco,timed_endpoints,42106
+bpu_eco,wire_length_um,359801
