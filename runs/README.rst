@@ -32,6 +32,9 @@ grade_1ghz_plan     base, 1.000 ns    -45.4    -530     +6.1       -          - 
 grade_1ghz (pins)   sign-off          +46.3    0        +7.9       0          0         4,928
 grade_1ghz (hold 0) extracted         +36.2    0        +0.1       0          0         4,959
 grade_1ghz          sign-off          +68.1    0        +7.3       0          0         4,917
+seed_regression     sign-off          +109.4   0        +8.0       0          0         4,834
+seed_regression ECO sign-off          +63.3    0        +2.2       0          0         4,834
+seed_regression 1G  sign-off          +50.4    0        +8.4       0          0         4,905
 =================== ================= ======== ======== ========== ========== ========= =========
 
 Cell area is that of the standard cells and taps, without the macros and fill, except in the sign-off rows,
@@ -40,5 +43,6 @@ where the attempt stopped before sign-off. The sign-off rows take setup and hold
 the worst over both modes and all three corners. The 1.0 GHz grade's rows are at 1.000 ns: the plan's row
 is the base's layout timed at the grade's constraints (TNS of clk and L2 together), "pins" is the first
 attempt, whose pins the second attempt took from the ECO revision, and "hold 0" the second attempt's
-layout repaired without the hold margin. Stage times are kept by the flow in
+layout repaired without the hold margin. The ``seed_regression`` rows are the three configurations rebuilt
+from the RTL with the ring node's direct clear (release 1.2): base, ECO revision and 1.0 GHz grade. Stage times are kept by the flow in
 ``logs/times.log`` of its build folder.
