@@ -10,17 +10,16 @@ Two revisions ship at 900 MHz. The base revision has the base port budgets and t
 exit in the western third of the south edge. The ECO revision is the base's routed layout
 with the redirect and prediction budgets tightened to 55% and 50% and the ``refill_out``
 pins moved to the eastern third of the south edge. Its netlist differs from the base's in
-32 cells: 11 buffers added and 21 cells resized, none of them on the clock tree (``make
-eco_checks`` and the sign-off command's ``frozen`` check, ``runs/eco.rst``). Both have the
+88 cells: 4 buffers added and 84 cells resized, none of them on the clock tree (``make
+eco_checks`` and the sign-off command's ``frozen`` check, ``runs/seed_regression.rst``). Both have the
 same outline, the same clock tree, the same register files in the same places and the same
 ports, so a top can take either with the same floorplan except for the refill exit.
 
 The 1.0 GHz grade ``bpu_1ghz`` is the same RTL laid out anew at a core period of 1.000 ns
 (``runs/grade_1ghz.rst``). It has the ECO revision's interface, budgets and pins, every pin
 on the same layer with the same box, and release 1.0's outline, so a top takes it in the
-place of the ECO revision. Its netlist, placement and clock tree are its own. It is not
-signed off: one requirement of the locked testbench fails at 1.000 ns (``tb/pending``),
-while every layout, timing, power and drop check of the sign-off command passes.
+place of the ECO revision. Its netlist, placement and clock tree are its own. It is signed
+off in release 1.2, as are the base and the ECO revision (``runs/seed_regression.rst``).
 
 Views
 -----
@@ -80,8 +79,8 @@ measured again for that release. The views of release 1.2 give these arcs for ``
 =============  =========  =========  =========
 Revision       SS, ps     TT, ps     FF, ps
 =============  =========  =========  =========
-base           1,037.28   753.94     650.39
-ECO            1,082.50   809.68     712.48
+base           1,007.21   724.02     638.51
+ECO            1,072.55   773.07     678.16
 1.0 GHz grade  952.54     708.10     621.92
 =============  =========  =========  =========
 
@@ -105,8 +104,8 @@ hides the sign-off installation (``make views``, ``standalone`` lines of ``check
 ``make views`` reads every view back in OpenROAD and fails when a view is missing, empty
 or inconsistent. The netlist is linked against the kit's cells and the register file,
 each SPEF is annotated onto it with no net left out, and the routed constraints are read
-onto it (worst setup slack at SS +66.2 ps on these parasitics for the base, +27.1 ps for
-the ECO and +61.8 ps for the grade at 1.000 ns, against +70.9 ps, +43.8 ps and +68.1 ps at
+onto it (worst setup slack at SS +103.8 ps on these parasitics for the base, +38.3 ps for
+the ECO and +47.5 ps for the grade at 1.000 ns, against +109.4 ps, +63.3 ps and +50.4 ps at
 sign-off, not judged). The abstract's signal pins and each model's pins must equal the netlist's
 ports, the supply pins must lie on M7, every routing layer must be blocked, and the
 minimum period of the models must fall from SS to FF. The SS model's ``clk`` arc must lie within

@@ -98,3 +98,64 @@ Known limitations
 
 Those of release 1.0, and: the 1.0 GHz grade is not signed off while the locked testbench's
 ``reset_core`` requirement fails at 1.000 ns; its hold margin at FF is as thin as the 900 MHz revisions'.
+
+Release 1.2
+===========
+
+Release 1.2 signs off all three configurations: the base and ECO revisions at 900 MHz and the 1.0 GHz
+grade ``bpu_1ghz``. One RTL change went in, to the ring node, and all three were rebuilt from it. The
+figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``2c97481``
+beside the locked limits, which gave SIGNOFF PASS on each with nothing open and recorded the figures
+(commit ``5c8dda3`` holds ``runs/signoff.csv``), and from the project's own checks, which passed on each.
+A second clean ``make signoff`` of commit ``5c8dda3`` rebuilt the three DEFs byte for byte and gave the
+same verdicts (``runs/seed_regression.rst``).
+
+The release runs, ``signoff run signoff/NAME.toml --release`` for each of the three, ran on the clean
+checkout of ``5c8dda3`` beside its locked limits on the layouts of that second run, with the lock and the
+recorded figures compared, and passed with nothing open:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed         (bpu, bpu_1ghz; bpu_eco 1 of 1)
+   PASS  bench        16 of 16 items passed       (each of the three)
+   PASS  record       46 of 46 items passed       (each of the three)
+   SIGNOFF PASS bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make views`` on the same layouts wrote the hand-off views of all three, and its read-back check and
+``make views_case`` passed; the models' ``minimum_period`` arcs of ``clk`` at SS are 1,007.21 ps (base),
+1,072.55 ps (ECO) and 952.54 ps (grade), within 0.11 ps of the check's own timer (integration notes,
+*Views*).
+
+What changed since 1.1
+----------------------
+
+- Testbench: a seed regression (``make seeds``, in CI with its planted fault, ``make seeds_case``) ran
+  every test at seeds 1 to 40 at 1.111 and 1.000 ns and found 41 failing runs in five classes. Three were
+  stimulus that random traffic did not always build (``reset_core``, ``shared_code``, ``bypass``), one
+  a counting window (``collision``), and one a fault of the design with a model window one ring cycle
+  short (``reset_ring``). Each cause and fix is in the verification plan, *Seed regression*. No
+  requirement of the bench was removed and no bound lowered. Counter reads in ``reset_ring``, ``ring``
+  and ``collision`` are now exact in quiet traffic, so a counter that gains or drops one event fails.
+  The 41 cases are an extra bench in each sign-off configuration, which the coverage and mutant checks
+  run.
+- RTL: in the ring node (``rtl/bpu_ring.sv``), a counter clear accepted after a ring reset, before the
+  ring side had the core's clear toggles, was held up to 53.9 ns and lost events that the interface
+  says are always counted (``reset_ring`` at seed 8, 1.000 ns, and ten other seeds). Such a clear now
+  goes out at once as a direct clear (design review R3-2). No other unit changed. The synthesized
+  netlist went from 17,738 to 17,609 cells (17,761 to 17,676 for the grade).
+- Pins: the base takes every pin from release 1.0's base layout (``flow/bpu/pin_plan.tcl``), so that
+  the rebuilt layouts keep the interface a top holds; the pin check runs on every revision.
+- Hand-off models: each model's ``minimum_period`` arcs of ``clk`` and ``ring_clk`` are the timer's
+  register-to-register minimum periods on the routed netlist (``flow/views_period.tcl``), where the
+  views of release 1.1 gave the constraint's period. The view check compares the SS arc with its own
+  timer's within 3 ps and fails on a model whose arc is the constraint's period (``make views_case``).
+- The pending list is gone: nothing is open.
+
+Known limitations
+-----------------
+
+Those of release 1.0, and: a second ring reset within about three ring cycles of a direct clear may
+apply the clear twice (design review R3-2); the 41 seeded cases run in the coverage and mutant checks
+but not at gate level; the ECO revision's hold margin at FF is 2.2 ps.

@@ -271,7 +271,10 @@ Mutants that survive
 --------------------
 
 The mutant runs of the first whole sign-off run caught 29 of 30 mutants drawn over all
-modules and 19 of 20 in control logic. Two survived, and no test that catches them is known:
+modules and 19 of 20 in control logic, and the sign-off runs of release 1.2, with the seeded
+cases as an extra bench, gave the same on each of the three configurations, where a third mutant,
+in the ring node's configuration logic, was proved equivalent. Two survived, and no test that catches
+them is known:
 
 * The BRT thread compare in ``bpu_lookup`` stuck at true. The thread is part of the BRT
   index, so an entry that a thread reads was always written by that thread, and the

@@ -10,6 +10,10 @@ timing, power and drop check of the second attempt, and failed one requirement o
 new period, which is listed in ``tb/pending`` (see *The bench at 1.000 ns*), so the grade is SIGNOFF OPEN,
 not signed off.
 
+This record is release 1.1's. The seed regression took the failing requirement to stimulus that random
+traffic did not always build, and release 1.2 rebuilt the grade from the changed RTL and signed it off
+(``seed_regression.rst``).
+
 Sign-off figures of the second attempt are from the whole sign-off run of ``make signoff`` on a clean
 checkout of commit ``2a905a3`` beside the locked limits, recorded in ``runs/signoff.csv``, and from the
 project's own checks on that run's netlist and parasitics. Stage figures are the flow's timer at SS for

@@ -11,49 +11,51 @@ with 20 register-file macros, and it carries the L2's 552-bit refill bus through
 Two revisions ship at 900 MHz. The base revision has the refill exit in the western third of the south
 edge. The ECO revision, made by a script on the base's routed database, moves the exit to the eastern third
 in the same bit order and tightens the redirect and prediction budgets; its clock tree, macros and netlist
-are the base's except for 32 repair cells. The 1.0 GHz grade `bpu_1ghz` is the same RTL laid out fresh at
-1.000 ns with the ECO revision's interface, pins and budgets on release 1.0's outline; it is not signed off
-(see Status).
+are the base's except for 88 repair cells (4 added, 84 resized). The 1.0 GHz grade `bpu_1ghz` is the same RTL laid out fresh at
+1.000 ns with the ECO revision's interface, pins and budgets on release 1.0's outline. All three are signed
+off in release 1.2 (see Status).
 
 ![Routed layout: register files in two rows, clock tree in the middle band](doc/images/bpu_routed.png)
 
-The picture is the routed base block of the run in `runs/outline_3to2.rst`, drawn by `flow/image.tcl`
+The picture is the routed base block of release 1.2 (`runs/seed_regression.rst`), drawn by `flow/image.tcl`
 (`make final`): register files in green, clock tree wiring in colour, standard cells in grey. The refill
 exit wiring of the two revisions is in `doc/images/bpu_base_exit.png` and `doc/images/bpu_eco_exit.png`
 (`eco/exit_image.py`). The 1.0 GHz grade's routed layout and its exit, with the second refill stage over
 the eastern third, are `doc/images/bpu_1ghz_routed.png` and `doc/images/bpu_1ghz_exit.png`, from
-`make final GRADE=1ghz` of the run in `runs/grade_1ghz.rst`.
+`make final GRADE=1ghz` of the same run.
 
 ## Targets and results
 
-Every figure below comes from the whole sign-off runs of `make signoff` on a clean checkout of commit
-`2a905a3` beside the locked limits, recorded in `runs/signoff.csv` and in `runs/outline_3to2.rst` (base),
-`runs/eco.rst` (ECO) and `runs/grade_1ghz.rst` (grade), or from the project's own checks run on those runs'
-netlists and parasitics. That run gave SIGNOFF PASS on the base and the ECO revision, whose DEFs were byte
-for byte those of release 1.0 (commit `d5fd137`), and SIGNOFF OPEN on the grade. Figures on paths through
-the register files rest on their typical-only timing view and are estimates.
+Every figure below comes from the whole sign-off runs of `make signoff` on clean checkouts of commit
+`2c97481` and of commit `5c8dda3` beside the locked limits, which built the same three DEFs byte for byte
+and recorded the same `runs/signoff.csv` (`runs/seed_regression.rst`), or from the project's own checks run
+on the second run's netlists and parasitics. Both gave SIGNOFF PASS on all three configurations with
+nothing open. Figures on paths through the register files rest on their typical-only timing view and are
+estimates.
 
 | Target | Specification | Base | ECO | 1.0 GHz grade | Source |
 |---|---|---|---|---|---|
-| core clock | 900 MHz (1.111 ns); the grade 1.0 GHz (1.000 ns); at SS, 5% OCV | setup +70.9 ps at SS, hold +8.1 ps at FF | setup +43.8 ps at SS, hold +6.4 ps at FF | setup +68.1 ps at SS, hold +7.3 ps at FF | sign-off `slack` |
-| register ring, scan shift | 100 MHz | setup +901 ps in shift mode | setup +901 ps in shift mode | setup +788 ps in shift mode | sign-off `slack` |
+| core clock | 900 MHz (1.111 ns); the grade 1.0 GHz (1.000 ns); at SS, 5% OCV | setup +109.4 ps at SS, hold +8.0 ps at FF | setup +63.3 ps at SS, hold +2.2 ps at FF | setup +50.4 ps at SS, hold +8.4 ps at FF | sign-off `slack` |
+| register ring, scan shift | 100 MHz | setup +906 ps in shift mode | setup +905 ps in shift mode | setup +768 ps in shift mode | sign-off `slack` |
 | uncertainty | 30 ps setup, 8 ps hold | as specified | as specified | as specified | sign-off `sdc` |
 | redirect, prediction budgets | 45% and 40%; 55% and 50% after the ECO and in the grade | met at 45% and 40% | met at 55% and 50% | met at 55% and 50% | sign-off `sdc`, `slack` |
 | other port budgets | fetch 40%, retire 50%, refill 50%, ring 45% | met | met | met | sign-off `sdc`, `slack` |
 | refill exit | western third, then eastern third, L2 bit order | x 3.23 to 55.31 um | x 110.75 to 162.83 um | the ECO's pins, all 1,579 equal | `make check_floorplan`, `make check_pins` |
+| pins | those of release 1.0 | all 1,579 equal to release 1.0's base | all 1,579 equal to release 1.0's ECO | all 1,579 equal to the ECO's | `make checks` (pins) |
 | prediction rate | one per cycle (100%) | 100% over a 1,000-cycle window | same RTL | 100% at 1.000 ns | bench `workload` |
 | redirect to first prediction | at most 6 cycles | 5 cycles at most | same RTL | 5 cycles at most | bench `redirect_latency` |
-| clock skew | 80 ps | 26.7 ps at SS, 18.9 ps at TT, 17.9 ps at FF | 35.8 ps at SS, 24.8 ps at TT, 20.9 ps at FF | 30.1 ps at SS, 25.6 ps at TT, 22.9 ps at FF | `make checks` (clocks) |
-| insertion delay | 350 ps | 248 ps at SS, 185 ps at TT, 151 ps at FF | 266 ps at SS, 196 ps at TT, 160 ps at FF | 240.2 ps at SS, 178.4 ps at TT, 144.0 ps at FF | `make checks` (clocks) |
-| ECO changes | at most 4% of cells; clock cells, nets and macros as the base | | 32 of 25,385 cells (0.13%); tree identical | laid out fresh, no ECO | `make eco_checks`, sign-off `frozen` |
-| SLVT share | at most 25% of cells | 2.2% | 2.3% | 4.9% | `make checks` (SLVT) |
-| static IR drop | 2% per rail at 1.5 mW per macro | 1.06% | 1.07% | 1.12% | sign-off `ir` |
-| outline | 3:2, long side east-west, 53% starting utilization; the grade on release 1.0's die | die 166.05 x 110.70 um (18,382 um2), 3:2 exactly, 53.15% | same | same die, 53.19% starting utilization | `make checks` (outline), sign-off `goals` |
+| clock skew | 80 ps | 30.4 ps at SS, 23.1 ps at TT, 20.0 ps at FF | 40.1 ps at SS, 31.9 ps at TT, 27.0 ps at FF | 31.9 ps at SS, 24.2 ps at TT, 19.7 ps at FF | `make checks` (clocks) |
+| insertion delay | 350 ps | 238.6 ps at SS, 175.0 ps at TT, 140.6 ps at FF | 263.0 ps at SS, 192.1 ps at TT, 153.5 ps at FF | 257.9 ps at SS, 190.6 ps at TT, 153.5 ps at FF | `make checks` (clocks) |
+| ECO changes | at most 4% of cells; clock cells, nets and macros as the base | | 88 of 24,682 cells (0.36%): 4 added, 84 resized; tree identical | laid out fresh, no ECO | `make eco_checks`, sign-off `frozen` |
+| SLVT share | at most 25% of cells | 2.5% | 2.7% | 2.2% | `make checks` (SLVT) |
+| static IR drop | 2% per rail at 1.5 mW per macro | 1.04% | 1.04% | 1.12% | sign-off `ir` |
+| outline | 3:2, long side east-west, 53% starting utilization; the grade on release 1.0's die | die 166.05 x 110.70 um (18,382 um2), 3:2 exactly, 53.12% | same | same die, 53.16% starting utilization | `make checks` (outline), sign-off `goals` |
 | layers | M1 to M7 | signals M2 to M7, supply pins on M7 | same | same | sign-off `routing` |
 | DRC, LVS | clean | clean (no marker beyond stock rules) | clean (no marker beyond stock rules) | clean (no marker beyond stock rules) | sign-off `drc`, `lvs` |
-| size | about 25,000 placed cells (corrected plan) | 17,738 synthesized, 25,385 placed | 25,396 placed | 17,761 synthesized, 25,299 placed | sign-off `size`, `placement` |
-| coverage | 90% of lines and branches | 100% and 100% | same RTL | not judged: `reset_core` fails at 1.000 ns | sign-off `coverage` |
-| mutants | 85% and 70% caught | 96.7% and 95% | same RTL | not run: `reset_core` fails at 1.000 ns | sign-off `mutants` |
+| size | about 25,000 placed cells (corrected plan) | 17,609 synthesized, 24,682 placed | 24,686 placed | 17,676 synthesized, 25,346 placed | sign-off `size`, `placement` |
+| coverage | 90% of lines and branches | 100% and 100% | same RTL, 100% and 100% | same RTL, 100% and 100% | sign-off `coverage` |
+| mutants | 85% and 70% caught | 96.7% and 95% | 96.7% and 95% | 96.7% and 95% | sign-off `mutants` |
+| seed regression | every bench test passes at any seed | 880 of 880 runs (seeds 1 to 40, 1.111 and 1.000 ns) and 220 of 220 in the four-state simulator | same RTL | same runs | `make seeds` |
 
 The IR drop is judged by the sign-off command with each register file at its own Liberty power (about
 4.97 mW at the workload) plus the specification's 1.5 mW, so at about 6.5 mW a macro. That is stricter than
@@ -61,30 +63,27 @@ the specification's 1.5 mW per macro.
 
 ## Status
 
-The base and the ECO revision are signed off: the whole sign-off runs gave SIGNOFF PASS on each, and the
-project's own checks pass on each (`runs/outline_3to2.rst`, `runs/eco.rst`). Release 1.0 and release 1.1
-are described in `doc/release.rst`.
-
-**The 1.0 GHz grade is not signed off.** Its sign-off run is SIGNOFF OPEN: every layout, timing, power and
-drop check passes (setup +68.1 ps at SS, hold +7.3 ps at FF at 1.000 ns), and the project's own
-checks pass on it, but the locked testbench's `reset_core` run fails one requirement at 1.000 ns: after its
-second core reset no prediction in its 900-cycle window is threshold-sensitive, so it cannot show the
-threshold written during the reset. Every prediction matches the model and the core's threshold register
-takes the written value; the requirement also fails for other seeds at 1.111 ns and 0.999 ns. The bench is
-locked and the RTL frozen, so the run stays, and `tb/pending` lists it with the coverage, mutant and
-gate-level checks that run it (`runs/grade_1ghz.rst`, `doc/verification.rst`). `tb/pending` is the
-project's one list of open items; it holds only these rows.
+All three configurations are signed off in release 1.2: the base and the ECO revision at 900 MHz, and
+**the 1.0 GHz grade `bpu_1ghz`, which is signed off**. The whole sign-off runs gave SIGNOFF PASS on each
+with nothing open, the project's own checks pass on each, and the release runs
+(`signoff run signoff/NAME.toml --release`) passed on each (`runs/seed_regression.rst`,
+`doc/release.rst`). There is no pending list: nothing is open against a check.
 
 Open, none of them a failing check: the ring-reset residual of design review row R2-3 (up to three packets
-inside a node when its own ring reset starts are lost, and the ring's owner must retry); two surviving
-mutants with no catching test, listed in `doc/verification.rst`; `scan_out` unknown after reset in
-functional mode, which the reset check reports and does not judge; and every figure through the register
-files, which rests on their typical-only view.
+inside a node when its own ring reset starts are lost, and the ring's owner must retry); a second ring
+reset within about three ring cycles of a direct counter clear may apply the clear twice (row R3-2); two
+surviving mutants with no catching test, listed in `doc/verification.rst`; the 41 seeded bench cases run in
+the sign-off command's coverage and mutant checks and in `make seeds`, not at gate level; `scan_out`
+unknown after reset in functional mode, which the reset check reports and does not judge; the ECO
+revision's hold margin of 2.2 ps at FF and its macro clock pins' spread of 29.4 ps at SS against the clock
+check's 30 ps; and every figure through the register files, which rests on their typical-only view.
 
-RTL freeze: the RTL is frozen. Synthesized standard-cell area is 3,526 um2 beside 5,618 um2 of macros, and
-53% starting utilization on a 3:2 die gives a core of 161.73 x 106.38 um and a die of 166.05 x 110.70 um
-(18,382 um2). The grade keeps that die; its synthesis at 1.000 ns gives 3,534 um2 and 53.19%. A later RTL
-change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen. It reopened once, for the ring node's direct counter clear, whose reason is
+the failing seeds of `reset_ring` (design review row R3-2). Synthesized standard-cell area is now 3,521 um2
+beside 5,618 um2 of macros, 53.12% of the core that 53% starting utilization on a 3:2 die gave: a core of
+161.73 x 106.38 um and a die of 166.05 x 110.70 um (18,382 um2). The grade keeps that die; its synthesis at
+1.000 ns gives 3,528 um2 and 53.16%. A later RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Building and testing
 
@@ -92,13 +91,15 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs the testbench in Verilator and the four-state simulator, the sign-off command's lock, design,
+It runs the testbench in Verilator and the four-state simulator, the seed regression and its planted fault,
+the sign-off command's lock, design,
 bench, coverage and mutants checks, synthesis and placement through global placement with their checks,
 equivalence of the placed netlist with the RTL, the floorplan and scan check with its failing case, the
 sign-off command's early checks on the placed DEF, reads the ECO's and the 1.0 GHz grade's sign-off
 configurations with their lock and design checks, and places the grade for its floorplan and scan check
-with the eastern exit and its failing case. It took 456 s on a clean clone with an empty home folder
-(14 passed, 0 failed), and about 30 minutes when three sign-off runs shared the machine.
+with the eastern exit and its failing case. It took 937 s on a clean clone with an empty home folder
+(16 passed, 0 failed) while three sign-off runs shared the machine; the seed regression took 143 s of it and
+its planted fault 91 s.
 
 Other targets:
 
