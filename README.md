@@ -97,9 +97,10 @@ bench, coverage and mutants checks, synthesis and placement through global place
 equivalence of the placed netlist with the RTL, the floorplan and scan check with its failing case, the
 sign-off command's early checks on the placed DEF, reads the ECO's and the 1.0 GHz grade's sign-off
 configurations with their lock and design checks, and places the grade for its floorplan and scan check
-with the eastern exit and its failing case. It took 937 s on a clean clone with an empty home folder
-(16 passed, 0 failed) while three sign-off runs shared the machine; the seed regression took 143 s of it and
-its planted fault 91 s.
+with the eastern exit and its failing case. On a clean clone of commit `3e8e2ec` with an empty home
+folder it took 582 s on an otherwise idle machine (16 passed, 0 failed), of which the seed regression took
+112 s and its planted fault 63 s, and 937 s on an earlier commit while three sign-off runs shared the
+machine.
 
 Other targets:
 
