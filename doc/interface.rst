@@ -421,7 +421,9 @@ BRT    When the write includes the target field, the written entry. When it does
 =====  =====================================================================
 
 A write to another bank of the same table does not affect the lookup. When the update
-enable is 0 there is no write, so no collision.
+enable is 0 there is no write, so no collision. The enable that counts is the one after the
+retire's sampling edge, so a retire sampled with the enable at 1 still writes at c+1, and can
+collide, when the enable falls at c+1; the outcome is not left open.
 
 Register ring
 -------------
