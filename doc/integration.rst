@@ -84,6 +84,14 @@ ECO            1,072.55   773.07     678.16
 1.0 GHz grade  952.54     708.10     621.92
 =============  =========  =========  =========
 
+These arcs are on the views' own parasitics, which the router extracts. With the same extraction rules,
+the router's extraction holds 5.6 to 6.1% more total capacitance than the sign-off command's on each of the
+three layouts, so the arcs are slower than sign-off's timing: the same timer on the sign-off command's
+parasitics of the same run reads 1,001.55 ps (base), 1,047.52 ps (ECO) and 949.56 ps (grade) for ``clk``
+at SS, each the period less the sign-off setup slack, which is 5.7, 25.0 and 3.0 ps below the arcs. The ECO
+revision's worst path is a long chain of cells, on which the extra capacitance adds up most. A top that
+takes the arcs is on the safe side by that much; the SPEF files carry the same extra capacitance.
+
 A top that runs the block at a shorter period than its revision's must also time the ports, whose
 budgets are shares of the revision's period. The models leave out the block's crossing bounds between ``clk`` and
 ``ring_clk``, which concern no port.
