@@ -158,4 +158,5 @@ Known limitations
 
 Those of release 1.0, and: a second ring reset within about three ring cycles of a direct clear may
 apply the clear twice (design review R3-2); the 41 seeded cases run in the coverage and mutant checks
-but not at gate level; the ECO revision's hold margin at FF is 2.2 ps.
+but not at gate level; the ECO revision's hold margin at FF is 2.2 ps; the models' minimum periods, on the
+router's extraction, are 3.0 to 25.0 ps slower than sign-off's timing (integration notes, *Views*).
