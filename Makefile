@@ -37,7 +37,7 @@ FLOW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
 FLOW_SCRIPTS := flow/setup.tcl $(CONFIG) $(if $(GRADE),flow/$(DESIGN)/config.tcl) $(wildcard $(dir $(CONFIG))pin_plan.tcl) flow/checks.tcl \
   $(SDC_FILES)
 
-.PHONY: seeds seeds_case estimate eco eco_pins eco_route eco_repair eco_reroute eco_final ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case flow \
+.PHONY: seeds seeds_case estimate eco eco_pins eco_route eco_repair eco_reroute eco_final ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case check_floorplan_spare_case flow \
   cts route gds final views views_one views_case views_gds views_sdc views_layout views_standalone \
   views_routed_func views_routed_shift views_SS views_TT views_FF
 
@@ -59,7 +59,7 @@ floorplan: synth
 	  "$(FLOW)/2_floorplan.odb" env $(FLOW_ENV) $(PNR) flow/floorplan.tcl
 
 place: floorplan
-	@$(STAGE) place $(FLOW)/logs/3_1_global.log "$(FLOW)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl" \
+	@$(STAGE) place $(FLOW)/logs/3_1_global.log "$(FLOW)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl flow/spares.tcl" \
 	  "$(FLOW)/3_1_global.odb" env $(FLOW_ENV) $(PNR) flow/place.tcl
 
 resize: place
@@ -93,6 +93,8 @@ final: gds
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
 	@$(STAGE) image_exit $(FLOW)/logs/image_exit.log "$(FLOW)/6_final.def eco/exit_image.py" "$(FLOW)/6_final_exit.png" \
 	  python3 eco/exit_image.py $(PLATFORM)/lef $(FLOW)/6_final.def $(FLOW)/6_final_exit.png
+	@$(STAGE) image_spares $(FLOW)/logs/image_spares.log "$(FLOW)/6_final.def flow/units.py" "$(FLOW)/6_final_spares.png" \
+	  python3 flow/units.py $(PLATFORM)/lef $(FLOW)/6_final.def $(FLOW)/6_final_spares.png
 	@cat $(FLOW)/logs/times.log
 
 # ECO revision on the base's routed database: refill exit to the eastern third, redirect and prediction
@@ -322,6 +324,20 @@ check_floorplan_case: place
 	@grep '^FAIL' $(FLOW)/logs/check_floorplan_case.log
 	@grep -q '^FAIL refill_out_order' $(FLOW)/logs/check_floorplan_case.log
 	@echo "check_floorplan_case: failed on the refill exit outside the $(FLOORPLAN_EXIT)ern third, as it must"
+
+# the same check on legal cells with a spare input left floating, a spare in a refill fence and a cell in a macro's
+# keep-out, each of which must fail on its own item
+FLOORPLAN_SPARE_CASES := spare_input_floating:spare_cells spare_in_refill_fence:spare_places cell_in_macro_halo:macro_keepout
+check_floorplan_spare_case: detail
+	@for case in $(FLOORPLAN_SPARE_CASES); do \
+	  name=$${case%%:*}; item=$${case##*:}; log=$(FLOW)/logs/check_floorplan_$$name.log; \
+	  if FLOORPLAN_CHANGES=tests/cases/$$name.tcl FLOORPLAN_PLACED=$(FLOW)/3_3_detail.def $(FLOORPLAN_CHECK) > $$log 2>&1; then \
+	    echo "check_floorplan_spare_case: the check passed tests/cases/$$name.tcl"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $$log; \
+	  grep -q "^FAIL $$item " $$log || { echo "check_floorplan_spare_case: $$name did not fail $$item"; exit 1; }; \
+	 done
+	@echo "check_floorplan_spare_case: failed on a floating spare input, a spare in a refill fence and a cell in a macro keep-out, as it must"
 
 # testbench runs of design.json, in Verilator and in the four-state simulator
 bench:

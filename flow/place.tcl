@@ -88,6 +88,8 @@ set exit_nets [get_nets refill_out*]
 set_dont_touch $exit_nets
 global_placement -timing_driven -density $place_density
 unset_dont_touch $exit_nets
+source [file join [file dirname [info script]] spares.tcl]
+spare_insert
 scan_stitch $flow_dir/scan_chains.txt
 global_connect
 

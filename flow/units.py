@@ -88,6 +88,16 @@ for name, master, x, y, orientation in cells:
     fill(x, y, x + width, y + height, colour)
     fill(x, y, x + width, y + height, (230, 230, 230), outline=True)
 
+# spare cells last, each under a marker larger than the cell, so that a cluster shows at this scale
+spare_colour = (255, 255, 255)
+spares = 0
+for name, master, x, y, orientation in cells:
+    if not name.startswith("spare_") or master not in sizes:
+        continue
+    width, height = sizes[master]
+    fill(x - 0.3, y - 0.3, x + width + 0.3, y + height + 0.3, spare_colour)
+    spares += 1
+
 # die outline
 fill(die[0], die[1], die[2], die[3], (200, 200, 200), outline=True)
 
@@ -96,4 +106,4 @@ chunk = lambda kind, data: struct.pack(">I", len(data)) + kind + data + struct.p
 png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width_px, height_px, 8, 2, 0, 0, 0))
 png += chunk(b"IDAT", zlib.compress(raw, 6)) + chunk(b"IEND", b"")
 Path(png_path).write_bytes(png)
-print(f"{png_path}: {len(cells)} components, {width_px} x {height_px} pixels")
+print(f"{png_path}: {len(cells)} components, {spares} spare cells marked, {width_px} x {height_px} pixels")

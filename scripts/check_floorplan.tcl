@@ -147,7 +147,7 @@ foreach row [$block getRows] {
 }
 set legal 1
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && ![dict exists $row_origins [lindex [$inst getOrigin] 1]]} { set legal 0; break }
+  if {![[$inst getMaster] isBlock] && ![dict exists $row_origins [[$inst getBBox] yMin]]} { set legal 0; break }
 }
 set intruders {}
 if {$legal} {
@@ -375,6 +375,148 @@ if {$recorded ne $lengths} { lappend chain_faults "record gives lengths [join $r
 set missing [expr {[llength $flops] - [dict size $on_chain]}]
 result scan_chains [expr {![llength $chain_faults] && $missing == 0 && $scan_chains == $chain_count && $scan_ring_chain == $ring_chain}] \
   "lengths [join $lengths /], $missing flops on no chain, [llength $chain_faults] faults [lrange $chain_faults 0 1]"
+
+# spare cells: each cluster's mix on a tie cell of its own with outputs unloaded, flops on their domain's clock,
+# none in a refill fence or a macro row's channels, and each unit's cluster beside its control registers
+foreach name {spare_gates spare_flop_master spare_tie_master spare_units spare_lattice_flops} {
+  if {![info exists $name]} { stop "setting $name is missing from $::env(FLOORPLAN_SETTINGS)" }
+}
+# the port behind an input, through buffers
+proc port_behind {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} { set driver [$load getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return none
+}
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(.+)_tie$} [$inst getName] -> cluster]} { dict set clusters $cluster {} }
+}
+set unnamed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name] || [string match *_tie $name]} continue
+  set owner ""
+  foreach cluster [dict keys $clusters] {
+    set rest [string range $name [string length spare_${cluster}_] end]
+    if {[string match spare_${cluster}_* $name] && [regexp {^([a-z0-9]+x[0-9]+|clk_flop|ring_clk_flop)_\d+$} $rest]} {
+      set owner $cluster
+    }
+  }
+  if {$owner eq ""} { lappend unnamed $name } else { dict lappend clusters $owner $inst }
+}
+set spare_faults [lmap name $unnamed { string cat "$name in no cluster" }]
+set wanted_gates [dict create]
+foreach {master count} $spare_gates { dict set wanted_gates $master $count }
+set unit_flops [dict create]
+foreach unit $spare_units { dict set unit_flops [lindex $unit 0] [lindex $unit 2] }
+foreach unit [dict keys $unit_flops] {
+  if {![dict exists $clusters $unit]} { lappend spare_faults "no cluster for $unit" }
+}
+set spare_count 0
+dict for {cluster cells} $clusters {
+  set tie [$block findInst spare_${cluster}_tie]
+  if {$tie eq "NULL" || [[$tie getMaster] getName] ne $spare_tie_master} {
+    lappend spare_faults "$cluster has no $spare_tie_master"
+    continue
+  }
+  set tie_net [[$tie findITerm L] getNet]
+  set flops_wanted [expr {[dict exists $unit_flops $cluster] ? [dict get $unit_flops $cluster] : $spare_lattice_flops}]
+  set found [dict create]
+  foreach inst $cells {
+    incr spare_count
+    set master [[$inst getMaster] getName]
+    dict incr found $master
+    if {$master eq $spare_flop_master} {
+      regexp {^(clk|ring_clk)_flop_\d+$} [string range [$inst getName] [string length spare_${cluster}_] end] -> domain
+      dict incr found $domain
+      if {[clock_root $inst] ne $domain} { lappend spare_faults "[$inst getName] clocked from [clock_root $inst]" }
+      if {[[$inst findITerm D] getNet] ne $tie_net} { lappend spare_faults "[$inst getName]/D not tied" }
+      if {[port_behind [$inst findITerm SE]] ne "scan_en"} { lappend spare_faults "[$inst getName]/SE not on scan_en" }
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne $tie_net} {
+        lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] [expr {[$iterm getNet] eq "NULL" ? "floating" : "not tied"}]"
+      }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {$load ne $iterm} { lappend spare_faults "[$inst getName] drives [[$load getInst] getName]"; break }
+        }
+      }
+    }
+  }
+  dict for {master count} $wanted_gates {
+    if {![dict exists $found $master] || [dict get $found $master] != $count} {
+      lappend spare_faults "$cluster holds [expr {[dict exists $found $master] ? [dict get $found $master] : 0}] $master of $count"
+    }
+  }
+  foreach {domain count} $flops_wanted {
+    if {![dict exists $found $domain] || [dict get $found $domain] != $count} {
+      lappend spare_faults "$cluster holds [expr {[dict exists $found $domain] ? [dict get $found $domain] : 0}] $domain flops of $count"
+    }
+  }
+}
+result spare_cells [expr {![llength $spare_faults] && [dict size $clusters] > [llength $spare_units]}] \
+  "[dict size $clusters] clusters, $spare_count cells, [llength $spare_faults] faults [lrange $spare_faults 0 1]"
+
+# keep-outs: the refill fences, and each macro row from its first macro to its last with the halo
+set keepouts {}
+foreach region [$block getRegions] {
+  if {![string match u_refill_* [$region getName]]} continue
+  foreach box [$region getBoundaries] { lappend keepouts [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+}
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach side {south north} {
+  set boxes [lmap macro $macros { expr {([[$macro getBBox] yMax] < $middle) == ($side eq "south") ? [$macro getBBox] : [continue]} }]
+  if {![llength $boxes]} continue
+  lappend keepouts [list "$side macro row" [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] - $halo}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] - $halo}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] + $halo}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] + $halo}]]
+}
+set intruders {}
+if {[llength $keepouts] < 4} { lappend intruders "[llength $keepouts] keep-outs found of 4" }
+dict for {cluster cells} $clusters {
+  foreach inst [concat $cells [list [$block findInst spare_${cluster}_tie]]] {
+    if {$inst eq "NULL"} continue
+    set cell [$inst getBBox]
+    foreach keepout $keepouts {
+      lassign $keepout what x0 y0 x1 y1
+      if {[$cell xMin] < $x1 && [$cell xMax] > $x0 && [$cell yMin] < $y1 && [$cell yMax] > $y0} {
+        lappend intruders "[$inst getName] in $what"
+      }
+    }
+  }
+}
+
+# each unit's cluster within 10 um of its control registers' centroid
+set distant {}
+foreach unit $spare_units {
+  lassign $unit name patterns
+  set xs {}
+  set ys {}
+  foreach inst $flops {
+    if {[string match spare_* [$inst getName]]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} { lappend xs [lindex [$inst getLocation] 0]; lappend ys [lindex [$inst getLocation] 1]; break }
+    }
+  }
+  set tie [$block findInst spare_${name}_tie]
+  if {![llength $xs] || $tie eq "NULL"} { lappend distant "$name has no registers or no cluster"; continue }
+  set dx [expr {([tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs] - [lindex [$tie getLocation] 0]) / $dbu}]
+  set dy [expr {([tcl::mathfunc::double [expr [join $ys +]]] / [llength $ys] - [lindex [$tie getLocation] 1]) / $dbu}]
+  if {hypot($dx, $dy) > 10.0} { lappend distant [format "%s %.1f um" $name [expr {hypot($dx, $dy)}]] }
+}
+result spare_places [expr {![llength $intruders] && ![llength $distant]}] \
+  "[llength $intruders] spares in refill fences or macro rows [lrange $intruders 0 1], [llength $distant] unit clusters over 10 um from their registers [lrange $distant 0 1]"
 
 # routing layers: settings and every pin and supply shape at M7 or below
 set layer_faults {}

@@ -51,6 +51,36 @@ set macro_clock_spread 30
 set setup_margin 0
 set hold_margin 10
 
+# spare cells
+# Each cluster holds the gates of a late fix of a few gates and a flop or two (specification, Floorplan). ASAP7
+# has no 2:1 mux cell, so an AO22 with a spare inverter on its select serves as one.
+set spare_gates {
+  INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1
+}
+set spare_flop_master SDFHx1_ASAP7_75t_R
+set spare_tie_master TIELOx1_ASAP7_75t_R
+# unit clusters: name, control registers and spare flops by clock
+set spare_units {
+  {front {u_front.fetch_pending$* u_front.fetch_pending_thread* u_front.redirect_pending$* u_front.redirect_pending_thread*
+    u_front.redirect_pending_tag* u_front.running* u_front.phase* u_front.pred_valid* u_front.pred_thread*} {clk 2}}
+  {lookup {u_lookup.lookup_valid* u_lookup.hit* u_lookup.bypass* u_lookup.lht_written\[* u_lookup.brt_written\[*
+    u_lookup.pht_written\[* u_lookup.brt_written_target* u_lookup.pht_select* u_lookup.confidence_*} {clk 2}}
+  {history0 {u_history0.oldest* u_history0.allocation* u_history0.count* u_history0.reserved* u_history0.redirected*} {clk 2}}
+  {history1 {u_history1.oldest* u_history1.allocation* u_history1.count* u_history1.reserved* u_history1.redirected*} {clk 2}}
+  {update {u_update.retire_pending$* u_update.retire_pending_thread* u_update.retire_pending_tag* u_update.init_row*
+    u_update.fetch_ready* u_update.retire_ready*} {clk 2}}
+  {ring {u_ring.clear_* u_ring.config_request* u_ring.config_ack* u_ring.config_arm* u_ring.config_fresh*
+    u_ring.snapshot_request* u_ring.snapshot_ack* u_ring.copy_valid* u_ring.ring_in_ready* u_ring.ring_out_valid*
+    u_ring.skid_valid*} {clk 2 ring_clk 2}}
+}
+# spread clusters, at most 20 um apart over the band and the interface strips
+set spare_lattice_pitch 20
+set spare_lattice_flops {clk 2}
+# a cluster's half size and its clearance from the refill fences and macro rows, in um
+set spare_cluster_half 2
+set spare_keepout_margin 2
+
 # routing fill, every row
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 

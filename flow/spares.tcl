@@ -1,0 +1,203 @@
+# spare cells: one cluster beside each unit's control registers, and clusters on an even lattice over the rest
+# of the standard-cell area, each with its inputs on a tie cell of its own and its outputs unloaded
+
+# keep-out boxes, in database units: the refill stages' fences and the macro rows with their channels
+proc spare_keepouts {} {
+  global spare_keepout_margin macro_halo
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set margin [expr {round($spare_keepout_margin * $dbu)}]
+  set boxes {}
+  foreach region [$block getRegions] {
+    if {![string match u_refill_* [$region getName]]} continue
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  if {[llength $boxes] != 2} { error "spares: [llength $boxes] refill fences found, 2 expected" }
+
+  # each macro row from its first macro to its last, halo and margin included, so that no spare stands in a
+  # channel that the macro pins' buffers need
+  set core [$block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set halo [expr {round($macro_halo * $dbu) + $margin}]
+  foreach side {south north} {
+    set row {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {($side eq "south") == ([$box yMax] < $middle)} {
+        lappend row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {![llength $row]} { error "spares: no macro in the $side row" }
+    lappend boxes [list [expr {[tcl::mathfunc::min {*}[lmap box $row { lindex $box 0 }]] - $halo}] \
+      [expr {[tcl::mathfunc::min {*}[lmap box $row { lindex $box 1 }]] - $halo}] \
+      [expr {[tcl::mathfunc::max {*}[lmap box $row { lindex $box 2 }]] + $halo}] \
+      [expr {[tcl::mathfunc::max {*}[lmap box $row { lindex $box 3 }]] + $halo}]]
+  }
+  return $boxes
+}
+
+# a point that a cluster of the given half size may take: inside the core, clear of every keep-out
+proc spare_point_free {x y half keepouts} {
+  set core [[ord::get_db_block] getCoreArea]
+  if {$x - $half < [$core xMin] || $x + $half > [$core xMax] || $y - $half < [$core yMin] || $y + $half > [$core yMax]} {
+    return 0
+  }
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x + $half > $x0 && $x - $half < $x1 && $y + $half > $y0 && $y - $half < $y1} { return 0 }
+  }
+  return 1
+}
+
+# the free point nearest to a target, searched on square rings one micron apart
+proc spare_nearest_point {x y half keepouts {limit 60}} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  for {set radius 0} {$radius <= $limit} {incr radius} {
+    set ring {}
+    for {set dx -$radius} {$dx <= $radius} {incr dx} {
+      for {set dy -$radius} {$dy <= $radius} {incr dy} {
+        if {max(abs($dx), abs($dy)) == $radius} { lappend ring [list [expr {$dx * $dx + $dy * $dy}] $dx $dy] }
+      }
+    }
+    foreach point [lsort -integer -index 0 $ring] {
+      lassign $point -> dx dy
+      set px [expr {$x + $dx * $dbu}]
+      set py [expr {$y + $dy * $dbu}]
+      if {[spare_point_free $px $py $half $keepouts]} { return [list $px $py] }
+    }
+  }
+  if {$limit < 60} { return {} }
+  error "spares: no free point within 60 um of ([expr {$x / $dbu}], [expr {$y / $dbu}])"
+}
+
+# one cluster at a point: gates of the mix, flops on their domain's clock, a tie cell for every input
+proc spare_cluster {name x y flops} {
+  global spare_gates spare_flop_master spare_tie_master
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  set tie [odb::dbInst_create $block [$db findMaster $spare_tie_master] spare_${name}_tie]
+  set tie_net [odb::dbNet_create $block spare_${name}_tie_lo]
+  [$tie findITerm L] connect $tie_net
+
+  set cells [list $tie]
+  foreach {master count} $spare_gates {
+    set kind [string tolower [lindex [split $master _] 0]]
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [odb::dbInst_create $block [$db findMaster $master] spare_${name}_${kind}_$index]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $tie_net }
+      }
+      lappend cells $inst
+    }
+  }
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  foreach {clock count} $flops {
+    set clock_net [[$block findBTerm $clock] getNet]
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [odb::dbInst_create $block [$db findMaster $spare_flop_master] spare_${name}_${clock}_flop_$index]
+      [$inst findITerm CLK] connect $clock_net
+      [$inst findITerm D] connect $tie_net
+      [$inst findITerm SE] connect $scan_enable
+      lappend cells $inst
+    }
+  }
+
+  # three rows of cells around the point, which detailed placement makes legal
+  set rows 3
+  set widths [lrepeat $rows 0]
+  set placed [lrepeat $rows {}]
+  foreach inst $cells {
+    set row [lsearch -exact $widths [tcl::mathfunc::min {*}$widths]]
+    lset placed $row [concat [lindex $placed $row] [list $inst]]
+    lset widths $row [expr {[lindex $widths $row] + [[$inst getMaster] getWidth]}]
+  }
+  for {set row 0} {$row < $rows} {incr row} {
+    set left [expr {$x - [lindex $widths $row] / 2}]
+    set bottom [expr {$y + ($row - 1) * $row_height}]
+    foreach inst [lindex $placed $row] {
+      $inst setLocation $left $bottom
+      $inst setPlacementStatus PLACED
+      set left [expr {$left + [[$inst getMaster] getWidth]}]
+    }
+  }
+  foreach inst $cells {
+    if {[$inst getMaster] ne [$db findMaster $spare_flop_master]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+  puts [format "spares: cluster %-12s at %6.2f %6.2f um, %d cells" $name [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}] [llength $cells]]
+  return [llength $cells]
+}
+
+proc spare_insert {} {
+  global spare_units spare_lattice_pitch spare_cluster_half spare_lattice_flops
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set keepouts [spare_keepouts]
+  set half [expr {round($spare_cluster_half * $dbu)}]
+  set total 0
+  set clusters 0
+
+  # beside each unit's control registers, at their centroid or the nearest free point
+  foreach unit $spare_units {
+    lassign $unit name patterns flops
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+      if {[string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          lassign [$inst getLocation] x y
+          lappend xs $x
+          lappend ys $y
+          break
+        }
+      }
+    }
+    if {![llength $xs]} { error "spares: no register matches the control registers of $name" }
+    set x [expr {round([tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs])}]
+    set y [expr {round([tcl::mathfunc::double [expr [join $ys +]]] / [llength $ys])}]
+    lassign [spare_nearest_point $x $y $half $keepouts] x y
+    incr total [spare_cluster $name $x $y $flops]
+    incr clusters
+  }
+
+  # an even spread over the standard-cell area: the middle band, and the interface strips at both ends of each
+  # macro row, each with points at most one pitch apart, or the nearest free point within half a pitch
+  set core [$block getCoreArea]
+  set south [lindex $keepouts end-1]
+  set north [lindex $keepouts end]
+  set areas [list [list band [$core xMin] [lindex $south 3] [$core xMax] [lindex $north 1]]]
+  foreach row [list $south $north] side {south north} {
+    set bottom [expr {max([$core yMin], [lindex $row 1])}]
+    set top [expr {min([$core yMax], [lindex $row 3])}]
+    lappend areas [list ${side}_west [$core xMin] $bottom [lindex $row 0] $top]
+    lappend areas [list ${side}_east [lindex $row 2] $bottom [$core xMax] $top]
+  }
+  set pitch [expr {double($spare_lattice_pitch) * $dbu}]
+  foreach area $areas {
+    lassign $area name x0 y0 x1 y1
+    set columns [expr {max(1, int(ceil(($x1 - $x0) / $pitch)))}]
+    set rows [expr {max(1, int(ceil(($y1 - $y0) / $pitch)))}]
+    for {set column 0} {$column < $columns} {incr column} {
+      for {set row 0} {$row < $rows} {incr row} {
+        set x [expr {round($x0 + ($column + 0.5) * ($x1 - $x0) / $columns)}]
+        set y [expr {round($y0 + ($row + 0.5) * ($y1 - $y0) / $rows)}]
+        set point [spare_nearest_point $x $y $half $keepouts [expr {$spare_lattice_pitch / 2}]]
+        if {[llength $point]} {
+          incr total [spare_cluster ${name}_${column}_$row {*}$point $spare_lattice_flops]
+          incr clusters
+        }
+      }
+    }
+  }
+  puts "spares: $clusters clusters, $total cells"
+}
