@@ -37,7 +37,7 @@ FLOW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
 FLOW_SCRIPTS := flow/setup.tcl $(CONFIG) $(if $(GRADE),flow/$(DESIGN)/config.tcl) $(wildcard $(dir $(CONFIG))pin_plan.tcl) flow/checks.tcl \
   $(SDC_FILES)
 
-.PHONY: seeds seeds_case estimate eco eco_pins eco_route eco_repair eco_reroute eco_final ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case check_floorplan_spare_case flow \
+.PHONY: seeds seeds_release seeds_case estimate eco eco_pins eco_route eco_repair eco_reroute eco_final ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case check_floorplan_spare_case flow \
   cts route gds final views views_one views_case views_gds views_sdc views_layout views_standalone \
   views_routed_func views_routed_shift views_SS views_TT views_FF
 
@@ -353,6 +353,16 @@ SIMULATOR_SEEDS ?= 1-10
 seeds:
 	@python3 scripts/run_seeds.py verilator --seeds $(SEEDS) --jobs $(THREADS)
 	@SIMULATOR="$(SIMULATOR)" python3 scripts/run_seeds.py simulator --seeds $(SIMULATOR_SEEDS) --jobs $(THREADS)
+
+# the wider regression that a release rests on: every test at seeds 1 to 200 at both shipped core periods in
+# Verilator, and at seeds 1 to 40 in the four-state simulator
+RELEASE_SEEDS ?= 1-200
+RELEASE_SIMULATOR_SEEDS ?= 1-40
+RELEASE_SEEDS_OUT ?= build/seeds/release
+seeds_release:
+	@python3 scripts/run_seeds.py verilator --seeds $(RELEASE_SEEDS) --jobs $(THREADS) --out $(RELEASE_SEEDS_OUT)/verilator
+	@SIMULATOR="$(SIMULATOR)" python3 scripts/run_seeds.py simulator --seeds $(RELEASE_SIMULATOR_SEEDS) --jobs $(THREADS) \
+	  --out $(RELEASE_SEEDS_OUT)/simulator
 
 # the regression on RTL with a planted fault, which must fail in its runs rather than in the build
 SEEDS_CASE ?= tests/cases/update_enable_ignored.patch

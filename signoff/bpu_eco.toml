@@ -84,6 +84,12 @@ plusargs = [
   "+test=reset_core +seed=35 +period_ns=1.0",
   "+test=reset_core +seed=36 +period_ns=1.0",
   "+test=reset_ring +seed=36 +period_ns=1.111",
+  "+test=reset_ring +seed=105 +period_ns=1.111",
+  "+test=reset_ring +seed=137 +period_ns=1.111",
+  "+test=reset_ring +seed=265 +period_ns=1.111",
+  "+test=reset_ring +seed=291 +period_ns=1.111",
+  "+test=reset_ring +seed=298 +period_ns=1.111",
+  "+test=reset_ring +seed=388 +period_ns=1.111",
   "+test=reset_ring +seed=7 +period_ns=1.0",
   "+test=reset_ring +seed=8 +period_ns=1.0",
   "+test=reset_ring +seed=9 +period_ns=1.0",
@@ -95,6 +101,14 @@ plusargs = [
   "+test=reset_ring +seed=30 +period_ns=1.0",
   "+test=reset_ring +seed=33 +period_ns=1.0",
   "+test=reset_ring +seed=36 +period_ns=1.0",
+  "+test=reset_ring +seed=105 +period_ns=1.0",
+  "+test=reset_ring +seed=132 +period_ns=1.0",
+  "+test=reset_ring +seed=137 +period_ns=1.0",
+  "+test=reset_ring +seed=249 +period_ns=1.0",
+  "+test=reset_ring +seed=265 +period_ns=1.0",
+  "+test=reset_ring +seed=291 +period_ns=1.0",
+  "+test=reset_ring +seed=298 +period_ns=1.0",
+  "+test=reset_ring +seed=388 +period_ns=1.0",
   "+test=collision +seed=5 +period_ns=1.111",
   "+test=collision +seed=11 +period_ns=1.111",
   "+test=collision +seed=29 +period_ns=1.111",

@@ -954,6 +954,8 @@ module bpu_tb;
     ring_settle();
     model.reference_config = {2'd0, 4'hF};
     sensitive = model.threshold_sensitive;
+    threshold_probes();
+    restart_thread(1'b0, traffic.programs[0].block_pc(0), MODE_PROGRAM);
     wait_cycles(1500);
     require(model.threshold_sensitive > sensitive, "no prediction showed the default configuration after the ring reset");
     model.reference_config = DEFAULT_CONFIG;
