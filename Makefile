@@ -419,3 +419,4 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory eco_checks BASE_DEF=$(FLOW)/6_final.def ECO_DEF=$(ECO)/6_final.def || status=1; \
 	exit $$status
+include eco/fix_bench.mk

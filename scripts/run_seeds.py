@@ -86,17 +86,23 @@ def main():
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--patch", help="RTL patch from tests/cases/ to plant a fault")
     parser.add_argument("--out")
+    parser.add_argument("--design", action="append", help="design file in place of design.json and design_1ghz.json")
+    parser.add_argument("--bench", help="design file whose bench is run in place of the first design's")
+    parser.add_argument("--test", action="append", help="test to run in place of every test of the bench")
+    parser.add_argument("--extra", action="append", default=[], help="file compiled after the bench, such as a probe")
     options = parser.parse_args()
 
-    designs = [json.load(open(name)) for name in DESIGNS]
+    designs = [json.load(open(name)) for name in options.design or DESIGNS]
     periods = sorted({design["clocks"][0]["period_ns"] for design in designs}, reverse=True)
     design = designs[0]
-    tests = tests_of(design["bench"])
+    if options.bench:
+        design["bench"] = json.load(open(options.bench))["bench"]
+    tests = options.test or tests_of(design["bench"])
     seeds = seed_range(options.seeds)
     folder = options.out or os.path.join("build", "seeds", options.mode)
     shutil.rmtree(os.path.join(folder, "runs"), ignore_errors=True)
     os.makedirs(os.path.join(folder, "runs"), exist_ok=True)
-    command = build(options.mode, design, folder, source_files(design, folder, options.patch))
+    command = build(options.mode, design, folder, source_files(design, folder, options.patch) + options.extra)
 
     start = time.time()
     jobs = [(test, seed, period) for period in periods for test in tests for seed in seeds]

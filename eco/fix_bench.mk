@@ -1,0 +1,78 @@
+# bench of the fixed revisions (design review row R3-2): the RTL with eco/fix_clear_once.patch and the bench with
+# eco/fix_clear_once_bench.patch, each applied to a copy under build/fix/src
+FIX_BENCH_SRC := build/fix/src
+FIX_BENCH_OUT := build/fix_bench
+FIX_BENCH_PROBE := $(FIX_BENCH_SRC)/tb/clear_once_probe.sv
+FIX_BENCH_SEEDS ?= 1-8
+FIX_BENCH_SIMULATOR_SEEDS ?= 1-2
+FIX_BENCH_JOBS := 6
+FIX_BENCH_FIXED := --design design_fix.json --design design_1ghz_fix.json
+FIX_BENCH_RELEASED := --design design.json --design design_1ghz.json --bench design_fix.json
+FIX_BENCH_TEST := --test clear_once --extra $(FIX_BENCH_PROBE)
+
+.PHONY: fix_bench_src fix_bench fix_seeds
+
+fix_bench_src:
+	@rm -rf $(FIX_BENCH_SRC) && mkdir -p $(FIX_BENCH_SRC)
+	@cp -r rtl tb $(FIX_BENCH_SRC)
+	patch -s -p1 --no-backup-if-mismatch -d $(FIX_BENCH_SRC) < eco/fix_clear_once.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(FIX_BENCH_SRC) < eco/fix_clear_once_bench.patch
+
+# clear_once on the released RTL, which must fail every run on a clear applied twice and on nothing else
+fix_bench_released = \
+	if $(1) python3 scripts/run_seeds.py $(2) $(FIX_BENCH_RELEASED) $(FIX_BENCH_TEST) --seeds $(3) \
+	  --jobs $(FIX_BENCH_JOBS) --out $(FIX_BENCH_OUT)/$(4) > $(FIX_BENCH_OUT)/$(4).log 2>&1; then \
+	  echo "fix_bench: clear_once passed on the released RTL in $(2)"; exit 1; \
+	fi; \
+	grep -m 4 '^FAIL' $(FIX_BENCH_OUT)/$(4).log; \
+	tail -n 1 $(FIX_BENCH_OUT)/$(4).log; \
+	tail -n 1 $(FIX_BENCH_OUT)/$(4).log | grep -qE ': 0 passed, [1-9][0-9]* failed' || \
+	  { echo "fix_bench: a run on the released RTL in $(2) passed"; exit 1; }; \
+	if grep '^FAIL' $(FIX_BENCH_OUT)/$(4).log | grep -v 'cleared [0-9]* times'; then \
+	  echo "fix_bench: a run on the released RTL in $(2) failed on something else"; exit 1; \
+	fi
+
+# clear_once on the fixed RTL, which must pass every run with the probe's summary in each log
+fix_bench_fixed = \
+	$(1) python3 scripts/run_seeds.py $(2) $(FIX_BENCH_FIXED) $(FIX_BENCH_TEST) --seeds $(3) --jobs $(FIX_BENCH_JOBS) \
+	  --out $(FIX_BENCH_OUT)/$(4) > $(FIX_BENCH_OUT)/$(4).log 2>&1; status=$$?; \
+	cat $(FIX_BENCH_OUT)/$(4).log; \
+	[ $$status = 0 ] || exit 1; \
+	runs=$$(ls $(FIX_BENCH_OUT)/$(4)/runs/*.log | wc -l); \
+	summaries=$$(grep -l '^PROBE clears [1-9][0-9]*, .* 0 failures' $(FIX_BENCH_OUT)/$(4)/runs/*.log | wc -l); \
+	[ $$runs -gt 0 ] && [ $$runs = $$summaries ] || \
+	  { echo "fix_bench: the probe's summary is in $$summaries of $$runs logs in $(2)"; exit 1; }
+
+# clears lost, applied once and applied twice by delay from the accepting edge to the second reset's first edge
+fix_bench_window = \
+	cat $(FIX_BENCH_OUT)/$(1)/runs/*.log | awk \
+	  '/^PROBE delay/ { delay = $$3 + 0; lost[delay] += $$5; once[delay] += $$8; twice[delay] += $$11 } \
+	   /^PROBE clears/ { if ($$6 + 0 > latest) latest = $$6 + 0 } \
+	   END { for (delay = 0; delay <= 8; delay++) \
+	           printf "fix_bench: delay %d ring cycles: %d lost, %d applied once, %d applied twice\n", \
+	                  delay, lost[delay], once[delay], twice[delay]; \
+	         printf "fix_bench: latest application %.3f ns after the accepting edge\n", latest }' \
+	  | tee $(FIX_BENCH_OUT)/$(1)_window.txt
+
+fix_bench: fix_bench_src
+	@mkdir -p $(FIX_BENCH_OUT)
+	@$(call fix_bench_released,,verilator,$(FIX_BENCH_SEEDS),released)
+	@$(call fix_bench_fixed,,verilator,$(FIX_BENCH_SEEDS),fixed)
+	@$(call fix_bench_window,fixed)
+	@$(call fix_bench_released,SIMULATOR="$(SIMULATOR)",simulator,$(FIX_BENCH_SIMULATOR_SEEDS),released_simulator)
+	@$(call fix_bench_fixed,SIMULATOR="$(SIMULATOR)",simulator,$(FIX_BENCH_SIMULATOR_SEEDS),fixed_simulator)
+	@echo "fix_bench: clear_once failed on the released RTL and passed on the fixed RTL, as it must"
+
+# the seed regression on the fixed RTL with the fixed bench: every test at seeds 1 to 40 at both core periods in
+# Verilator, clear_once with its probe at the same seeds, and every test at a sample of seeds in the four-state
+# simulator
+FIX_SEEDS_SEEDS ?= 1-40
+FIX_SEEDS_SIMULATOR_SEEDS ?= 1-10
+fix_seeds: fix_bench_src
+	@mkdir -p $(FIX_BENCH_OUT)
+	@python3 scripts/run_seeds.py verilator $(FIX_BENCH_FIXED) --seeds $(FIX_SEEDS_SEEDS) --jobs $(FIX_BENCH_JOBS) \
+	  --out $(FIX_BENCH_OUT)/seeds
+	@python3 scripts/run_seeds.py verilator $(FIX_BENCH_FIXED) $(FIX_BENCH_TEST) --seeds $(FIX_SEEDS_SEEDS) \
+	  --jobs $(FIX_BENCH_JOBS) --out $(FIX_BENCH_OUT)/seeds_clear_once
+	@SIMULATOR="$(SIMULATOR)" python3 scripts/run_seeds.py simulator $(FIX_BENCH_FIXED) --seeds $(FIX_SEEDS_SIMULATOR_SEEDS) \
+	  --jobs $(FIX_BENCH_JOBS) --out $(FIX_BENCH_OUT)/seeds_simulator
