@@ -327,17 +327,19 @@ check_floorplan_case: place
 
 # the same check on legal cells with a spare input left floating, a spare in a refill fence and a cell in a macro's
 # keep-out, each of which must fail on its own item
-FLOORPLAN_SPARE_CASES := spare_input_floating:spare_cells spare_in_refill_fence:spare_places cell_in_macro_halo:macro_keepout
+FLOORPLAN_SPARE_CASES := spare_input_floating:spare_cells spare_output_loaded:spare_cells spare_flop_gated:spare_cells \
+  spare_in_refill_fence:spare_places spare_band_row_removed:spare_places cell_in_macro_halo:macro_keepout
+check_floorplan_spare_case: FLOORPLAN_PLACED = $(FLOW)/3_3_detail.def
 check_floorplan_spare_case: detail
 	@for case in $(FLOORPLAN_SPARE_CASES); do \
 	  name=$${case%%:*}; item=$${case##*:}; log=$(FLOW)/logs/check_floorplan_$$name.log; \
-	  if FLOORPLAN_CHANGES=tests/cases/$$name.tcl FLOORPLAN_PLACED=$(FLOW)/3_3_detail.def $(FLOORPLAN_CHECK) > $$log 2>&1; then \
+	  if FLOORPLAN_CHANGES=tests/cases/$$name.tcl $(FLOORPLAN_CHECK) > $$log 2>&1; then \
 	    echo "check_floorplan_spare_case: the check passed tests/cases/$$name.tcl"; exit 1; \
 	  fi; \
 	  grep '^FAIL' $$log; \
 	  grep -q "^FAIL $$item " $$log || { echo "check_floorplan_spare_case: $$name did not fail $$item"; exit 1; }; \
 	 done
-	@echo "check_floorplan_spare_case: failed on a floating spare input, a spare in a refill fence and a cell in a macro keep-out, as it must"
+	@echo "check_floorplan_spare_case: failed on a floating spare input, a loaded spare output, a gated spare flop, a spare in a refill fence, a gap in the spread and a cell in a macro keep-out, as it must"
 
 # testbench runs of design.json, in Verilator and in the four-state simulator
 bench:

@@ -3,8 +3,9 @@ Hinsdale-BPU design review
 
 Each row is a fault shown with a concrete case against the plan, the fix that the
 specification now carries, and the test or run that covers it. Rows DR-1 to DR-11 come from
-the review of the architecture, rows R2-1 to R2-4 from the review of the interface, and rows
-R3-1 and R3-2 from the seed regression of the testbench.
+the review of the architecture, rows R2-1 to R2-4 from the review of the interface, rows
+R3-1 to R3-3 from the seed regression of the testbench, and rows R4-1 to R4-7 from the
+review of the spare-cell plan and of the fix of row R3-2.
 A name in the last column is a testbench run, selected with ``+test=NAME``. Every run named
 here passes in both simulators on the RTL of this revision, and the run records named for
 DR-4 to DR-6 are in ``runs/``.
@@ -101,5 +102,45 @@ DR-4 to DR-6 are in ``runs/``.
    * - R3-2
      - A counter clear accepted shortly after a ring reset, before the ring side had the core's clear toggles, waited for the second count. The core cleared the counter up to 53.9 ns after the accepting edge, losing events sampled 5 ring cycles after it, and reads returned 0 for 12 ring cycles (``reset_ring``, seed 8 at 1.000 ns, seed 36 at 1.111 ns).
      - medium
-     - Such a clear goes in the next word as a direct clear, which the core applies once, so it takes at most 24.2 ns. Still open: a second ring reset within about three ring cycles of a direct clear lets the core take the same word again and apply the clear twice.
-     - ``reset_ring`` (seeds 1 to 60 at 1.111, 1.000 and 0.999 ns)
+     - Such a clear goes in the next word as a direct clear, which the core applies once, so it takes at most 24.4 ns. That left a second fault in the released layouts: when the core initializes after a core reset around the first ring reset, a direct clear can leave in a word sent with the request at 1, and a second ring reset within about three ring cycles returns the request to 0, so the core takes the same word again and applies the clear twice. With the core running, every direct clear leaves with the request at 0, which a ring reset does not change. The fixed revisions carry the request level in the word, and the core applies direct clears only from a word whose level matches its synchronized request. The released layouts keep the fault as an erratum.
+     - ``reset_ring`` (seeds 1 to 60 at 1.111, 1.000 and 0.999 ns), ``clear_once`` with its probe (``make fix_bench``: 16 of 16 runs fail on the released RTL, 16 of 16 pass on the fixed RTL)
+   * - R3-3
+     - At seeds 61 to 400, ``reset_ring`` failed 14 runs (seeds 105, 137, 265, 291, 298 and 388 at both periods, 132 and 249 at 1.000 ns) with every prediction matching the model. The traffic had settled into a loop that needed no redirect, so no lookup after the ring reset was decided by the threshold.
+     - medium
+     - Once the ring reset has settled, ``reset_ring`` writes BRT entries of confidence 1 and 2 whose results oppose the counters, so the defaults must show, as ``reset_core`` does. Each failing seed and period is a run of its own.
+     - ``reset_ring`` (seeds 1 to 400 at 1.111 and 1.000 ns), ``make seeds_release``, the 55 seeded runs of the sign-off configurations' extra bench
+   * - R4-1
+     - The first spare plan kept spares out of each macro row from its first macro to its last, so the channels between the macro pairs, which hold 30% of the cells (slice multiplexers, write and candidate-row registers, hold buffers), had none. Their cells lay up to 48.6 um from a cluster.
+     - medium
+     - The keep-out is each macro's halo and a 2 um strip along its edges, and the spread covers the eight channels. The floorplan check holds every standard cell within 16.1 um of a cluster.
+     - ``make check_floorplan`` (``spare_places``), its case ``spare_band_row_removed``
+   * - R4-2
+     - The ring node had two ``ring_clk`` spare flops in one cluster, and the R3-2 fix alone took most of that cluster's gates. A typical fix there (one bit for each counter) needs three flops and three muxes.
+     - medium
+     - The node has two clusters, beside its handshake registers and beside its output register, with six ``ring_clk`` flops between them, and every cluster holds four inverters and two AO22 muxes.
+     - ``make check_floorplan`` (``spare_cells``), the fixed revisions' ECO record
+   * - R4-3
+     - The specification claimed that a cluster builds any function of up to five inputs, which its two XOR gates and one mux could not, and its example was the R3-2 compare itself.
+     - low
+     - The mix is derived from the shapes that late fixes take, and sized for two at once.
+     - Specification, Spare cells
+   * - R4-4
+     - The spare checks judged the fences and macro halos without the 2 um margin, did not judge the spread, passed a spare flop behind a clock gate, and had a failing case only for a floating input and a spare in a fence.
+     - low
+     - The checks use the margin, hold every cell within reach of a cluster, refuse a gated spare flop, and run on the final layout as well as on the legal placement. Each item fails on its own cases.
+     - ``make check_floorplan_spare_case`` (six cases), the floorplan check on each final layout in ``make signoff``
+   * - R4-5
+     - The specification said that the spares' outputs were unloaded and every input tied, while the spare flops' QN drive the next scan input and their SE and SI are not tied.
+     - low
+     - The text now limits both to the gates, and to D for the flops.
+     - Specification, Spare cells
+   * - R4-6
+     - The fix's new register ``config_tag`` is a crossing from ``ring_clk`` into ``clk`` that the configurations did not list.
+     - medium
+     - The fixed revisions list it beside the configuration word, under the name of the spare flop that holds it, with its reason.
+     - Sign-off ``crossings`` on ``bpu_fix``, ``bpu_eco_fix`` and ``bpu_1ghz_fix``
+   * - R4-7
+     - Clears are applied again after a core reset. The core's first word after the reset can carry clears that the ring still has in progress or a direct clear that was already applied, and applies them 12 to 37 ns after the reset ends, so redirects counted from edge s are cleared again. In a probe of 20,000 steps with about 130 core resets, 27 such clears were applied, the same number on the released and the fixed RTL.
+     - low
+     - Not fixed. The interface states the outcome in its core-reset row. It needs the core to drop clears whose accepting edge came before its reset.
+     - None in the project's bench; the probe run is not kept

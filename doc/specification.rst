@@ -362,55 +362,60 @@ Spare cells
 
 A late functional fix is wired in metal from spare cells that are placed before tapeout, so
 that every cell, its place and the fill stay as taped out. A fix to a block like this one
-usually changes the control logic of one unit: a term added to an enable or a clear, a state
-bit compared or held, a request qualified by one more flop. That takes a few gates and up
-to a few flops, within a short wire of the control registers it changes. The spares are
-sized for such fixes, in any unit, and not for one known fault.
+usually changes the control logic of one unit, and the spares are sized from the shapes
+such fixes take, in any unit, not from one known fault:
 
-Each cluster holds the cells below, all at RVT. The gates build any function of up to
-four or five inputs with their own inverters (a two-bit compare gated by an enable takes an
-XNOR, a NAND and an inverter), and the two flops hold a state bit and its registered copy.
-ASAP7 has no 2:1 mux cell, so the AO22 serves as one with a spare inverter on its select.
+* a term added to an enable, a clear or a select (an AND-OR term, two or three gates),
+* a compare of two bits or a toggle (an XOR or XNOR, with a gate to qualify it),
+* a new state bit or a registered copy of a signal (a flop, a 2:1 mux to hold it, and an
+  inverter, since the scan flops have only a QN output),
+* a path delayed by one cycle, or a longer wire (a flop, buffers).
+
+A fix of two such shapes at once, such as the ring node's fix of design review row R3-2,
+takes about a dozen gates and one flop. Each cluster holds that, all at RVT:
 
 ========================  =====  ===================================================
 Cell                      Count  Use
 ========================  =====  ===================================================
-``INVx1``                 2      polarity, a mux select
+``INVx1``                 4      polarity, a mux select, a flop's Q
 ``BUFx2``                 2      a longer wire, a hold delay
 ``NAND2x1``, ``NOR2x1``   2 each any two-input function with the inverters
 ``AOI21x1``, ``OAI21x1``  1 each an enable or a gated term
-``AO22x1``                1      a 2:1 mux
+``AO22x1``                2      a 2:1 mux each, with an inverter on the select
 ``XOR2x1``, ``XNOR2x1``   1 each a compare of two bits, a toggle
-``SDFHx1``                2      flops on ``clk``; the ring node's cluster has two more on ``ring_clk``
-``TIELOx1``               1      holds every input of the cluster's gates and flops at 0
+``SDFHx1``                2      flops, on ``clk`` except in the ring node's clusters
+``TIELOx1``               1      holds the inputs of the cluster's gates and the D of its flops at 0
 ========================  =====  ===================================================
+
+ASAP7 has no 2:1 mux cell, so each AO22 serves as one with a spare inverter on its select.
+A fix larger than a cluster draws on the next clusters, which are at most 20 um away.
 
 The clusters stand in two groups:
 
 * one beside the control registers of each unit (the fetch front end, the lookup, each
-  thread's history, the update engine and the ring node), at their centroid after global
-  placement, or the nearest point clear of the keep-outs,
+  thread's history and the update engine), at their centroid after global placement, or the
+  nearest point clear of the keep-outs. The ring node has two, one beside its handshake and
+  clear registers with two ``clk`` and four ``ring_clk`` flops, and one beside its output
+  register and skid entry with two ``ring_clk`` flops, because no other unit has logic on
+  ``ring_clk``,
 * an even spread over the rest of the standard-cell area, with points at most 20 um apart
-  over the middle band and the four interface strips, each moved to the nearest free point
-  within 10 um or left out.
+  over the middle band, the four interface strips and the eight channels between the macro
+  pairs, each moved to the nearest free point within 10 um or left out.
 
-A spare stays out of the refill stages' fences and 2 um round them, and out of each macro
-row from its first macro to its last, with the halo and 2 um, which holds the channels that
-the macro pins and their hold buffers need. The ring clock's flops are only in the ring
-node's cluster, because no other unit has logic on ``ring_clk``.
-
-With a 20 um spacing every standard cell lies within about 14 um of a cluster, a wire of a
-few picoseconds at SS. The base layout holds 32 clusters (six beside the units and 26 in the
-spread) with 514 cells, about 2% of the placed cells and well under 1% of the core area.
+A spare stays out of the refill stages' fences and 2 um round them, and out of each macro's
+halo and the 2 um strip along its edges, where the macro pins' hold buffers stand. With a
+20 um spacing every other standard cell lies within 16.1 um of a cluster (half the
+spacing's diagonal and a cluster's half size), a wire of a few picoseconds at SS. The base
+layout holds 49 clusters (seven beside the units and 42 in the spread) with 935 cells.
 
 Spares are named ``spare_<cluster>_<cell>_<n>``, ``spare_<cluster>_<clock>_flop_<n>`` and
 ``spare_<cluster>_tie``, whose net is ``spare_<cluster>_tie_lo``, so that a query and every
-list finds them. Their outputs are unloaded. The gates are marked ``dont_touch`` for
-repair. The flops are left free, since the tree builder stops on a ``dont_touch`` sink, and
-each gets a leaf of its own domain's tree, so that a later use changes no clock net. They
-are stitched into the scan chains by location like every other flop, so a used spare flop
-stays on its chain and the shift check covers it. A spare's D input stays at 0 until it is
-used.
+list finds them. The gates' outputs are unloaded, and the gates are marked ``dont_touch``
+for repair. The flops are left free, since the tree builder stops on a ``dont_touch``
+sink, and each gets a leaf of its own domain's tree, so that a later use changes no clock
+net. They are stitched into the scan chains by location like every other flop, so their
+SE is on ``scan_en``, their QN drives the next scan input, and a used spare flop stays on
+its chain. A spare flop's D stays at 0 until it is used.
 
 Clocking
 --------

@@ -1,7 +1,30 @@
-# spare cells: one cluster beside each unit's control registers, and clusters on an even lattice over the rest
-# of the standard-cell area, each with its inputs on a tie cell of its own and its outputs unloaded
+# spare cells: one cluster beside each unit's control registers, and clusters spread evenly over the rest of the
+# standard-cell area, each with its gates' inputs and its flops' D on a tie cell of its own and its gates' outputs
+# unloaded
 
-# keep-out boxes, in database units: the refill stages' fences and the macro rows with their channels
+# the macros of each row, south then north, west to east, as boxes in database units
+proc spare_macro_rows {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set rows {}
+  foreach side {south north} {
+    set row {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {($side eq "south") == ([$box yMax] < $middle)} {
+        lappend row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {![llength $row]} { error "spares: no macro in the $side row" }
+    lappend rows [lsort -integer -index 0 $row]
+  }
+  return $rows
+}
+
+# keep-out boxes, in database units: the refill stages' fences, and each macro with its halo and the strip along
+# its edges where the macro pins' buffers stand, each grown by the margin
 proc spare_keepouts {} {
   global spare_keepout_margin macro_halo
   set block [ord::get_db_block]
@@ -16,26 +39,12 @@ proc spare_keepouts {} {
     }
   }
   if {[llength $boxes] != 2} { error "spares: [llength $boxes] refill fences found, 2 expected" }
-
-  # each macro row from its first macro to its last, halo and margin included, so that no spare stands in a
-  # channel that the macro pins' buffers need
-  set core [$block getCoreArea]
-  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-  set halo [expr {round($macro_halo * $dbu) + $margin}]
-  foreach side {south north} {
-    set row {}
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock]} continue
-      set box [$inst getBBox]
-      if {($side eq "south") == ([$box yMax] < $middle)} {
-        lappend row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
+  set grow [expr {round($macro_halo * $dbu) + $margin}]
+  foreach row [spare_macro_rows] {
+    foreach box $row {
+      lassign $box x0 y0 x1 y1
+      lappend boxes [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
     }
-    if {![llength $row]} { error "spares: no macro in the $side row" }
-    lappend boxes [list [expr {[tcl::mathfunc::min {*}[lmap box $row { lindex $box 0 }]] - $halo}] \
-      [expr {[tcl::mathfunc::min {*}[lmap box $row { lindex $box 1 }]] - $halo}] \
-      [expr {[tcl::mathfunc::max {*}[lmap box $row { lindex $box 2 }]] + $halo}] \
-      [expr {[tcl::mathfunc::max {*}[lmap box $row { lindex $box 3 }]] + $halo}]]
   }
   return $boxes
 }
@@ -138,7 +147,7 @@ proc spare_cluster {name x y flops} {
 }
 
 proc spare_insert {} {
-  global spare_units spare_lattice_pitch spare_cluster_half spare_lattice_flops
+  global spare_units spare_spread_pitch spare_cluster_half spare_spread_flops macro_halo spare_keepout_margin
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set keepouts [spare_keepouts]
@@ -170,19 +179,33 @@ proc spare_insert {} {
     incr clusters
   }
 
-  # an even spread over the standard-cell area: the middle band, and the interface strips at both ends of each
-  # macro row, each with points at most one pitch apart, or the nearest free point within half a pitch
+  # an even spread over the standard-cell area: the middle band, the interface strips at both ends of each macro
+  # row and the channels between the macro pairs, each with points at most one pitch apart, or the nearest free
+  # point within half a pitch
   set core [$block getCoreArea]
-  set south [lindex $keepouts end-1]
-  set north [lindex $keepouts end]
-  set areas [list [list band [$core xMin] [lindex $south 3] [$core xMax] [lindex $north 1]]]
-  foreach row [list $south $north] side {south north} {
-    set bottom [expr {max([$core yMin], [lindex $row 1])}]
-    set top [expr {min([$core yMax], [lindex $row 3])}]
-    lappend areas [list ${side}_west [$core xMin] $bottom [lindex $row 0] $top]
-    lappend areas [list ${side}_east [lindex $row 2] $bottom [$core xMax] $top]
+  set grow [expr {round($macro_halo * $dbu) + round($spare_keepout_margin * $dbu)}]
+  lassign [spare_macro_rows] south north
+  set extent {}
+  foreach row [list $south $north] {
+    lappend extent [list [expr {[lindex $row 0 0] - $grow}] [expr {[tcl::mathfunc::min {*}[lmap box $row { lindex $box 1 }]] - $grow}] \
+      [expr {[lindex $row end 2] + $grow}] [expr {[tcl::mathfunc::max {*}[lmap box $row { lindex $box 3 }]] + $grow}]]
   }
-  set pitch [expr {double($spare_lattice_pitch) * $dbu}]
+  set areas [list [list band [$core xMin] [lindex $extent 0 3] [$core xMax] [lindex $extent 1 1]]]
+  foreach row [list $south $north] box $extent side {south north} {
+    set bottom [expr {max([$core yMin], [lindex $box 1])}]
+    set top [expr {min([$core yMax], [lindex $box 3])}]
+    lappend areas [list ${side}_west [$core xMin] $bottom [lindex $box 0] $top]
+    lappend areas [list ${side}_east [lindex $box 2] $bottom [$core xMax] $top]
+    set channel 0
+    foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+      if {[lindex $right 0] - [lindex $left 2] > 2 * $grow + 2 * $half} {
+        lappend areas [list ${side}_channel_$channel [expr {[lindex $left 2] + $grow}] $bottom \
+          [expr {[lindex $right 0] - $grow}] $top]
+        incr channel
+      }
+    }
+  }
+  set pitch [expr {double($spare_spread_pitch) * $dbu}]
   foreach area $areas {
     lassign $area name x0 y0 x1 y1
     set columns [expr {max(1, int(ceil(($x1 - $x0) / $pitch)))}]
@@ -191,9 +214,9 @@ proc spare_insert {} {
       for {set row 0} {$row < $rows} {incr row} {
         set x [expr {round($x0 + ($column + 0.5) * ($x1 - $x0) / $columns)}]
         set y [expr {round($y0 + ($row + 0.5) * ($y1 - $y0) / $rows)}]
-        set point [spare_nearest_point $x $y $half $keepouts [expr {$spare_lattice_pitch / 2}]]
+        set point [spare_nearest_point $x $y $half $keepouts [expr {$spare_spread_pitch / 2}]]
         if {[llength $point]} {
-          incr total [spare_cluster ${name}_${column}_$row {*}$point $spare_lattice_flops]
+          incr total [spare_cluster ${name}_${column}_$row {*}$point $spare_spread_flops]
           incr clusters
         }
       }

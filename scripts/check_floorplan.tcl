@@ -56,7 +56,7 @@ proc instance_area {block} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   return $area
@@ -378,19 +378,40 @@ result scan_chains [expr {![llength $chain_faults] && $missing == 0 && $scan_cha
 
 # spare cells: each cluster's mix on a tie cell of its own with outputs unloaded, flops on their domain's clock,
 # none in a refill fence or a macro row's channels, and each unit's cluster beside its control registers
-foreach name {spare_gates spare_flop_master spare_tie_master spare_units spare_lattice_flops} {
+foreach name {spare_gates spare_flop_master spare_tie_master spare_units spare_spread_flops spare_spread_pitch
+    spare_cluster_half spare_keepout_margin} {
   if {![info exists $name]} { stop "setting $name is missing from $::env(FLOORPLAN_SETTINGS)" }
 }
-# the port behind an input, through buffers
+# a clock gate between a register and its clock port
+proc clock_gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 0 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return 1 }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# the port behind an input, through buffers and inverter pairs; an odd number of inverters is no path
 proc port_behind {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
+  set inverted 0
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] { return [expr {$inverted ? "none" : [$bterm getName]}] }
     set driver ""
     foreach load [$net getITerms] {
       if {[$load isOutputSignal]} { set driver [$load getInst] }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName] -> kind]} break
+    if {[string match *INV $kind]} { set inverted [expr {!$inverted}] }
     set net [[$driver findITerm A] getNet]
   }
   return none
@@ -428,16 +449,18 @@ dict for {cluster cells} $clusters {
     continue
   }
   set tie_net [[$tie findITerm L] getNet]
-  set flops_wanted [expr {[dict exists $unit_flops $cluster] ? [dict get $unit_flops $cluster] : $spare_lattice_flops}]
+  set flops_wanted [expr {[dict exists $unit_flops $cluster] ? [dict get $unit_flops $cluster] : $spare_spread_flops}]
   set found [dict create]
   foreach inst $cells {
     incr spare_count
     set master [[$inst getMaster] getName]
     dict incr found $master
-    if {$master eq $spare_flop_master} {
-      regexp {^(clk|ring_clk)_flop_\d+$} [string range [$inst getName] [string length spare_${cluster}_] end] -> domain
+    # repair may size a spare flop, which is left free for the tree builder
+    if {[regexp {^(clk|ring_clk)_flop_\d+$} [string range [$inst getName] [string length spare_${cluster}_] end] -> domain]} {
+      if {![string match SDFH* $master]} { lappend spare_faults "[$inst getName] is a $master" }
       dict incr found $domain
       if {[clock_root $inst] ne $domain} { lappend spare_faults "[$inst getName] clocked from [clock_root $inst]" }
+      if {[clock_gated $inst]} { lappend spare_faults "[$inst getName] behind a clock gate" }
       if {[[$inst findITerm D] getNet] ne $tie_net} { lappend spare_faults "[$inst getName]/D not tied" }
       if {[port_behind [$inst findITerm SE]] ne "scan_en"} { lappend spare_faults "[$inst getName]/SE not on scan_en" }
       continue
@@ -467,23 +490,24 @@ dict for {cluster cells} $clusters {
 result spare_cells [expr {![llength $spare_faults] && [dict size $clusters] > [llength $spare_units]}] \
   "[dict size $clusters] clusters, $spare_count cells, [llength $spare_faults] faults [lrange $spare_faults 0 1]"
 
-# keep-outs: the refill fences, and each macro row from its first macro to its last with the halo
+# keep-outs: the refill fences and each macro with its halo, each grown by the spares' margin
+set margin [expr {round($spare_keepout_margin * $dbu)}]
 set keepouts {}
 foreach region [$block getRegions] {
   if {![string match u_refill_* [$region getName]]} continue
-  foreach box [$region getBoundaries] { lappend keepouts [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+  foreach box [$region getBoundaries] {
+    lappend keepouts [list [$region getName] [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
 }
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-foreach side {south north} {
-  set boxes [lmap macro $macros { expr {([[$macro getBBox] yMax] < $middle) == ($side eq "south") ? [$macro getBBox] : [continue]} }]
-  if {![llength $boxes]} continue
-  lappend keepouts [list "$side macro row" [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] - $halo}] \
-    [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] - $halo}] \
-    [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] + $halo}] \
-    [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] + $halo}]]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set grow [expr {$halo + $margin}]
+  lappend keepouts [list "the keep-out of [$macro getName]" [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+    [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
 }
 set intruders {}
-if {[llength $keepouts] < 4} { lappend intruders "[llength $keepouts] keep-outs found of 4" }
+if {[llength $keepouts] != 22} { lappend intruders "[llength $keepouts] keep-outs found of 22" }
 dict for {cluster cells} $clusters {
   foreach inst [concat $cells [list [$block findInst spare_${cluster}_tie]]] {
     if {$inst eq "NULL"} continue
@@ -515,8 +539,33 @@ foreach unit $spare_units {
   set dy [expr {([tcl::mathfunc::double [expr [join $ys +]]] / [llength $ys] - [lindex [$tie getLocation] 1]) / $dbu}]
   if {hypot($dx, $dy) > 10.0} { lappend distant [format "%s %.1f um" $name [expr {hypot($dx, $dy)}]] }
 }
-result spare_places [expr {![llength $intruders] && ![llength $distant]}] \
-  "[llength $intruders] spares in refill fences or macro rows [lrange $intruders 0 1], [llength $distant] unit clusters over 10 um from their registers [lrange $distant 0 1]"
+# every other standard cell near a cluster: the spread's half diagonal, the cluster's half size and a site row
+# of legalization
+set reach_limit [expr {$spare_spread_pitch / sqrt(2) + $spare_cluster_half}]
+set centres {}
+dict for {cluster cells} $clusters {
+  set tie [$block findInst spare_${cluster}_tie]
+  if {$tie ne "NULL"} { lappend centres [$tie getLocation] }
+}
+set reach 0.0
+set farthest ""
+if {[llength $centres]} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set nearest Inf
+    foreach centre $centres {
+      set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+      if {$distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest > $reach} { set reach $nearest; set farthest [$inst getName] }
+  }
+}
+set reach [expr {$reach / $dbu}]
+result spare_places [expr {![llength $intruders] && ![llength $distant] && [llength $centres] && $reach <= $reach_limit}] \
+  [format "%d spares in refill fences or macro keep-outs %s, %d unit clusters over 10 um from their registers %s, farthest cell %.1f um from a cluster (%s), limit %.1f" \
+    [llength $intruders] [lrange $intruders 0 1] [llength $distant] [lrange $distant 0 1] $reach $farthest $reach_limit]
 
 # routing layers: settings and every pin and supply shape at M7 or below
 set layer_faults {}

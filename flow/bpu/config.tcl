@@ -55,8 +55,8 @@ set hold_margin 10
 # Each cluster holds the gates of a late fix of a few gates and a flop or two (specification, Floorplan). ASAP7
 # has no 2:1 mux cell, so an AO22 with a spare inverter on its select serves as one.
 set spare_gates {
-  INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1
-  OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1
+  INVx1_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1
 }
 set spare_flop_master SDFHx1_ASAP7_75t_R
 set spare_tie_master TIELOx1_ASAP7_75t_R
@@ -70,14 +70,13 @@ set spare_units {
   {history1 {u_history1.oldest* u_history1.allocation* u_history1.count* u_history1.reserved* u_history1.redirected*} {clk 2}}
   {update {u_update.retire_pending$* u_update.retire_pending_thread* u_update.retire_pending_tag* u_update.init_row*
     u_update.fetch_ready* u_update.retire_ready*} {clk 2}}
-  {ring {u_ring.clear_* u_ring.config_request* u_ring.config_ack* u_ring.config_arm* u_ring.config_fresh*
-    u_ring.snapshot_request* u_ring.snapshot_ack* u_ring.copy_valid* u_ring.ring_in_ready* u_ring.ring_out_valid*
-    u_ring.skid_valid*} {clk 2 ring_clk 2}}
+  {ring {u_ring.clear_* u_ring.config_* u_ring.snapshot_request* u_ring.snapshot_ack* u_ring.copy_valid*} {clk 2 ring_clk 4}}
+  {ring_packet {u_ring.out_packet* u_ring.skid_* u_ring.ring_in_ready* u_ring.ring_out_valid*} {ring_clk 2}}
 }
-# spread clusters, at most 20 um apart over the band and the interface strips
-set spare_lattice_pitch 20
-set spare_lattice_flops {clk 2}
-# a cluster's half size and its clearance from the refill fences and macro rows, in um
+# spread clusters, at most 20 um apart over the band, the interface strips and the macro channels
+set spare_spread_pitch 20
+set spare_spread_flops {clk 2}
+# a cluster's half size and its clearance from the refill fences and from each macro's halo, in um
 set spare_cluster_half 2
 set spare_keepout_margin 2
 
