@@ -10,6 +10,36 @@ file delete -force $run
 file mkdir $run/in
 file copy [exec realpath $::env(EQ_STAGES)] $run/in/stages
 
+# registers that a functional ECO moved onto spare flops, given as pairs of instance names, go into the
+# synthesis ladder under their new names, since the search pairs registers by it and found no relation without
+if {[info exists ::env(EQ_RENAMED)] && $::env(EQ_RENAMED) ne ""} {
+  set channel [open $::env(EQ_RENAMED)]
+  set renamed [dict create]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 2} { dict set renamed {*}$line }
+  }
+  close $channel
+  set channel [open $run/in/stages/ladder.txt]
+  set lines [split [read -nonewline $channel] \n]
+  close $channel
+  set done 0
+  set lines [lmap line $lines {
+    set fields [split $line \t]
+    if {[llength $fields] > 2 && [dict exists $renamed [lindex $fields 2]]} {
+      lset fields 2 [dict get $renamed [lindex $fields 2]]
+      incr done
+    }
+    join $fields \t
+  }]
+  if {$done != [dict size $renamed]} {
+    puts stderr "equivalence: $done of [dict size $renamed] renamed registers found in the ladder"
+    exit 5
+  }
+  set channel [open $run/in/stages/ladder.txt w]
+  puts $channel [join $lines \n]
+  close $channel
+}
+
 # reference without the scan outputs, which the RTL drives as 0
 set ref_command [list gatesyn ref --top $design -G CHECKPOINTS=$::env(CHECKPOINTS) --threads $::env(THREADS) \
   --remove-port scan_out --findings $run/in/ref.findings -o $run/in/ref.v]

@@ -19,3 +19,7 @@ LOG_FAULTS := SDC-002|STA-0366|STA-0471|STA-3486|\] .* not found\.|keeps nothing
 
 # the testbench in the four-state simulator, one run a plusargs entry of design.json
 SIMULATOR = poppy sim --seed 1
+
+# a functional ECO's changed cones, mapped onto the spare masters
+CONE_SYNTH = $(SYNTH_TOOL) tools/cone.tcl
+CONE_SYNTH_FILES := tools/cone.tcl
