@@ -227,12 +227,22 @@ views_one: views_gds views_sdc views_layout $(addprefix views_routed_,$(VIEW_MOD
 	  "$(VIEWS)/check.rpt" $(call view_check,$(VIEWS))
 	@cat $(VIEWS)/check.rpt
 
-# all three: the base from $(FLOW), the ECO from $(ECO) and the 1.0 GHz grade from its own build folder
+# all six: the base from $(FLOW), the ECO from $(ECO), the 1.0 GHz grade from its own build folder, and the fixed
+# revisions from $(FIX), whose abstracts and pins must equal those of the revision that each was fixed on
 views:
 	@$(MAKE) --no-print-directory views_one
 	@$(MAKE) --no-print-directory views_one FLOW=$(ECO) VIEWS=build/views_eco \
 	  VIEW_FUNC_SDC=eco/$(DESIGN)_eco_func.sdc VIEW_SDC_FILES="eco/$(DESIGN)_eco_func.sdc $(SDC_FILES) $(VIEW_SHIFT_SDC)"
 	@$(MAKE) --no-print-directory views_one GRADE=1ghz VIEWS=build/views_1ghz
+	@$(MAKE) --no-print-directory views_one FLOW=$(FIX)/$(DESIGN) VIEWS=build/views_fix
+	@$(MAKE) --no-print-directory views_one FLOW=$(FIX)/$(DESIGN)_eco VIEWS=build/views_eco_fix \
+	  VIEW_FUNC_SDC=eco/$(DESIGN)_eco_func.sdc VIEW_SDC_FILES="eco/$(DESIGN)_eco_func.sdc $(SDC_FILES) $(VIEW_SHIFT_SDC)"
+	@$(MAKE) --no-print-directory views_one GRADE=1ghz FLOW=$(FIX)/$(DESIGN)_1ghz VIEWS=build/views_1ghz_fix
+	@for pair in views:views_fix views_eco:views_eco_fix views_1ghz:views_1ghz_fix; do \
+	  cmp build/$${pair%%:*}/$(DESIGN).lef build/$${pair##*:}/$(DESIGN).lef || \
+	    { echo "views: build/$${pair##*:}/$(DESIGN).lef differs from its revision's"; exit 1; }; \
+	  echo "views: build/$${pair##*:}/$(DESIGN).lef equals build/$${pair%%:*}/$(DESIGN).lef"; \
+	 done
 
 # the check on views whose fast model holds the slow corner's delays, which must fail
 views_case: views_one
@@ -383,42 +393,64 @@ ci:
 	@bash scripts/ci.sh
 include scripts/checks.mk
 
-# all three from a clean checkout to GDS (the base, the ECO revision and the 1.0 GHz grade), then the whole
-# sign-off run and the project's own checks on each; the three sign-off runs share the machine's cores
-SIGNOFF_OUT := build/signoff/$(DESIGN)
-SIGNOFF_ECO_OUT := build/signoff/$(DESIGN)_eco
+# all six from a clean checkout: the three released layouts to GDS (the base, the ECO revision and the 1.0 GHz
+# grade) and the metal-only fix of each, then the whole sign-off run and the project's own checks on each. The
+# regressions of the released and the fixed RTL run beside the layouts, and the six sign-off runs share the
+# machine's cores.
 SIGNOFF_GRADE := 1ghz
 SIGNOFF_GRADE_FLOW := build/flow_$(SIGNOFF_GRADE)
-SIGNOFF_GRADE_OUT := build/signoff/$(DESIGN)_$(SIGNOFF_GRADE)
-SIGNOFF_JOBS := 5
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_$(SIGNOFF_GRADE) $(DESIGN)_fix $(DESIGN)_eco_fix $(DESIGN)_$(SIGNOFF_GRADE)_fix
+SIGNOFF_JOBS := 2
+SIGNOFF_BENCH_JOBS := 6
 signoff_checks = $(MAKE) --no-print-directory -k checks FLOW=$(1) CHECK_DIR=$(3) FINAL_NETLIST=$(2)/layout/final.v \
   CLOCK_SPEF_SS=$(2)/parasitics/SS.spef CLOCK_SPEF_TT=$(2)/parasitics/TT.spef CLOCK_SPEF_FF=$(2)/parasitics/FF.spef $(4)
-# the floorplan and scan check on the legal placement, with the exit's third of the revision
-floorplan_checks = $(MAKE) --no-print-directory check_floorplan FLOW=$(1) FLOORPLAN_PLACED=$(1)/3_3_detail.def $(2)
-signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(2) $(SIGNOFF_FLAGS) > $(2).log 2>&1
+# the floorplan and scan check on the legal placement and on the final layout, with the exit's third of the revision
+floorplan_checks = $(MAKE) --no-print-directory check_floorplan FLOW=$(1) FLOORPLAN_PLACED=$(1)/3_3_detail.def $(2) && \
+  $(MAKE) --no-print-directory check_floorplan FLOW=$(1) FLOORPLAN_PLACED=$(1)/6_final.def $(2)
+# a fixed revision's checks: its start's floorplan and pins, and the patched RTL for the reset check
+fix_checks = $(call signoff_checks,$(FIX)/$(1),build/signoff/$(1)_fix,build/checks_$(1)_fix,START_DEF=$(2)/2_floorplan.def \
+  RTL="$(FIX_RTL)" $(3))
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
 signoff:
-	rm -rf $(FLOW) $(ECO) $(SIGNOFF_GRADE_FLOW)
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory final GRADE=$(SIGNOFF_GRADE)
+	rm -rf $(FLOW) $(ECO) $(SIGNOFF_GRADE_FLOW) $(FIX) build/fix_bench build/seeds/release build/signoff build/checks*
 	@mkdir -p build/signoff
 	status=0; \
-	($(call signoff_run,$(DESIGN),$(SIGNOFF_OUT))) & base=$$!; \
-	($(call signoff_run,$(DESIGN)_eco,$(SIGNOFF_ECO_OUT))) & eco=$$!; \
-	($(call signoff_run,$(DESIGN)_$(SIGNOFF_GRADE),$(SIGNOFF_GRADE_OUT))) & grade=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; \
-	for out in $(SIGNOFF_OUT) $(SIGNOFF_ECO_OUT) $(SIGNOFF_GRADE_OUT); do \
-	  echo "== $$out"; grep -E '^ *(PASS|FAIL|N/A|SIGNOFF)' $$out.log; \
+	($(MAKE) --no-print-directory seeds_release THREADS=$(SIGNOFF_BENCH_JOBS) && \
+	 $(MAKE) --no-print-directory fix_bench && $(MAKE) --no-print-directory fix_seeds) > build/signoff/regressions.log 2>&1 & \
+	regressions=$$!; \
+	$(MAKE) --no-print-directory final && $(MAKE) --no-print-directory eco && \
+	  $(MAKE) --no-print-directory final GRADE=$(SIGNOFF_GRADE) && $(MAKE) --no-print-directory fix || status=1; \
+	wait $$regressions || status=1; \
+	grep -E '(passed|failed)|^fix_bench:' build/signoff/regressions.log; \
+	[ $$status = 0 ] || exit 1; \
+	$(MAKE) --no-print-directory fix_bench_src; \
+	jobs=""; \
+	for config in $(SIGNOFF_CONFIGS); do ($(call signoff_run,$$config)) & jobs="$$jobs $$!"; done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "== build/signoff/$$config"; grep -E '^ *(PASS|FAIL|N/A|SIGNOFF)' build/signoff/$$config.log; \
 	done; \
-	($(call signoff_checks,$(FLOW),$(SIGNOFF_OUT),build/checks) && $(call floorplan_checks,$(FLOW))) \
+	($(call signoff_checks,$(FLOW),build/signoff/$(DESIGN),build/checks) && $(call floorplan_checks,$(FLOW))) \
 	  > build/checks.log 2>&1 & base=$$!; \
-	($(call signoff_checks,$(ECO),$(SIGNOFF_ECO_OUT),build/checks_eco) > build/checks_eco.log 2>&1) & eco=$$!; \
-	($(call signoff_checks,$(SIGNOFF_GRADE_FLOW),$(SIGNOFF_GRADE_OUT),build/checks_$(SIGNOFF_GRADE),GRADE=$(SIGNOFF_GRADE)) && \
+	($(call signoff_checks,$(ECO),build/signoff/$(DESIGN)_eco,build/checks_eco) > build/checks_eco.log 2>&1) & eco=$$!; \
+	($(call signoff_checks,$(SIGNOFF_GRADE_FLOW),build/signoff/$(DESIGN)_$(SIGNOFF_GRADE),build/checks_$(SIGNOFF_GRADE),GRADE=$(SIGNOFF_GRADE)) && \
 	  $(call floorplan_checks,$(SIGNOFF_GRADE_FLOW),GRADE=$(SIGNOFF_GRADE))) > build/checks_$(SIGNOFF_GRADE).log 2>&1 & grade=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; \
-	for log in build/checks.log build/checks_eco.log build/checks_$(SIGNOFF_GRADE).log; do \
+	($(call fix_checks,$(DESIGN),$(FLOW)) > build/checks_$(DESIGN)_fix.log 2>&1) & base=$$!; \
+	($(call fix_checks,$(DESIGN)_eco,$(ECO),PINS_REFERENCE=flow/$(DESIGN)_$(SIGNOFF_GRADE)/pin_plan.tcl) \
+	  > build/checks_$(DESIGN)_eco_fix.log 2>&1) & eco=$$!; \
+	($(call fix_checks,$(DESIGN)_$(SIGNOFF_GRADE),$(SIGNOFF_GRADE_FLOW),GRADE=$(SIGNOFF_GRADE)) \
+	  > build/checks_$(DESIGN)_$(SIGNOFF_GRADE)_fix.log 2>&1) & grade=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; \
+	for log in build/checks.log build/checks_eco.log build/checks_$(SIGNOFF_GRADE).log build/checks_$(DESIGN)_fix.log \
+	  build/checks_$(DESIGN)_eco_fix.log build/checks_$(DESIGN)_$(SIGNOFF_GRADE)_fix.log; do \
 	  echo "== $$log"; grep -E '^(PASS|FAIL|ok|info) ' $$log; \
 	done; \
 	$(MAKE) --no-print-directory eco_checks BASE_DEF=$(FLOW)/6_final.def ECO_DEF=$(ECO)/6_final.def || status=1; \
+	for name in $(DESIGN) $(DESIGN)_eco $(DESIGN)_$(SIGNOFF_GRADE); do \
+	  echo "== $(FIX)/$$name"; grep -E '^(nets rerouted|layers changed|unchanged)' $(FIX)/$$name/final_wiring.rpt || status=1; \
+	done; \
 	exit $$status
+
+include eco/fix.mk
 include eco/fix_bench.mk

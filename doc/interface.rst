@@ -495,6 +495,18 @@ the ``reset_ring`` runs at the same seeds and periods, the core applied each cle
   taken after the core applied the clear arrives. The count then includes no event sampled
   before the accepting edge and every event sampled 5 ring cycles or more after it.
 
+A clear is applied by the core at most once, whatever ring resets follow it, in the fixed
+revisions ``bpu_fix``, ``bpu_eco_fix`` and ``bpu_1ghz_fix``. A ring reset may still lose a
+clear whose configuration word had not left the node when the reset's first edge came. That
+happens only to a clear accepted 1 or 2 ring cycles before that edge (a packet at the edge
+itself is lost with the node's other packets), and then the core's count stays as it was
+and reads after the reset return it. A clear accepted 3 ring cycles or more before a ring
+reset is always applied, exactly once. In the ``clear_once`` runs of the fixed RTL (seeds 1
+to 8 at 1.111 and 1.000 ns) the core applied each clear at most 24.4 ns after its accepting
+edge. In the unfixed revisions ``bpu``, ``bpu_eco`` and ``bpu_1ghz`` a second ring reset
+may instead make the core apply a direct clear twice, as the integration notes list among
+the errata.
+
 Resets
 ------
 
@@ -517,7 +529,9 @@ behind it is in reset.
      - Ring ports run on. CTRL and THRESHOLD read back unchanged. Counter reads return the
        counts from before the reset until at most 6 ring cycles after initialization ends,
        and then counts from 0. The ring's configuration reaches the core before
-       initialization ends.
+       initialization ends. A clear that the ring still has in progress, or a direct clear
+       just sent, may be applied again up to 37 ns after the reset ends, which clears the
+       redirects counted since edge s (design review row R4-7).
      - ``fetch_ready`` and ``retire_ready`` from cycle s+128. Redirects are sampled from
        edge s and, since no thread runs, count in MISPREDICT and ERRORS.
    * - ``ring_rst_n`` alone

@@ -37,6 +37,7 @@ step place make --no-print-directory place
 step equivalence make --no-print-directory equivalence
 step check_floorplan make --no-print-directory check_floorplan
 step check_floorplan_case make --no-print-directory check_floorplan_case
+step check_floorplan_spare_case make --no-print-directory check_floorplan_spare_case
 step early_def make --no-print-directory early_def
 step signoff_early signoff run signoff/bpu.toml --early build/flow/bpu_placed.def -j 4 --out "$out/early"
 
@@ -49,6 +50,14 @@ step grade_validate signoff validate signoff/bpu_1ghz.toml
 step grade_signoff_design signoff run signoff/bpu_1ghz.toml --only lock,design -j 2 --out "$out/grade_design"
 step grade_check_floorplan make --no-print-directory check_floorplan GRADE=1ghz
 step grade_check_floorplan_case make --no-print-directory check_floorplan_case GRADE=1ghz
+
+# the fixed revisions: clear_once fails on the released RTL and passes on the fixed one, then each configuration,
+# its lock and design checks on the patched copies
+step fix_bench make --no-print-directory fix_bench
+for config in bpu_fix bpu_eco_fix bpu_1ghz_fix; do
+  step ${config}_validate signoff validate signoff/$config.toml
+  step ${config}_signoff_design signoff run signoff/$config.toml --only lock,design -j 2 --out "$out/${config}_design"
+done
 
 start=$SECONDS
 if wait "$function_job"; then
