@@ -266,12 +266,21 @@ views_case: views_one
 	fi
 	@grep '^FAIL' $(VIEWS)/case_period/check.rpt.new
 	@grep -q '^FAIL liberty_period' $(VIEWS)/case_period/check.rpt.new
+	@rm -rf $(VIEWS)/case_spef && mkdir -p $(VIEWS)/case_spef/spef
+	@cd $(VIEWS)/case_spef && ln -s ../$(DESIGN).gds ../$(DESIGN).lef ../$(DESIGN).v ../$(DESIGN)_power.v ../sdc \
+	  ../standalone ../lib . && ln -s ../../spef/$(DESIGN)_TT.spef ../../spef/$(DESIGN)_FF.spef spef
+	@python3 tests/cases/spef_drop_net.py $(VIEWS)/spef/$(DESIGN)_SS.spef $(VIEWS)/case_spef/spef/$(DESIGN)_SS.spef
+	@if $(call view_check,$(VIEWS)/case_spef) > $(VIEWS)/case_spef/check.log 2>&1; then \
+	  echo "views_case: the check passed parasitics with a loaded net left out"; exit 1; \
+	fi
+	@grep '^FAIL' $(VIEWS)/case_spef/check.rpt.new
+	@grep -q '^FAIL spef_SS' $(VIEWS)/case_spef/check.rpt.new
 	@if $(call view_standalone,tests/cases/sdc_needs_signoff.sdc,$(VIEWS)/case/standalone.rpt) \
 	  > $(VIEWS)/case/standalone.log 2>&1 || [ -e $(VIEWS)/case/standalone.rpt ]; then \
 	  echo "views_case: constraints that need the sign-off installation were read without it"; exit 1; \
 	fi
 	@grep -m1 -i 'error' $(VIEWS)/case/standalone.log
-	@echo "views_case: failed on the corner order, on a minimum period that is the constraint's, and on constraints that need the sign-off installation, as it must"
+	@echo "views_case: failed on the corner order, on a minimum period that is the constraint's, on parasitics with a net left out and on constraints that need the sign-off installation, as it must"
 
 images: detail
 	@$(STAGE) image_2_floorplan $(FLOW)/logs/image_2_floorplan.log "$(FLOW)/2_floorplan.def flow/image.tcl" \

@@ -33,10 +33,26 @@ result netlist [expr {[llength $ports] > 0 && [llength $macros] == 20}] \
 # parasitics of each corner on that netlist
 foreach corner $corners {
   read_spef $views/spef/${design}_$corner.spef
-  with_output_to_variable text { report_parasitic_annotation }
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   set missing -1
-  regexp {Found (\d+) unannotated} $text -> missing
-  result spef_$corner [expr {$missing == 0}] "$missing nets without parasitics"
+  set unloaded 0
+  if {[regexp {Found (\d+) unannotated drivers\.\n(.*)} $text -> found names]} {
+    # a driver that nothing loads has no wire, so its net has no parasitics to write (the spare gates' outputs)
+    set missing 0
+    foreach name [string trim $names] {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+          + [llength [get_ports -quiet -of_objects $net]] == 0} {
+        incr unloaded
+      } else {
+        incr missing
+      }
+    }
+    if {$missing + $unloaded != $found} { set missing -1 }
+  } elseif {[regexp {Found 0 unannotated} $text]} {
+    set missing 0
+  }
+  result spef_$corner [expr {$missing == 0}] "$missing nets without parasitics, $unloaded unloaded outputs without wires"
 }
 
 # functional constraints as written after the tree, on that netlist at the slow corner
