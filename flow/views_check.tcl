@@ -36,10 +36,23 @@ foreach corner $corners {
   with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   set missing -1
   set unloaded 0
-  if {[regexp {Found (\d+) unannotated drivers\.\n(.*)} $text -> found names]} {
+  set found -1
+  set partial -1
+  set names {}
+  set section ""
+  foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> found]} {
+      set section names
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
+      set section ""
+    } elseif {$section eq "names" && [string trim $line] ne ""} {
+      lappend names [string trim $line]
+    }
+  }
+  if {$found >= 0 && $partial >= 0 && [llength $names] == $found} {
     # a driver that nothing loads has no wire, so its net has no parasitics to write (the spare gates' outputs)
-    set missing 0
-    foreach name [string trim $names] {
+    set missing $partial
+    foreach name $names {
       set net [get_nets -quiet -of_objects [get_pins $name]]
       if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
           + [llength [get_ports -quiet -of_objects $net]] == 0} {
@@ -48,9 +61,6 @@ foreach corner $corners {
         incr missing
       }
     }
-    if {$missing + $unloaded != $found} { set missing -1 }
-  } elseif {[regexp {Found 0 unannotated} $text]} {
-    set missing 0
   }
   result spef_$corner [expr {$missing == 0}] "$missing nets without parasitics, $unloaded unloaded outputs without wires"
 }
