@@ -54,7 +54,7 @@ foreach corner $corners {
     set missing $partial
     foreach name $names {
       set net [get_nets -quiet -of_objects [get_pins $name]]
-      if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      if {$net eq "" || $net eq "NULL" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
           + [llength [get_ports -quiet -of_objects $net]] == 0} {
         incr unloaded
       } else {
