@@ -562,10 +562,13 @@ if {[llength $centres]} {
     if {$nearest > $reach} { set reach $nearest; set farthest [$inst getName] }
   }
 }
+# the reach is judged on legal cells only, since global placement leaves repair buffers where legalization moves them
 set reach [expr {$reach / $dbu}]
-result spare_places [expr {![llength $intruders] && ![llength $distant] && [llength $centres] && $reach <= $reach_limit}] \
-  [format "%d spares in refill fences or macro keep-outs %s, %d unit clusters over 10 um from their registers %s, farthest cell %.1f um from a cluster (%s), limit %.1f" \
-    [llength $intruders] [lrange $intruders 0 1] [llength $distant] [lrange $distant 0 1] $reach $farthest $reach_limit]
+set reach_ok [expr {!$legal || ([llength $centres] && $reach <= $reach_limit)}]
+result spare_places [expr {![llength $intruders] && ![llength $distant] && [llength $centres] && $reach_ok}] \
+  [format "%d spares in refill fences or macro keep-outs %s, %d unit clusters over 10 um from their registers %s, farthest cell %.1f um from a cluster (%s), limit %.1f%s" \
+    [llength $intruders] [lrange $intruders 0 1] [llength $distant] [lrange $distant 0 1] $reach $farthest $reach_limit \
+    [expr {$legal ? "" : ", cells not legal yet and the reach judged after detailed placement"}]]
 
 # routing layers: settings and every pin and supply shape at M7 or below
 set layer_faults {}
