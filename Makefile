@@ -239,10 +239,12 @@ views:
 	  VIEW_FUNC_SDC=eco/$(DESIGN)_eco_func.sdc VIEW_SDC_FILES="eco/$(DESIGN)_eco_func.sdc $(SDC_FILES) $(VIEW_SHIFT_SDC)"
 	@$(MAKE) --no-print-directory views_one GRADE=1ghz FLOW=$(FIX)/$(DESIGN)_1ghz VIEWS=build/views_1ghz_fix
 	@for pair in views:views_fix views_eco:views_eco_fix views_1ghz:views_1ghz_fix; do \
-	  cmp build/$${pair%%:*}/$(DESIGN).lef build/$${pair##*:}/$(DESIGN).lef || \
-	    { echo "views: build/$${pair##*:}/$(DESIGN).lef differs from its revision's"; exit 1; }; \
-	  echo "views: build/$${pair##*:}/$(DESIGN).lef equals build/$${pair%%:*}/$(DESIGN).lef"; \
+	  python3 scripts/compare_lef.py build/$${pair%%:*}/$(DESIGN).lef build/$${pair##*:}/$(DESIGN).lef || exit 1; \
 	 done
+	@if python3 scripts/compare_lef.py build/views/$(DESIGN).lef build/views_eco/$(DESIGN).lef > build/views_fix/lef_case.log; then \
+	  echo "views: the abstract comparison passed the ECO revision's moved exit"; exit 1; \
+	fi
+	@cat build/views_fix/lef_case.log
 
 # the check on views whose fast model holds the slow corner's delays, which must fail
 views_case: views_one
