@@ -67,12 +67,28 @@ if {$parasitics eq "placement"} {
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     stop "no parasitic annotation report"
   }
-  # input ports that drive nothing (unread address bits) have no net to extract
+  # input ports that drive nothing (unread address bits) and cell outputs that drive nothing (the spare gates)
+  # have no net to extract
   set unloaded 0
   foreach port [all_inputs] {
     set net [get_nets -quiet [get_full_name $port]]
     if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
       incr unloaded
+    }
+  }
+  with_output_to_variable listed { report_parasitic_annotation -report_unannotated }
+  set section ""
+  foreach line [split $listed \n] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set section drivers
+    } elseif {[regexp {^Found} $line]} {
+      set section ""
+    } elseif {$section eq "drivers" && [string match */* [set name [string trim $line]]]} {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+      if {$net eq "" || $net eq "NULL" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+          + [llength [get_ports -quiet -of_objects $net]] == 0} {
+        incr unloaded
+      }
     }
   }
   if {$unannotated > $unloaded} {
