@@ -131,7 +131,12 @@ check_clocks_case:
 	  echo "check_clocks_case: the check passed a late macro clock pin"; exit 1; \
 	fi
 	@grep -q '^FAIL SS_clk_macro_spread' $(CHECK_DIR)/clocks/case_late.log
-	@echo "check_clocks_case: failed without a tree and on a late macro clock pin, as it must"
+	@python3 tests/cases/spef_drop_net.py $(CLOCK_SPEF_SS) $(CHECK_DIR)/clocks/case_dropped.spef
+	@if ($(call clock_run,SS,$(CLOCK_DEF),$(CHECK_DIR)/clocks/case_dropped.spef,case_dropped)); then \
+	  echo "check_clocks_case: the check passed parasitics with a loaded net left out"; exit 1; \
+	fi
+	@grep -q '^FAIL clock_inputs .*loaded drivers have no parasitics' $(CHECK_DIR)/clocks/case_dropped.log
+	@echo "check_clocks_case: failed without a tree, on a late macro clock pin and on parasitics with a net left out, as it must"
 
 # die aspect and side of the final layout, starting utilization at the floorplan; a grade keeps release 1.0's die
 # (166.05 x 110.70 um) and has its starting utilization reported against the target
