@@ -10,25 +10,52 @@ Two revisions ship at 900 MHz. The base revision has the base port budgets and t
 exit in the western third of the south edge. The ECO revision is the base's routed layout
 with the redirect and prediction budgets tightened to 55% and 50% and the ``refill_out``
 pins moved to the eastern third of the south edge. Its netlist differs from the base's in
-88 cells: 4 buffers added and 84 cells resized, none of them on the clock tree (``make
-eco_checks`` and the sign-off command's ``frozen`` check, ``runs/seed_regression.rst``). Both have the
+81 cells: 7 buffers added and 74 cells resized, none of them on the clock tree (``make
+eco_checks`` and the sign-off command's ``frozen`` check, ``runs/spare_cells.rst``). Both have the
 same outline, the same clock tree, the same register files in the same places and the same
 ports, so a top can take either with the same floorplan except for the refill exit.
 
 The 1.0 GHz grade ``bpu_1ghz`` is the same RTL laid out anew at a core period of 1.000 ns
 (``runs/grade_1ghz.rst``). It has the ECO revision's interface, budgets and pins, every pin
 on the same layer with the same box, and release 1.0's outline, so a top takes it in the
-place of the ECO revision. Its netlist, placement and clock tree are its own. It is signed
-off in release 1.2, as are the base and the ECO revision (``runs/seed_regression.rst``).
+place of the ECO revision. Its netlist, placement and clock tree are its own.
+
+Every layout holds spare cells (specification, Spare cells), and each revision has a fixed
+revision, ``bpu_fix``, ``bpu_eco_fix`` and ``bpu_1ghz_fix``, made from its routed layout by
+a metal-only ECO that fixes the erratum below. A fixed revision has the cells, places, fill,
+clock tree, pins and outline of its revision, and the same abstract, so a top takes it in
+the same place. A top should take the fixed revision of the revision it integrates. All six
+are signed off in release 1.3 (``runs/spare_cells.rst``, ``runs/fix_clear_once.rst``).
+
+Errata
+------
+
+The unfixed layouts ``bpu``, ``bpu_eco`` and ``bpu_1ghz`` have one functional fault, design
+review row R3-2. When the core initializes after a core reset around a ring reset, a counter
+clear accepted soon after that ring reset can leave as a direct clear in a configuration word
+sent with the ring's request at 1. A second ring reset within about three ring cycles returns
+the request to 0, and the core takes the same word again and applies the clear twice, so the
+events counted between the two applications are lost, though a ring reset must never clear
+the core's counts. With the core running, a direct clear always leaves with the request at
+0, and the fault cannot arise. Software that resets the ring node twice in a row after a
+core reset should read the counters it clears again before relying on them, or the top
+should take a fixed revision.
+
+Every layout, fixed or not, applies again a clear that the ring still has in progress when a
+core reset ends, up to 37 ns after it, which clears the redirects counted since the reset
+(design review row R4-7, and the core-reset row of the interface specification's Resets).
 
 Views
 -----
 
-``make views`` writes the hand-off views of all three: the base's routed layout in
+``make views`` writes the hand-off views of all six: the base's routed layout in
 ``build/flow/`` into ``build/views/``, the ECO's in ``build/eco/`` into
-``build/views_eco/``, and the 1.0 GHz grade's in ``build/flow_1ghz/`` into
-``build/views_1ghz/``. It runs after ``make final``, ``make eco`` and ``make final GRADE=1ghz``,
-and each step reruns only when its inputs change. The router writes the abstract, the netlists, the parasitics, the
+``build/views_eco/``, the 1.0 GHz grade's in ``build/flow_1ghz/`` into
+``build/views_1ghz/``, and the fixed revisions' in ``build/fix/bpu/``, ``build/fix/bpu_eco/``
+and ``build/fix/bpu_1ghz/`` into ``build/views_fix/``, ``build/views_eco_fix/`` and
+``build/views_1ghz_fix/``. It runs after ``make final``, ``make eco``, ``make final GRADE=1ghz``
+and ``make fix``, and each step reruns only when its inputs change. It fails unless each
+fixed revision's abstract equals its revision's byte for byte. The router writes the abstract, the netlists, the parasitics, the
 timing models and the constraints after the tree from the routed database, and the GDS is the
 final layout as the flow wrote it.
 
@@ -74,23 +101,26 @@ constraints. They are written by ``flow/views_period.tcl`` in a session of their
 because the model writer's own arc does not follow its timer: for release 1.1 it read 1,111 ps at SS on
 the base, the constraint's period to within 0.005 ps, where the timer gave 1,045 ps. The 1,022 ps that the
 release 1.0 notes gave came from the views of an earlier layout, before the 3:2 outline, and was not
-measured again for that release. The views of release 1.2 give these arcs for ``clk``.
+measured again for that release. The views of release 1.3 give these arcs for ``clk``, and each fixed
+revision's the same within 0.01 ps.
 
 =============  =========  =========  =========
 Revision       SS, ps     TT, ps     FF, ps
 =============  =========  =========  =========
-base           1,007.21   724.02     638.51
-ECO            1,072.55   773.07     678.16
-1.0 GHz grade  952.54     708.10     621.92
+base           1,004.19   748.95     655.26
+ECO            1,084.01   821.76     720.18
+1.0 GHz grade  948.22     703.27     617.37
 =============  =========  =========  =========
 
 These arcs are on the views' own parasitics, which the router extracts. With the same extraction rules,
-the router's extraction holds 5.6 to 6.1% more total capacitance than the sign-off command's on each of the
-three layouts, so the arcs are slower than sign-off's timing: the same timer on the sign-off command's
-parasitics of the same run reads 1,001.55 ps (base), 1,047.52 ps (ECO) and 949.56 ps (grade) for ``clk``
-at SS, each the period less the sign-off setup slack, which is 5.7, 25.0 and 3.0 ps below the arcs. The ECO
-revision's worst path is a long chain of cells, on which the extra capacitance adds up most. A top that
-takes the arcs is on the safe side by that much; the SPEF files carry the same extra capacitance.
+the router's extraction held 5.6 to 6.1% more total capacitance than the sign-off command's on each of the
+layouts of release 1.2, so the arcs are slower than sign-off's timing. On the layouts of release 1.3 the
+period less the sign-off setup slack, which the worst path sets, is 1,077.0 ps in the ECO revision (an L2
+path between register files) and 941.9 ps in the grade (a history register path), 7.0 and 6.3 ps below
+the arcs. In the base the sign-off setup slack is set by the reset input's port budget, not by a path
+between registers, so the period less it (1,030.6 ps) is no minimum period and was not compared; the
+extraction of release 1.3 was not compared with sign-off's either. A top that takes the arcs is on the
+safe side by that much; the SPEF files carry the same extra capacitance.
 
 A top that runs the block at a shorter period than its revision's must also time the ports, whose
 budgets are shares of the revision's period. The models leave out the block's crossing bounds between ``clk`` and
@@ -203,25 +233,26 @@ Clock latency
 
 The table gives the clock latency from the port to the register clock pins, measured at
 sign-off parasitics on the routed layouts by the project's clock check (``make checks``) on
-the sign-off runs of both revisions. Insertion is the latest arrival at a register and skew
+the sign-off runs of release 1.3. Insertion is the latest arrival at a register and skew
 the spread of the arrivals. The ECO keeps the base's clock tree cell for cell and wire for
 wire, so its figures differ only through the coupling of the rerouted signal wires, which
-added about 17 ps of insertion at SS.
+added about 18 ps of insertion at SS. A fixed revision keeps its revision's tree and wiring.
 
 =======  ===========================  ===========================  ===========================
 Corner   ``clk`` insertion,           ``clk`` skew,                ``ring_clk`` insertion,
          base / ECO / grade           base / ECO / grade           base / ECO / grade
 =======  ===========================  ===========================  ===========================
-SS       248.3 / 265.8 / 240.2 ps     26.7 / 35.8 / 30.1 ps        108.6 / 109.6 / 110.1 ps
-TT       184.5 / 196.0 / 178.4 ps     18.9 / 24.8 / 25.6 ps        79.4 / 80.3 / 81.0 ps
-FF       151.4 / 159.7 / 144.0 ps     17.9 / 20.9 / 22.9 ps        63.4 / 64.3 / 64.8 ps
+SS       252.3 / 270.6 / 257.8 ps     28.7 / 34.4 / 43.9 ps        107.9 / 108.2 / 109.2 ps
+TT       185.7 / 197.8 / 189.8 ps     18.9 / 22.1 / 29.6 ps        79.2 / 79.7 / 80.3 ps
+FF       149.0 / 158.9 / 152.8 ps     15.9 / 17.3 / 23.3 ps        63.8 / 64.1 / 64.5 ps
 =======  ===========================  ===========================  ===========================
 
 The grade has a tree of its own, built by the same settings for its own placement.
 
-The port budgets count from the mean clock arrival at the block's registers, 215.1 ps at
-SS in the base, 226.1 ps in the ECO and 206.7 ps in the grade as the sign-off command takes it (midway between early and late
-arrival, where the insertion above is the latest arrival with the late derate). A top whose
+The port budgets count from the mean clock arrival at the block's registers. The sign-off
+command's ``clock_arrival`` figure of the release 1.3 runs at SS is 218.1 ps in the base, 233.8 ps in
+the ECO revision and 217.1 ps in the grade, and the same in each fixed revision within 0.1 ps
+(the insertion above is the latest arrival with the late derate). A top whose
 registers talk to the block should balance its clock to about that latency, or take the
 difference out of the budgets. The timing models carry the tree as clock tree path arcs,
 so a top timed with them accounts for it.
@@ -255,7 +286,8 @@ base budgets, the ECO revision to the ECO budgets and the grade to the same shar
 1.000 ns period. Use the constraints and views of the revision that the top integrates:
 ``build/views/`` with ``bpu_func.sdc`` for the base, ``build/views_eco/`` with
 ``bpu_eco_func.sdc`` for the ECO, and ``build/views_1ghz/`` with ``bpu_1ghz_func.sdc`` for
-the grade.
+the grade. A fixed revision's views take its revision's constraints: ``build/views_fix/``,
+``build/views_eco_fix/`` and ``build/views_1ghz_fix/``.
 
 Register ring
 -------------
@@ -292,10 +324,13 @@ in.
 =======  ============  ========  =========
 Chain    Clock         Flops     Inverting
 =======  ============  ========  =========
-0        ``clk``       1,214     no
-1 to 6   ``clk``       1,215     yes
-7        ``ring_clk``  248       no
+0, 3     ``clk``       1,228     no
+1, 2     ``clk``       1,229     yes
+4 to 6   ``clk``       1,229     yes
+7        ``ring_clk``  254       no
 =======  ============  ========  =========
+
+The lengths hold the spare flops, which are stitched like every other flop, in all six layouts.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. A shift simulation through every
 chain passed on the netlists of the sign-off runs of both revisions.

@@ -160,3 +160,70 @@ Those of release 1.0, and: a second ring reset within about three ring cycles of
 apply the clear twice (design review R3-2); the 41 seeded cases run in the coverage and mutant checks
 but not at gate level; the ECO revision's hold margin at FF is 2.2 ps; the models' minimum periods, on the
 router's extraction, are 3.0 to 25.0 ps slower than sign-off's timing (integration notes, *Views*).
+
+Release 1.3
+===========
+
+Release 1.3 adds spare cells to all three layouts and a fixed revision of each, made by a metal-only
+ECO from those spares, and signs off all six: ``bpu``, ``bpu_eco`` and ``bpu_1ghz``, and ``bpu_fix``,
+``bpu_eco_fix`` and ``bpu_1ghz_fix``. A top should take the fixed revision of the revision it
+integrates, in the same place and with the same abstract. The figures come from ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``43d4eb4`` beside the locked limits, which
+rebuilt the six layouts, ran the release regressions, gave SIGNOFF PASS on each and recorded the
+figures (``runs/signoff.csv``), and from the project's own checks of the same run, which passed on
+each (``runs/spare_cells.rst``, ``runs/fix_clear_once.rst``).
+
+The project's own checks of that run passed on each layout except the clock check, which stopped on
+all six on the spare gates' unloaded outputs; mended (commit ``d97148a``), it passed on all six on the
+same run's sign-off parasitics, and the floorplan check, which had not run after that stop, passed 18 of
+18 items on the base and the grade (``runs/spare_cells.rst``).
+
+The release runs, ``signoff run signoff/NAME.toml --release`` for each of the six, were started on the
+same checkout, layouts and record, and had not ended when this note was written.
+
+``make views`` wrote the hand-off views of all six on layouts byte for byte equal to these, from the
+first clean run of commit ``556f768``; the read-back check passed on each, and each fixed revision's
+abstract equals its revision's pin for pin. The models' ``minimum_period`` arcs of ``clk`` at SS are
+1,004.19 ps (base), 1,084.01 ps (ECO) and 948.22 ps (grade), the fixed revisions' within 0.01 ps
+(integration notes, *Views*).
+
+What changed since 1.2
+----------------------
+
+- Spare cells: 49 clusters of 16 gates, two flops and a tie cell (935 cells) stand beside each unit's
+  control registers, two of them in the ring node with six ``ring_clk`` flops, and at most 20 um apart
+  over the middle band, the interface strips and the macro channels, out of the refill fences and each
+  macro's keep-out (specification, *Spare cells*). The three layouts were rebuilt with them from the
+  frozen RTL, the ECO revision by its unchanged script; synthesis, the floorplan, the die and the pins
+  are those of release 1.2.
+- Fixed revisions: ``eco/fix_clear_once.patch`` fixes design review R3-2 on a copy of the RTL, and one
+  script (``make fix``) wires the changed cones from the nearest free spares of each revision's routed
+  layout and routes only the 23 nets it changes, with every cell, place and fill unchanged. The
+  interface specification states which clears a ring reset may still lose, and the integration notes
+  list the double clear as an erratum of the unfixed layouts.
+- Testbench: ``reset_ring`` builds its threshold case after the ring reset (design review R3-3), and
+  its 14 failing runs of seeds 61 to 400 joined the seeded runs, now 55. A release rests on ``make
+  seeds_release`` (seeds 1 to 200 at both periods), which ``make signoff`` runs. The fixed revisions'
+  bench adds ``clear_once``, which fails on the released RTL and passes on the fixed one
+  (``make fix_bench``).
+- Checks: the floorplan check judges the spares (mix, ties, clocks, places and the reach of the
+  spread) and now judges the macro keep-out on legal cells, which its row test had never done; the view
+  check counts the spares' unloaded outputs apart; the fix has its own checks on bad inputs (``make
+  fix_case``). The design review has rows R3-3 and R4-1 to R4-7 from a review of the spare plan and the
+  fix.
+
+Known limitations
+-----------------
+
+Those of release 1.2 except the double clear, which the fixed revisions do not have, and:
+
+- The fix changes M1 as well as V1 to V4 and M2 to M5: each new V1 via has its bottom enclosure on a
+  cell pin, and ASAP7's pins are on M1, so the fixed configurations' ``frozen`` tables list only M6 to
+  M9 and V5 to V9 as unchanged. Keeping M1 would need every spare pin wired up to M2 before tapeout and a
+  router that keeps every via of a rerouted net.
+- A clear that the ring still has in progress when a core reset ends is applied again, in every
+  revision (design review R4-7).
+- The sign-off bench runs ``clear_once`` without its probe, which a sign-off bench may not hold, and
+  there the reads alone do not see the double clear; ``make fix_bench`` does.
+- The ECO revision's setup margin at SS is +34.0 ps (+63.3 ps in release 1.2), on an L2 path between
+  register files, and its models' minimum period at SS is 1,084.01 ps against the 1,111 ps period.

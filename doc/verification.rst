@@ -111,8 +111,10 @@ than one mismatch before it stops.
        node are lost, the packet held by the previous node is accepted in the first ring
        cycle after the reset ends and no other packet is lost or repeated. CTRL and
        THRESHOLD return to their defaults, the core adopts them within the bound, and the
-       counts are not cleared. Clears before the reset and one right after it. At the end
-       the counters are cleared in quiet traffic, thread 0 takes at least 48 redirects,
+       counts are not cleared. Clears before the reset and one right after it. Once the
+       reset has settled, BRT entries of confidence 1 and 2 whose results oppose the
+       counters are looked up, so that a prediction must show the default threshold. At the
+       end the counters are cleared in quiet traffic, thread 0 takes at least 48 redirects,
        and once the traffic is quiet again each counter read must allow exactly one count.
    * - ``redirect_latency``
      - Redirects on random traces, each with its first prediction in cycle c+4 or c+5 and
@@ -162,6 +164,25 @@ than one mismatch before it stops.
        a small code region so that table rows are shared and often collide. Every
        prediction and count is compared.
 
+The fixed revisions' bench (``eco/fix_clear_once_bench.patch`` on a copy of ``tb/``) adds one run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``clear_once``
+     - For each counter, each delay from 0 to 8 ring cycles and each of two cases (core
+       running, and core reset just before the first ring reset), a ring reset, a direct
+       clear accepted 1 to 6 ring cycles after it, and a second ring reset whose first edge
+       comes the delay after the clear's accepting edge, with redirects and errors
+       throughout. Every read is held to the model, which lets a clear accepted fewer than 3
+       ring cycles before a ring reset read as never applied. With ``clear_once_probe.sv``
+       bound in (``make fix_bench``), a white-box probe of the core's counter clear fails a
+       run on a clear applied twice, a captured clear never applied, an application 5 ring
+       cycles or more after the accepting edge, and a clear that left as a toggle.
+
 Each run prints ``FIGURE`` lines for its own measures and the common figures ``cycles``,
 ``predictions``, ``retires`` and ``redirects``.
 
@@ -181,13 +202,22 @@ seeds 1 to 40 at both shipped core periods, 1.111 and 1.000 ns, in Verilator (88
 seeds 1 to 10 in the four-state simulator (220 runs). It prints one line for each failing test,
 seed and period and a total, and fails on any failure. ``make seeds_case`` applies a planted
 fault from ``tests/cases/`` (``update_enable_ignored.patch``, which writes the tables with the
-update enable off) to a copy of the RTL and must fail in its runs. CI runs both.
+update enable off) to a copy of the RTL and must fail in its runs. CI runs both. A release
+rests on the wider ``make seeds_release``, which ``make signoff`` runs: every test at seeds 1 to
+200 at both periods (4,400 runs) and at seeds 1 to 40 in the simulator (880 runs). ``make
+fix_seeds`` runs the same tests and ``clear_once`` with its probe at seeds 1 to 40 on the fixed
+RTL and bench, and ``make fix_bench`` runs ``clear_once`` at seeds 1 to 8 at both periods on the
+released RTL, where every run must fail on a clear applied twice, and on the fixed RTL, where
+every run must pass.
 
 On the bench of release 1.1 the Verilator pass failed 41 of 880 runs in five classes. Each was
 taken to the first cycle at which the design and the interface specification disagree, or to
 the window or stimulus that was wrong. Each failing test, seed and period is now a run of its
 own. The sign-off command allows the bench's list twelve runs, which the released runs fill, so
-the 41 cases form an extra bench of the same top in each sign-off configuration. The sign-off
+the 41 cases form an extra bench of the same top in each sign-off configuration. The wider
+regression of seeds 61 to 400 later failed 14 runs of ``reset_ring`` (design review R3-3), which
+joined them, so the extra bench holds 55 runs, and the fixed configurations add ``clear_once`` at
+seeds 1 to 4 at both periods, without its probe, which a sign-off bench may not hold. The sign-off
 command runs them in its coverage and mutant checks, where every run must pass with no mutant
 on, but not in its bench and gate-level checks, and it does not count them at a release. The
 seed regression runs them at every landing.
@@ -288,7 +318,8 @@ Checks on the layout
 
 The sign-off command judges the layouts. The project's own checks cover what it does not
 measure, and each is seen to fail on a bad input in ``tests/cases/`` (``make check_cases``,
-``make views_case`` and ``make check_floorplan_case``).
+``make views_case``, ``make check_floorplan_case`` and ``make check_floorplan_spare_case``) or
+in a copy of the fixed layout (``make fix_case``).
 
 ==========================  ================================================  ================================
 Check                       What it judges                                    Bad input
@@ -305,8 +336,14 @@ outline                     3:2 die within 2 nm, long side east-west, 53%     ``
                             the 1.0 GHz grade release 1.0's die within 1 nm,  ``outline_3to2_small.def``
                             utilization reported
 floorplan and scan          utilization, keep-outs, pin sides and refill      ``refill_out_east.tcl`` (base),
-                            order in the revision's third, macro              ``refill_out_west.tcl`` (grade)
-                            orientation, chains, layers
+                            order in the revision's third, macro              ``refill_out_west.tcl`` (grade),
+                            orientation, chains, layers                       ``cell_in_macro_halo.tcl``
+spare cells                 each cluster's mix, its gates' inputs and flops'  ``spare_input_floating.tcl``,
+                            D on its tie, gates' outputs unloaded, flops on   ``spare_output_loaded.tcl``,
+                            their own clock and behind no clock gate; none    ``spare_flop_gated.tcl``,
+                            in a refill fence or macro keep-out, each unit's  ``spare_in_refill_fence.tcl``,
+                            cluster within 10 um of its registers, every      ``spare_band_row_removed.tcl``
+                            cell within 16.1 um of a cluster
 ECO touched cells           cells added, removed, resized or moved against    ``eco_touched_over_limit.py``
                             the base, at most 4%
 ECO clock cells             clock buffers, gates and macros, clock nets with  ``eco_clock_buffer_moved.py``,
@@ -321,8 +358,19 @@ hand-off views              every view read back, models in corner order,     fa
                             files                                             ``sdc_needs_signoff.sdc``
 seed regression             every bench test at seeds 1 to 40 at 1.111 and    ``update_enable_ignored.patch``
                             1.000 ns, and at seeds 1 to 10 in the simulator
+fix: changed registers      registers whose cone differs between the frozen   the frozen netlist against
+                            and the patched netlists                          itself
+fix: spares                 the ECO script stops and names what is missing    a plan that needs forty times
+                            when the spares cannot make the cones             the gates
+fix: held wiring            every net that the fix does not change keeps its  a final DEF with one other net
+                            start wiring exactly                              moved
+fix: equivalence            the fixed netlist against the patched RTL         the unpatched RTL (ends
+                                                                              without an answer)
 ==========================  ================================================  ================================
 
-The scan, reset, SLVT, clock, outline and pin checks run on all three layouts in ``make signoff`` (base,
-ECO revision and 1.0 GHz grade), the floorplan and scan check on the base and the grade, the ECO checks
-on the base and ECO layouts, and the view check on all three sets of views.
+The scan, reset, SLVT, clock, outline and pin checks run on all six layouts in ``make signoff`` (base,
+ECO revision and 1.0 GHz grade, and the fixed revision of each), the floorplan, scan and spare checks on
+the legal placement and on the final layout of the base and the grade, the ECO checks on the base and
+ECO layouts, the fix's held-wiring check and equivalence on each fixed layout, and the view check on all
+six sets of views. The floorplan check does not run on the fixed layouts, whose used spares no longer
+have their inputs tied; their cells, places and fill are the sign-off command's ``frozen`` check.

@@ -35,6 +35,12 @@ grade_1ghz          sign-off          +68.1    0        +7.3       0          0 
 seed_regression     sign-off          +109.4   0        +8.0       0          0         4,834
 seed_regression ECO sign-off          +63.3    0        +2.2       0          0         4,834
 seed_regression 1G  sign-off          +50.4    0        +8.4       0          0         4,905
+spare_cells         sign-off          +80.4    0        +6.5       0          0         5,016
+spare_cells ECO     sign-off          +34.0    0        +5.2       0          0         5,017
+spare_cells 1G      sign-off          +58.1    0        +8.1       0          0         4,963
+fix_clear_once      sign-off          +81.5    0        +6.5       0          0         5,016
+fix_clear_once ECO  sign-off          +34.0    0        +5.2       0          0         5,017
+fix_clear_once 1G   sign-off          +58.1    0        +8.1       0          0         4,963
 =================== ================= ======== ======== ========== ========== ========= =========
 
 Cell area is that of the standard cells and taps, without the macros and fill, except in the sign-off rows,
@@ -44,5 +50,7 @@ the worst over both modes and all three corners. The 1.0 GHz grade's rows are at
 is the base's layout timed at the grade's constraints (TNS of clk and L2 together), "pins" is the first
 attempt, whose pins the second attempt took from the ECO revision, and "hold 0" the second attempt's
 layout repaired without the hold margin. The ``seed_regression`` rows are the three configurations rebuilt
-from the RTL with the ring node's direct clear (release 1.2): base, ECO revision and 1.0 GHz grade. Stage times are kept by the flow in
+from the RTL with the ring node's direct clear (release 1.2): base, ECO revision and 1.0 GHz grade. The
+``spare_cells`` rows are the three rebuilt with spare cells, and the ``fix_clear_once`` rows their fixed
+revisions, from one clean ``make signoff`` (release 1.3). Stage times are kept by the flow in
 ``logs/times.log`` of its build folder.

@@ -30,19 +30,19 @@ bpu,bench_sensitive_threshold_0,12
 bpu,bench_sensitive_threshold_1,4
 bpu,bench_sensitive_threshold_3,12
 bpu,bench_stress_errors,2793
-bpu,cell_area_um2,4833.65
+bpu,cell_area_um2,5015.86
 bpu,core_area_um2,17204.8
 bpu,die_area_um2,18381.7
 bpu,excepted_endpoints,464
 bpu,exceptions,6
-bpu,hold_slack_ns,0.008017
+bpu,hold_slack_ns,0.006527
 bpu,max_delays_ns,1.111
 bpu,period_ns,1.111
-bpu,power_mw,141.376
-bpu,setup_slack_ns,0.109419
+bpu,power_mw,141.978
+bpu,setup_slack_ns,0.080373
 bpu,synth_cells,17609
-bpu,timed_endpoints,42106
-bpu,wire_length_um,334948
+bpu,timed_endpoints,42310
+bpu,wire_length_um,338503
 bpu_1ghz,bench_alternating_bypasses,0
 bpu_1ghz,bench_alternating_predictions,190
 bpu_1ghz,bench_brt_hit_rate_pct,51
@@ -74,19 +74,63 @@ bpu_1ghz,bench_sensitive_threshold_0,12
 bpu_1ghz,bench_sensitive_threshold_1,4
 bpu_1ghz,bench_sensitive_threshold_3,13
 bpu_1ghz,bench_stress_errors,3010
-bpu_1ghz,cell_area_um2,4904.73
+bpu_1ghz,cell_area_um2,4963.09
 bpu_1ghz,core_area_um2,17204.8
 bpu_1ghz,die_area_um2,18381.7
 bpu_1ghz,excepted_endpoints,464
 bpu_1ghz,exceptions,6
-bpu_1ghz,hold_slack_ns,0.008378
+bpu_1ghz,hold_slack_ns,0.008138
 bpu_1ghz,max_delays_ns,1
 bpu_1ghz,period_ns,1
-bpu_1ghz,power_mw,153.575
-bpu_1ghz,setup_slack_ns,0.050439
+bpu_1ghz,power_mw,153.399
+bpu_1ghz,setup_slack_ns,0.058125
 bpu_1ghz,synth_cells,17676
-bpu_1ghz,timed_endpoints,42106
-bpu_1ghz,wire_length_um,333411
+bpu_1ghz,timed_endpoints,42310
+bpu_1ghz,wire_length_um,329633
+bpu_1ghz_fix,bench_alternating_bypasses,0
+bpu_1ghz_fix,bench_alternating_predictions,190
+bpu_1ghz_fix,bench_brt_hit_rate_pct,51
+bpu_1ghz_fix,bench_brt_hit_rate_thread0_pct,93.6
+bpu_1ghz_fix,bench_brt_hit_rate_thread1_pct,92.8
+bpu_1ghz_fix,bench_brt_lookups_thread0,643
+bpu_1ghz_fix,bench_brt_lookups_thread1,639
+bpu_1ghz_fix,bench_bypasses,5156
+bpu_1ghz_fix,bench_collisions_brt,22
+bpu_1ghz_fix,bench_collisions_lht,55
+bpu_1ghz_fix,bench_collisions_pht,17
+bpu_1ghz_fix,bench_cycles,4707
+bpu_1ghz_fix,bench_loop_bypasses,0
+bpu_1ghz_fix,bench_loop_lookups_after_exit,1130
+bpu_1ghz_fix,bench_mispredicted_blocks,329
+bpu_1ghz_fix,bench_ordering_errors,9
+bpu_1ghz_fix,bench_pht_update_index_checks,1677
+bpu_1ghz_fix,bench_pht_updates_observed,2151
+bpu_1ghz_fix,bench_prediction_rate_pct,100
+bpu_1ghz_fix,bench_predictions,4207
+bpu_1ghz_fix,bench_redirect_latency_max_cycles,5
+bpu_1ghz_fix,bench_redirects,329
+bpu_1ghz_fix,bench_redirects_timed,416
+bpu_1ghz_fix,bench_retires,2828
+bpu_1ghz_fix,bench_ring_packets,231
+bpu_1ghz_fix,bench_ring_packets_lost_at_reset,2
+bpu_1ghz_fix,bench_sensitive_bypass_off,40
+bpu_1ghz_fix,bench_sensitive_threshold_0,12
+bpu_1ghz_fix,bench_sensitive_threshold_1,4
+bpu_1ghz_fix,bench_sensitive_threshold_3,13
+bpu_1ghz_fix,bench_stress_errors,3010
+bpu_1ghz_fix,cell_area_um2,4963.09
+bpu_1ghz_fix,core_area_um2,17204.8
+bpu_1ghz_fix,die_area_um2,18381.7
+bpu_1ghz_fix,excepted_endpoints,468
+bpu_1ghz_fix,exceptions,6
+bpu_1ghz_fix,hold_slack_ns,0.008074
+bpu_1ghz_fix,max_delays_ns,1
+bpu_1ghz_fix,period_ns,1
+bpu_1ghz_fix,power_mw,153.401
+bpu_1ghz_fix,setup_slack_ns,0.058122
+bpu_1ghz_fix,synth_cells,17760
+bpu_1ghz_fix,timed_endpoints,42312
+bpu_1ghz_fix,wire_length_um,329852
 bpu_eco,bench_alternating_bypasses,0
 bpu_eco,bench_alternating_predictions,194
 bpu_eco,bench_brt_hit_rate_pct,56.6
@@ -118,16 +162,104 @@ bpu_eco,bench_sensitive_threshold_0,12
 bpu_eco,bench_sensitive_threshold_1,4
 bpu_eco,bench_sensitive_threshold_3,12
 bpu_eco,bench_stress_errors,2793
-bpu_eco,cell_area_um2,4834.2
+bpu_eco,cell_area_um2,5017.12
 bpu_eco,core_area_um2,17204.8
 bpu_eco,die_area_um2,18381.7
 bpu_eco,excepted_endpoints,464
 bpu_eco,exceptions,6
-bpu_eco,hold_slack_ns,0.00217
+bpu_eco,hold_slack_ns,0.005175
 bpu_eco,max_delays_ns,1.111
 bpu_eco,period_ns,1.111
-bpu_eco,power_mw,142.087
-bpu_eco,setup_slack_ns,0.063327
+bpu_eco,power_mw,142.697
+bpu_eco,setup_slack_ns,0.034034
 bpu_eco,synth_cells,17609
-bpu_eco,timed_endpoints,42106
-bpu_eco,wire_length_um,359801
+bpu_eco,timed_endpoints,42310
+bpu_eco,wire_length_um,362988
+bpu_eco_fix,bench_alternating_bypasses,0
+bpu_eco_fix,bench_alternating_predictions,194
+bpu_eco_fix,bench_brt_hit_rate_pct,56.6
+bpu_eco_fix,bench_brt_hit_rate_thread0_pct,93
+bpu_eco_fix,bench_brt_hit_rate_thread1_pct,95.8
+bpu_eco_fix,bench_brt_lookups_thread0,640
+bpu_eco_fix,bench_brt_lookups_thread1,639
+bpu_eco_fix,bench_bypasses,5159
+bpu_eco_fix,bench_collisions_brt,21
+bpu_eco_fix,bench_collisions_lht,49
+bpu_eco_fix,bench_collisions_pht,16
+bpu_eco_fix,bench_cycles,4669
+bpu_eco_fix,bench_loop_bypasses,0
+bpu_eco_fix,bench_loop_lookups_after_exit,1149
+bpu_eco_fix,bench_mispredicted_blocks,287
+bpu_eco_fix,bench_ordering_errors,9
+bpu_eco_fix,bench_pht_update_index_checks,1682
+bpu_eco_fix,bench_pht_updates_observed,2135
+bpu_eco_fix,bench_prediction_rate_pct,100
+bpu_eco_fix,bench_predictions,4215
+bpu_eco_fix,bench_redirect_latency_max_cycles,5
+bpu_eco_fix,bench_redirects,287
+bpu_eco_fix,bench_redirects_timed,410
+bpu_eco_fix,bench_retires,3052
+bpu_eco_fix,bench_ring_packets,231
+bpu_eco_fix,bench_ring_packets_lost_at_reset,2
+bpu_eco_fix,bench_sensitive_bypass_off,47
+bpu_eco_fix,bench_sensitive_threshold_0,12
+bpu_eco_fix,bench_sensitive_threshold_1,4
+bpu_eco_fix,bench_sensitive_threshold_3,12
+bpu_eco_fix,bench_stress_errors,2793
+bpu_eco_fix,cell_area_um2,5017.12
+bpu_eco_fix,core_area_um2,17204.8
+bpu_eco_fix,die_area_um2,18381.7
+bpu_eco_fix,excepted_endpoints,468
+bpu_eco_fix,exceptions,6
+bpu_eco_fix,hold_slack_ns,0.005175
+bpu_eco_fix,max_delays_ns,1.111
+bpu_eco_fix,period_ns,1.111
+bpu_eco_fix,power_mw,142.698
+bpu_eco_fix,setup_slack_ns,0.034035
+bpu_eco_fix,synth_cells,17702
+bpu_eco_fix,timed_endpoints,42312
+bpu_eco_fix,wire_length_um,363201
+bpu_fix,bench_alternating_bypasses,0
+bpu_fix,bench_alternating_predictions,194
+bpu_fix,bench_brt_hit_rate_pct,56.6
+bpu_fix,bench_brt_hit_rate_thread0_pct,93
+bpu_fix,bench_brt_hit_rate_thread1_pct,95.8
+bpu_fix,bench_brt_lookups_thread0,640
+bpu_fix,bench_brt_lookups_thread1,639
+bpu_fix,bench_bypasses,5159
+bpu_fix,bench_collisions_brt,21
+bpu_fix,bench_collisions_lht,49
+bpu_fix,bench_collisions_pht,16
+bpu_fix,bench_cycles,4669
+bpu_fix,bench_loop_bypasses,0
+bpu_fix,bench_loop_lookups_after_exit,1149
+bpu_fix,bench_mispredicted_blocks,287
+bpu_fix,bench_ordering_errors,9
+bpu_fix,bench_pht_update_index_checks,1682
+bpu_fix,bench_pht_updates_observed,2135
+bpu_fix,bench_prediction_rate_pct,100
+bpu_fix,bench_predictions,4215
+bpu_fix,bench_redirect_latency_max_cycles,5
+bpu_fix,bench_redirects,287
+bpu_fix,bench_redirects_timed,410
+bpu_fix,bench_retires,3052
+bpu_fix,bench_ring_packets,231
+bpu_fix,bench_ring_packets_lost_at_reset,2
+bpu_fix,bench_sensitive_bypass_off,47
+bpu_fix,bench_sensitive_threshold_0,12
+bpu_fix,bench_sensitive_threshold_1,4
+bpu_fix,bench_sensitive_threshold_3,12
+bpu_fix,bench_stress_errors,2793
+bpu_fix,cell_area_um2,5015.86
+bpu_fix,core_area_um2,17204.8
+bpu_fix,die_area_um2,18381.7
+bpu_fix,excepted_endpoints,468
+bpu_fix,exceptions,6
+bpu_fix,hold_slack_ns,0.006527
+bpu_fix,max_delays_ns,1.111
+bpu_fix,period_ns,1.111
+bpu_fix,power_mw,141.979
+bpu_fix,setup_slack_ns,0.081518
+bpu_fix,synth_cells,17702
+bpu_fix,timed_endpoints,42312
+bpu_fix,wire_length_um,338737

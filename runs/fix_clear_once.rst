@@ -1,0 +1,124 @@
+Metal-only fix of the double clear and release 1.3
+==================================================
+
+Design review row R3-2 leaves one functional fault in the released layouts: when the core
+initializes after a core reset around a ring reset, a direct counter clear can leave in a
+configuration word sent with the ring's request at 1, and a second ring reset within about
+three ring cycles returns the request to 0, so the core takes the same word again and applies
+the clear twice. The fix is made in metal on each revision's routed layout with spares, with
+every cell, its place and the fill unchanged.
+
+RTL and bench
+-------------
+
+``eco/fix_clear_once.patch`` is applied by make to a copy of the RTL; ``rtl/`` stays frozen. The
+ring side loads a new register, ``config_tag``, with the request level that each word is sent
+with, and the core applies direct clears only from a word whose tag equals its synchronized
+request. A ring reset returns the request to 0 under an old word whose tag is 1, and only that
+second capture is refused.
+
+``eco/fix_clear_once_bench.patch`` adds the run ``clear_once`` to a copy of the bench
+(verification plan, *Runs*). ``make fix_bench`` runs it at seeds 1 to 8 at both periods. On the
+released RTL every run fails on a clear applied twice and on nothing else:
+
+.. code-block:: text
+
+   FAIL clear_once seed 1 period 1.111 ns: ERROR: clear_once probe (white-box, u_ring.clear_apply): counter 0 cleared 2 times for the clear accepted at 2377.345 ns, ring reset 3 ring cycles after it
+   FAIL clear_once seed 4 period 1.111 ns: ERROR: clear_once probe (white-box, u_ring.clear_apply): counter 0 cleared 2 times for the clear accepted at 1817.345 ns, ring reset 2 ring cycles after it
+   FAIL clear_once seed 5 period 1.111 ns: ERROR: clear_once probe (white-box, u_ring.clear_apply): counter 0 cleared 2 times for the clear accepted at 1157.345 ns, ring reset 1 ring cycles after it
+   verilator: 1 tests, seeds 1 to 8, periods 1.111 ns and 1.0 ns: 0 passed, 16 failed, 1 s
+
+On the fixed RTL every run passes, and the probe counts each clear by the delay from its
+accepting edge to the second reset's first edge:
+
+==============================  ======  ===============  ================
+Delay, ring cycles              Lost    Applied once     Applied twice
+==============================  ======  ===============  ================
+0                               96      0                0
+1                               60      36               0
+2                               32      64               0
+3 to 8                          0       96 each          0
+==============================  ======  ===============  ================
+
+A clear is lost only when its word had not left the node at the reset's first edge, which the
+interface specification now states. The latest application came 24.433 ns after the accepting
+edge. ``make fix_seeds`` passed every test at seeds 1 to 40 at both periods on the fixed RTL and
+bench (960 of 960 runs with ``clear_once``), and at seeds 1 to 10 in the four-state simulator
+(240 of 240). The sign-off bench holds ``clear_once`` at seeds 1 to 4 at both periods without the
+probe, which a sign-off bench may not hold, and there its reads alone did not see the double
+clear on the released RTL in the runs that were tried (16 of 16 passed).
+
+The ECO
+-------
+
+``make fix`` runs the same script on each revision (``eco/fix.mk``). The patched RTL is
+synthesized as its revision is, and ``eco/fix_cones.py`` compares every register's cone with the
+frozen netlist: of 21,446 endpoints, 1,315 differ in structure, 1,314 of those are proved equal,
+and the changed logic is the D cone of ``u_ring.config_fresh`` and the new ``u_ring.config_tag``.
+Both cones, from the patched netlist back to registers and ports that the frozen layout has,
+are mapped onto the spare masters alone, and ``eco/fix.tcl`` takes the nearest free spare of
+each master by query, moves its inputs from the tie net to the cone, moves ``config_fresh``'s D
+to the cone's output, and gives ``config_tag`` to a ``ring_clk`` spare flop. Only the nets that
+change are routed, on M2 to M4, in a session where every other net is held as special wiring,
+and their wiring is spliced into the start DEF. A script then checks that every other net's
+wiring equals the start's.
+
+==============================  ===========================  ===========================  ===========================
+Figure                          Base                         ECO revision                 1.0 GHz grade
+==============================  ===========================  ===========================  ===========================
+spare gates used                11                           11                           12
+spare flops used                1 (``spare_ring_ring_clk_    same                         same
+                                flop_0``)
+clusters drawn on               ring, band_7_0, band_7_1     ring, band_7_0, band_7_1     ring, band_7_1
+nets rerouted                   23                           23                           23
+other nets, wiring unchanged    27,067                       27,074                       26,844
+cells added, removed, moved,    0                            0                            0
+resized
+layers changed (masks)          M1, V1, M2, V2, M3, V3,      same                         same
+                                M4, V4, M5
+layers unchanged                M6 to M9, V5 to V9           same                         same
+==============================  ===========================  ===========================  ===========================
+
+On the base and the ECO revision the cones took 3 NAND2, 3 NOR2, 2 AOI21, 2 inverters and one
+AO22; the ring node's cluster held all but one NAND2, one NOR2 and one AOI21, which came from the
+two band clusters beside it. The grade's synthesis gave other cones, 4 inverters, 3 NAND2, 2 NOR2,
+2 AO22 and one XNOR2, of which one NAND2 came from ``band_7_1``. No cell was missing on any
+revision. M5 and V4 change because a copy of ``ring_rst_n`` that the fix reads loses
+its old wiring there when it is routed again. M1 changes because every new V1 via has its bottom
+enclosure on a cell pin, on M1; the fixed configurations' ``frozen`` tables therefore list M6 to
+M9 and V5 to V9 as unchanged and leave M1 out, which is open (see Status).
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``43d4eb4`` built the fixed
+revisions after the three layouts and gave SIGNOFF PASS on all six:
+
+.. code-block:: text
+
+   SIGNOFF PASS bpu_fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bpu_eco_fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bpu_1ghz_fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       15 of 15 items passed       (each fixed revision: base_layers, clock_tree, ports,
+                                                   pins, pin_order, outline, and M6 to M9, V5 to V9)
+   PASS  equiv        6 of 6 items passed         (the fixed netlist against the patched resynthesis)
+   PASS  crossings    5 of 5 items passed         (config_tag on spare_ring_ring_clk_flop_0, listed)
+
+The sign-off command's ``frozen`` figures are 0 cells added, removed, resized or moved and 23 nets
+rerouted on each. The project's equivalence run proved each fixed netlist equal to the patched RTL
+(``make fix``, about 11 s each).
+
+=======================  ====================  ====================  ====================
+Figure                   ``bpu_fix``           ``bpu_eco_fix``       ``bpu_1ghz_fix``
+=======================  ====================  ====================  ====================
+setup at SS              +81.5 ps (+80.4)      +34.0 ps (+34.0)      +58.1 ps (+58.1)
+hold at FF               +6.5 ps (+6.5)        +5.2 ps (+5.2)        +8.1 ps (+8.1)
+shift setup at SS        +727 ps (+901)        +720 ps (+899)        +710 ps (+792)
+wire length              338,737 um            363,201 um            329,852 um
+power                    142.0 mW              142.7 mW              153.4 mW
+=======================  ====================  ====================  ====================
+
+The figures in parentheses are the revision's before the fix. The worst shift-mode path is now the
+new crossing from the tag's spare flop through five spare gates to ``u_ring.config_fresh``, which the
+constraints bound to one core period in both modes, like every crossing in the block; it meets that
+bound by over 700 ps.

@@ -11,13 +11,19 @@ with 20 register-file macros, and it carries the L2's 552-bit refill bus through
 Two revisions ship at 900 MHz. The base revision has the refill exit in the western third of the south
 edge. The ECO revision, made by a script on the base's routed database, moves the exit to the eastern third
 in the same bit order and tightens the redirect and prediction budgets; its clock tree, macros and netlist
-are the base's except for 88 repair cells (4 added, 84 resized). The 1.0 GHz grade `bpu_1ghz` is the same RTL laid out fresh at
-1.000 ns with the ECO revision's interface, pins and budgets on release 1.0's outline. All three are signed
-off in release 1.2 (see Status).
+are the base's except for 81 repair cells (7 added, 74 resized). The 1.0 GHz grade `bpu_1ghz` is the same RTL laid out fresh
+at 1.000 ns with the ECO revision's interface, pins and budgets on release 1.0's outline. Every layout holds
+49 clusters of spare cells (935 cells), and each revision has a fixed revision, `bpu_fix`, `bpu_eco_fix`
+and `bpu_1ghz_fix`, made by one metal-only ECO script that fixes the double counter clear of design review
+row R3-2 from the spares, with every cell, place and fill as taped out. A top should take a fixed revision.
+All six are signed off in release 1.3 (see Status).
 
 ![Routed layout: register files in two rows, clock tree in the middle band](doc/images/bpu_routed.png)
 
-The picture is the routed base block of release 1.2 (`runs/seed_regression.rst`), drawn by `flow/image.tcl`
+![Base layout of release 1.3 with units in colour and every spare cell under a white mark](doc/images/bpu_spares.png)
+
+The second picture is the base's final layout of release 1.3 with its 49 spare clusters marked (`flow/units.py`,
+`make final`, `runs/spare_cells.rst`). The first is the routed base block of release 1.2 (`runs/seed_regression.rst`), drawn by `flow/image.tcl`
 (`make final`): register files in green, clock tree wiring in colour, standard cells in grey. The refill
 exit wiring of the two revisions is in `doc/images/bpu_base_exit.png` and `doc/images/bpu_eco_exit.png`
 (`eco/exit_image.py`). The 1.0 GHz grade's routed layout and its exit, with the second refill stage over
@@ -26,17 +32,17 @@ the eastern third, are `doc/images/bpu_1ghz_routed.png` and `doc/images/bpu_1ghz
 
 ## Targets and results
 
-Every figure below comes from the whole sign-off runs of `make signoff` on clean checkouts of commit
-`2c97481` and of commit `5c8dda3` beside the locked limits, which built the same three DEFs byte for byte
-and recorded the same `runs/signoff.csv` (`runs/seed_regression.rst`), or from the project's own checks run
-on the second run's netlists and parasitics. Both gave SIGNOFF PASS on all three configurations with
-nothing open. Figures on paths through the register files rest on their typical-only timing view and are
-estimates.
+Every figure below comes from the whole sign-off runs of `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit `43d4eb4` beside the locked limits, which gave SIGNOFF PASS on all six configurations
+with nothing open and recorded `runs/signoff.csv` (`runs/spare_cells.rst`, `runs/fix_clear_once.rst`), or
+from the project's own checks on that run's netlists and parasitics. Each fixed revision has its revision's
+figures except where a row gives its own. Figures on paths through the register files rest on their
+typical-only timing view and are estimates.
 
 | Target | Specification | Base | ECO | 1.0 GHz grade | Source |
 |---|---|---|---|---|---|
-| core clock | 900 MHz (1.111 ns); the grade 1.0 GHz (1.000 ns); at SS, 5% OCV | setup +109.4 ps at SS, hold +8.0 ps at FF | setup +63.3 ps at SS, hold +2.2 ps at FF | setup +50.4 ps at SS, hold +8.4 ps at FF | sign-off `slack` |
-| register ring, scan shift | 100 MHz | setup +906 ps in shift mode | setup +905 ps in shift mode | setup +768 ps in shift mode | sign-off `slack` |
+| core clock | 900 MHz (1.111 ns); the grade 1.0 GHz (1.000 ns); at SS, 5% OCV | setup +80.4 ps at SS, hold +6.5 ps at FF; fixed +81.5 / +6.5 ps | setup +34.0 ps at SS, hold +5.2 ps at FF; fixed the same | setup +58.1 ps at SS, hold +8.1 ps at FF; fixed the same | sign-off `slack` |
+| register ring, scan shift | 100 MHz | setup +901 ps in shift mode; fixed +727 ps | setup +899 ps; fixed +720 ps | setup +792 ps; fixed +710 ps | sign-off `slack` |
 | uncertainty | 30 ps setup, 8 ps hold | as specified | as specified | as specified | sign-off `sdc` |
 | redirect, prediction budgets | 45% and 40%; 55% and 50% after the ECO and in the grade | met at 45% and 40% | met at 55% and 50% | met at 55% and 50% | sign-off `sdc`, `slack` |
 | other port budgets | fetch 40%, retire 50%, refill 50%, ring 45% | met | met | met | sign-off `sdc`, `slack` |
@@ -44,18 +50,20 @@ estimates.
 | pins | those of release 1.0 | all 1,579 equal to release 1.0's base | all 1,579 equal to release 1.0's ECO | all 1,579 equal to the ECO's | `make checks` (pins) |
 | prediction rate | one per cycle (100%) | 100% over a 1,000-cycle window | same RTL | 100% at 1.000 ns | bench `workload` |
 | redirect to first prediction | at most 6 cycles | 5 cycles at most | same RTL | 5 cycles at most | bench `redirect_latency` |
-| clock skew | 80 ps | 30.4 ps at SS, 23.1 ps at TT, 20.0 ps at FF | 40.1 ps at SS, 31.9 ps at TT, 27.0 ps at FF | 31.9 ps at SS, 24.2 ps at TT, 19.7 ps at FF | `make checks` (clocks) |
-| insertion delay | 350 ps | 238.6 ps at SS, 175.0 ps at TT, 140.6 ps at FF | 263.0 ps at SS, 192.1 ps at TT, 153.5 ps at FF | 257.9 ps at SS, 190.6 ps at TT, 153.5 ps at FF | `make checks` (clocks) |
-| ECO changes | at most 4% of cells; clock cells, nets and macros as the base | | 88 of 24,682 cells (0.36%): 4 added, 84 resized; tree identical | laid out fresh, no ECO | `make eco_checks`, sign-off `frozen` |
-| SLVT share | at most 25% of cells | 2.5% | 2.7% | 2.2% | `make checks` (SLVT) |
+| clock skew | 80 ps | 28.7 ps at SS, 18.9 ps at TT, 15.9 ps at FF | 34.4 ps at SS, 22.1 ps at TT, 17.3 ps at FF | 43.9 ps at SS, 29.6 ps at TT, 23.3 ps at FF | `make checks` (clocks) |
+| insertion delay | 350 ps | 252.3 ps at SS, 185.7 ps at TT, 149.0 ps at FF | 270.6 ps at SS, 197.8 ps at TT, 158.9 ps at FF | 257.8 ps at SS, 189.8 ps at TT, 152.8 ps at FF | `make checks` (clocks) |
+| ECO changes | at most 4% of cells; clock cells, nets and macros as the base | | 81 of 25,715 cells (0.31%): 7 added, 74 resized; tree identical to the base's | laid out fresh, no ECO | `make eco_checks`, sign-off `frozen` |
+| spare cells | a late fix of a few gates and flops within a short wire (specification, *Spare cells*) | 49 clusters, 935 cells; every cell within 14.2 um of a cluster | the base's | 49 clusters, 935 cells; within 15.4 um | `make check_floorplan` |
+| metal-only fix of R3-2 | cells, places, fill, clock tree, pins and outline as the revision | 11 spare gates and 1 spare flop, 23 nets rerouted, M6 to M9 and V5 to V9 unchanged, M1 to M5 changed | the same | 12 spare gates and 1 spare flop, otherwise the same | sign-off `frozen`, `equiv`; `make fix` |
+| SLVT share | at most 25% of cells | 3.1% | 3.3% | 2.3% | `make checks` (SLVT) |
 | static IR drop | 2% per rail at 1.5 mW per macro | 1.04% | 1.04% | 1.12% | sign-off `ir` |
 | outline | 3:2, long side east-west, 53% starting utilization; the grade on release 1.0's die | die 166.05 x 110.70 um (18,382 um2), 3:2 exactly, 53.12% | same | same die, 53.16% starting utilization | `make checks` (outline), sign-off `goals` |
 | layers | M1 to M7 | signals M2 to M7, supply pins on M7 | same | same | sign-off `routing` |
-| DRC, LVS | clean | clean (no marker beyond stock rules) | clean (no marker beyond stock rules) | clean (no marker beyond stock rules) | sign-off `drc`, `lvs` |
-| size | about 25,000 placed cells (corrected plan) | 17,609 synthesized, 24,682 placed | 24,686 placed | 17,676 synthesized, 25,346 placed | sign-off `size`, `placement` |
+| DRC, LVS | clean | clean (no marker beyond stock rules), fixed too | clean, fixed too | clean, fixed too | sign-off `drc`, `lvs` |
+| size | about 25,000 placed cells (corrected plan) | 17,609 synthesized (fixed 17,702), 25,715 placed | 25,722 placed | 17,676 synthesized (fixed 17,760), 25,491 placed | sign-off `size`, `placement` |
 | coverage | 90% of lines and branches | 100% and 100% | same RTL, 100% and 100% | same RTL, 100% and 100% | sign-off `coverage` |
-| mutants | 85% and 70% caught | 96.7% and 95% | 96.7% and 95% | 96.7% and 95% | sign-off `mutants` |
-| seed regression | every bench test passes at any seed | 880 of 880 runs (seeds 1 to 40, 1.111 and 1.000 ns) and 220 of 220 in the four-state simulator | same RTL | same runs | `make seeds` |
+| mutants | 85% and 70% caught | 96.7% and 95%, fixed the same | 96.7% and 95% | 96.7% and 95% | sign-off `mutants` |
+| seed regression | every bench test passes at any seed | `make seeds_release` 4,400 of 4,400 (seeds 1 to 200, 1.111 and 1.000 ns) and 880 of 880 in the four-state simulator (seeds 1 to 40); CI's `make seeds` covers seeds 1 to 40 (880 runs) and 1 to 10 in the simulator; the fixed RTL 960 of 960 (`make fix_seeds`) | same RTL | same runs | `make seeds_release`, `make seeds`, `make fix_seeds` |
 
 The IR drop is judged by the sign-off command with each register file at its own Liberty power (about
 4.97 mW at the workload) plus the specification's 1.5 mW, so at about 6.5 mW a macro. That is stricter than
@@ -63,27 +71,33 @@ the specification's 1.5 mW per macro.
 
 ## Status
 
-All three configurations are signed off in release 1.2: the base and the ECO revision at 900 MHz, and
-**the 1.0 GHz grade `bpu_1ghz`, which is signed off**. The whole sign-off runs gave SIGNOFF PASS on each
-with nothing open, the project's own checks pass on each, and the release runs
-(`signoff run signoff/NAME.toml --release`) passed on each (`runs/seed_regression.rst`,
-`doc/release.rst`). There is no pending list: nothing is open against a check.
+All six configurations are signed off in release 1.3: the base and the ECO revision at 900 MHz, the
+1.0 GHz grade, and the fixed revision of each, `bpu_fix`, `bpu_eco_fix` and `bpu_1ghz_fix`. One clean
+`make signoff` gave SIGNOFF PASS on each with nothing open, and the release runs
+(`signoff run signoff/NAME.toml --release`) were started on the same layouts and record and had not ended at this commit (`runs/fix_clear_once.rst`, `doc/release.rst`).
+The project's own checks of that run passed on each except the clock check, which stopped on the spare
+gates' unloaded outputs, as it stops on any driver without parasitics; after the check was mended it
+passed on the same run's parasitics (`runs/spare_cells.rst`). There is no pending list: nothing is open
+against a check.
 
-Open, none of them a failing check: the ring-reset residual of design review row R2-3 (up to three packets
-inside a node when its own ring reset starts are lost, and the ring's owner must retry); a second ring
-reset within about three ring cycles of a direct counter clear may apply the clear twice (row R3-2); two
-surviving mutants with no catching test, listed in `doc/verification.rst`; the 41 seeded bench cases run in
-the sign-off command's coverage and mutant checks and in `make seeds`, not at gate level; `scan_out`
-unknown after reset in functional mode, which the reset check reports and does not judge; the ECO
-revision's hold margin of 2.2 ps at FF and its macro clock pins' spread of 29.4 ps at SS against the clock
-check's 30 ps; and every figure through the register files, which rests on their typical-only view.
+Open, none of them a failing check: the fix changes M1 by the bottom enclosures of its new V1 vias,
+since ASAP7's pins are on M1, so the fixed configurations freeze M6 to M9 and V5 to V9 and not M1; a clear
+that the ring still has in progress when a core reset ends is applied again (design review R4-7); the
+ring-reset residual of row R2-3 (packets inside a node when its own ring reset starts are lost, and the
+ring's owner must retry); the unfixed layouts keep the double clear of row R3-2 as an erratum; the sign-off
+bench runs `clear_once` without its probe and there does not see the double clear, which `make fix_bench`
+does; two surviving mutants with no catching test, listed in `doc/verification.rst`; the 55 seeded bench
+cases run in the sign-off command's coverage and mutant checks and in the seed regressions, not at gate
+level; `scan_out` unknown after reset in functional mode, which the reset check reports and does not
+judge; and every figure through the register files, which rests on their typical-only view.
 
 RTL freeze: the RTL is frozen. It reopened once, for the ring node's direct counter clear, whose reason is
 the failing seeds of `reset_ring` (design review row R3-2). Synthesized standard-cell area is now 3,521 um2
 beside 5,618 um2 of macros, 53.12% of the core that 53% starting utilization on a 3:2 die gave: a core of
 161.73 x 106.38 um and a die of 166.05 x 110.70 um (18,382 um2). The grade keeps that die; its synthesis at
 1.000 ns gives 3,528 um2 and 53.16%. A later RTL change needs a reason from a report, a review or a failing
-test.
+test. The fix of row R3-2 is made in metal: `eco/fix_clear_once.patch` is applied to a copy of the RTL, which
+the fixed revisions are proved against, and `rtl/` stays frozen.
 
 ## Building and testing
 
@@ -96,10 +110,12 @@ the sign-off command's lock, design,
 bench, coverage and mutants checks, synthesis and placement through global placement with their checks,
 equivalence of the placed netlist with the RTL, the floorplan and scan check with its failing case, the
 sign-off command's early checks on the placed DEF, reads the ECO's and the 1.0 GHz grade's sign-off
-configurations with their lock and design checks, and places the grade for its floorplan and scan check
-with the eastern exit and its failing case. On a clean clone of commit `3e8e2ec` with an empty home
-folder it took 582 s on an otherwise idle machine (16 passed, 0 failed), of which the seed regression took
-112 s and its planted fault 63 s, and 937 s on an earlier commit while three sign-off runs shared the
+configurations with their lock and design checks, places the grade for its floorplan and scan check
+with the eastern exit and its failing case, runs the spare checks on their six bad inputs, runs
+`clear_once` on the released RTL (which must fail) and the fixed RTL (`make fix_bench`), and reads the
+three fixed configurations with their lock and design checks. On a clean clone of commit `fdbde83` with an
+empty home folder it passed 24 of 24 steps in 1,847 s while six sign-off release runs shared the machine;
+the seed regression took 160 s and `make fix_bench` 263 s. Release 1.2's CI took 582 s on an idle
 machine.
 
 Other targets:
@@ -110,13 +126,17 @@ Other targets:
 | `make eco` | the ECO revision from the base's routed database, in `build/eco/` (`eco/`) |
 | `make final GRADE=1ghz` | the same for the 1.0 GHz grade in `build/flow_1ghz/`: its constraints, settings (`flow/bpu_1ghz/`) and synthesis effort; any target takes `GRADE=1ghz` |
 | `make estimate GRADE=1ghz` | the base's routed layout timed at the grade's constraints, to plan it (`runs/grade_1ghz_plan.rst`) |
-| `make signoff` | a clean rebuild of all three, the whole sign-off run on each (side by side), and the project's own checks on each |
+| `make signoff` | a clean rebuild of all three layouts and their fixed revisions, the release regressions, the whole sign-off run on each of the six (side by side), and the project's own checks on each |
 | `make checks` | scan shift through every chain, control outputs after reset, SLVT share, clocks, outline; with `GRADE=1ghz` also the pins against the ECO revision's |
 | `make eco_checks` | the ECO's touched cells against 4%, and its clock cells, nets, wires and flop clock pins against the base |
 | `make check_cases` | each own check on its bad input from `tests/cases/`, which must fail |
 | `make bench`, `make bench_simulator` | the twelve testbench runs in Verilator or in the simulator |
 | `make seeds` | every bench test at seeds 1 to 40 at 1.111 and 1.000 ns in Verilator, and at seeds 1 to 10 in the simulator; `make seeds_case` must fail on a planted RTL fault |
-| `make views` | hand-off views of all three in `build/views/`, `build/views_eco/` and `build/views_1ghz/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC |
+| `make seeds_release` | the regression a release rests on: every test at seeds 1 to 200 at both periods, and at seeds 1 to 40 in the simulator |
+| `make fix` | the metal-only fix of R3-2 on each revision's routed layout, in `build/fix/bpu/`, `build/fix/bpu_eco/` and `build/fix/bpu_1ghz/` (`eco/fix.mk`); `make fix_case` runs its checks on bad inputs |
+| `make fix_bench`, `make fix_seeds` | `clear_once` on the released RTL, where it must fail, and on the fixed RTL; the seed regression on the fixed RTL and bench |
+| `make check_floorplan_spare_case` | the spare and keep-out checks on their six bad inputs, which must fail |
+| `make views` | hand-off views of all six in `build/views/`, `build/views_eco/`, `build/views_1ghz/` and the fixed revisions' `build/views_fix/`, `build/views_eco_fix/`, `build/views_1ghz_fix/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC |
 
 `build/` is made by the flow and never committed. Each stage saves a database and is redone only when
 the content of its inputs changes.
@@ -138,10 +158,10 @@ views back, KLayout merges the GDS, and Verilator runs the testbench beside the 
 | `tb/` | reference model and testbench; `tb/scan/` and `tb/reset/` for the own checks |
 | `sdc/` | constraints by mode, `func` and `shift`, the functional period, and the 1.0 GHz grade's modes |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, GDS and view scripts; settings in `flow/bpu/` and, for the grade, `flow/bpu_1ghz/` with its pin plan |
-| `eco/` | the ECO scripts, their constraints and the clock-wiring hold and restore |
+| `eco/` | the ECO revision's scripts and constraints, the fix of R3-2 (RTL and bench patches, `eco/fix.mk` and its scripts), and the wiring hold, splice and compare |
 | `tools/` | synthesis script, tool commands and notes |
 | `scripts/` | the project's own checks and the CI driver |
-| `signoff/` | sign-off configurations of the base, the ECO revision and the 1.0 GHz grade (with `design.json` and `design_1ghz.json`), and the locked limits |
+| `signoff/` | sign-off configurations of the base, the ECO revision and the 1.0 GHz grade (with `design.json` and `design_1ghz.json`), of their fixed revisions (with `design_fix.json` and `design_1ghz_fix.json`, which name the patched copies), and the locked limits |
 | `doc/` | specification, interface, design review, verification plan, integration notes, release note |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs on which each own check is seen to fail |
