@@ -42,9 +42,9 @@ Delay, ring cycles              Lost    Applied once     Applied twice
 
 A clear is lost only when its word had not left the node at the reset's first edge, which the
 interface specification now states. The latest application came 24.433 ns after the accepting
-edge. ``make fix_seeds`` passed every test at seeds 1 to 40 at both periods on the fixed RTL and
-bench (960 of 960 runs with ``clear_once``), and at seeds 1 to 10 in the four-state simulator
-(240 of 240). The sign-off bench holds ``clear_once`` at seeds 1 to 4 at both periods without the
+edge. In the clean ``make signoff`` below, ``make fix_seeds`` passed the eleven tests at seeds 1 to
+40 at both periods on the fixed RTL and bench (880 of 880) and ``clear_once`` with its probe at the
+same seeds (80 of 80), and the eleven tests at seeds 1 to 10 in the four-state simulator (220 of 220). The sign-off bench holds ``clear_once`` at seeds 1 to 4 at both periods without the
 probe, which a sign-off bench may not hold, and there its reads alone did not see the double
 clear on the released RTL in the runs that were tried (16 of 16 passed).
 
