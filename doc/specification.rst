@@ -280,8 +280,11 @@ table initialization is done, so the ring side never captures a word that change
 After a ring reset the ring side does not know the core's toggles until its second snapshot
 arrives. A clear accepted before then is sent at once as a direct clear in the next
 configuration word, and the core applies it once, in the cycle after it captures that word,
-so that the clear is not held back until the toggles are known. The interface specification
-states the resulting bounds.
+so that the clear is not held back until the toggles are known. In the fixed revisions each
+word also carries the request level it was sent with, and the core applies a direct clear
+only from a word whose level matches its synchronized request, so a clear is never applied
+twice, whatever ring resets follow; a ring reset may still lose a clear whose word had not
+left the node (design review R3-2). The interface specification states the resulting bounds.
 
 The node connects to the core units through these signals.
 
