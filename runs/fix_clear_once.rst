@@ -88,6 +88,15 @@ its old wiring there when it is routed again. M1 changes because every new V1 vi
 enclosure on a cell pin, on M1; the fixed configurations' ``frozen`` tables therefore list M6 to
 M9 and V5 to V9 as unchanged and leave M1 out, which is open (see Status).
 
+``make fix_case`` on the base's fix of the same run saw each of the fix's own checks fail on its bad
+input: the comparison of the frozen netlist with itself found nothing changed and stopped, the ECO
+script stopped before any change on a plan that needs forty times the gates ("the spares cannot make
+the fix, missing: 22 NAND2x1_ASAP7_75t_R (needs 120, 98 free); ..."), the wiring check refused a final
+DEF with one other net moved ("1 unlisted nets differ, such as ['_08740_']"), and the equivalence of
+the fixed netlist with the unpatched RTL ended without an answer (exit 2 after 162 s), which counts as
+a failure, since the two differ only after a ring handshake that follows a reset, deeper than the
+search reaches.
+
 Sign-off
 --------
 
