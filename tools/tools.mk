@@ -8,10 +8,13 @@ SYNTH = env SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_TOOL) tools/synth.tcl
 SYNTH_EFFORT = $(if $(GRADE),high,medium)
 PNR = $(PNR_TOOL) -exit
 EQUIVALENCE = tclsh tools/eqcheck.tcl
+# the points at which two netlists differ, for a functional ECO
+EQUIVALENCE_DIFF = tclsh tools/eqcheck_diff.tcl
 
 SYNTH_TOOL_FILES := tools/synth.tcl
 PNR_TOOL_FILES :=
 EQUIVALENCE_TOOL_FILES := tools/eqcheck.tcl
+EQUIVALENCE_DIFF_FILES := tools/eqcheck_diff.tcl
 
 # log lines that fail a stage: constraints that name no object (synthesis warns with SDC-002, the
 # router's timer with these STA messages)
