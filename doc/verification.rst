@@ -358,8 +358,10 @@ hand-off views              every view read back, models in corner order,     fa
                             files                                             ``sdc_needs_signoff.sdc``
 seed regression             every bench test at seeds 1 to 40 at 1.111 and    ``update_enable_ignored.patch``
                             1.000 ns, and at seeds 1 to 10 in the simulator
-fix: changed registers      registers whose cone differs between the frozen   the frozen netlist against
-                            and the patched netlists                          itself
+fix: changed registers      the points that the equivalence check finds       the frozen netlist against
+                            different between the frozen and the patched      itself; the list with its
+                            netlists, none left undecided, held against the   differing points dropped; the
+                            cones' structure and random patterns              search given one second
 fix: spares                 the ECO script stops and names what is missing    a plan that needs forty times
                             when the spares cannot make the cones             the gates
 fix: held wiring            every net that the fix does not change keeps its  a final DEF with one other net

@@ -35,12 +35,17 @@ FIX_OUT = $(FIX)/$(FIX_NAME)
 FIX_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FIX_OUT) THREADS=$(FIX_THREADS)
 FIX_LOGS = $(FIX_OUT)/logs
 
-# registers whose next state differs from the frozen netlist, by cone, with the rest proved equal
+# registers whose next state differs from the frozen netlist: the points that the equivalence check finds
+# different, and its registers without partner, held against the cones' structure and random patterns
+fix_difference = env EQ_TOP=$(DESIGN) EQ_GOLDEN=$(1) EQ_CANDIDATE=$(2) EQ_LIBS='$(SLOW_LIBS)' EQ_DIR=$(3) \
+  EQ_BUDGET=$(or $(4),900) THREADS=$(FIX_THREADS) $(EQUIVALENCE_DIFF)
 fix_compare: fix_synth
-	@$(STAGE) fix_compare $(FIX_LOGS)/fix_1_compare.log "$(FIX_FROZEN) $(FIX_SYNTH)/$(DESIGN).v eco/fix_cones.py" \
-	  "$(FIX_OUT)/changed.txt $(FIX_OUT)/registers.txt" \
+	@$(STAGE) fix_compare $(FIX_LOGS)/fix_1_compare.log \
+	  "$(FIX_FROZEN) $(FIX_SYNTH)/$(DESIGN).v eco/fix_cones.py $(EQUIVALENCE_DIFF_FILES)" \
+	  "$(FIX_OUT)/difference/points.txt $(FIX_OUT)/changed.txt $(FIX_OUT)/registers.txt" sh -c "\
+	  $(call fix_difference,$(FIX_FROZEN),$(FIX_SYNTH)/$(DESIGN).v,$(FIX_OUT)/difference) && \
 	  python3 eco/fix_cones.py compare $(FIX_FROZEN) $(FIX_SYNTH)/$(DESIGN).v $(FIX_OUT)/changed.txt \
-	  $(FIX_OUT)/registers.txt --lib $(SLOW_LIBS)
+	    $(FIX_OUT)/registers.txt --lib $(SLOW_LIBS) --difference $(FIX_OUT)/difference/points.txt"
 	@cat $(FIX_OUT)/changed.txt
 
 # their cones out of the patched netlist, mapped onto the spare masters alone
@@ -125,7 +130,8 @@ fix: fix_base fix_eco fix_grade
 
 .PHONY: fix fix_base fix_eco fix_grade fix_one fix_synth fix_compare fix_cone fix_edit fix_route fix_final fix_equivalence
 
-# the fix's own checks on bad inputs, each of which must fail: the comparison on two equal netlists, the ECO
+# the fix's own checks on bad inputs, each of which must fail: the comparison on two equal netlists and on a
+# list of differing points with those points dropped, the difference search with one second to answer, the ECO
 # script on a plan that needs forty times the gates, the wiring check on a final DEF with one other net moved, and
 # the equivalence of the fixed netlist with the unpatched RTL
 # The last ends without an answer (exit 2) rather than with a difference, since the two differ only after a ring
@@ -133,10 +139,21 @@ fix: fix_base fix_eco fix_grade
 FIX_CASE = $(FIX_OUT)/case
 fix_case: fix_final
 	@rm -rf $(FIX_CASE) && mkdir -p $(FIX_CASE)
+	@$(call fix_difference,$(FIX_FROZEN),$(FIX_FROZEN),$(FIX_CASE)/difference) > $(FIX_CASE)/difference.log 2>&1 \
+	  || { tail -5 $(FIX_CASE)/difference.log; exit 1; }
 	@if python3 eco/fix_cones.py compare $(FIX_FROZEN) $(FIX_FROZEN) $(FIX_CASE)/changed.txt $(FIX_CASE)/registers.txt \
-	  --lib $(SLOW_LIBS) > $(FIX_CASE)/compare.log 2>&1; then \
+	  --lib $(SLOW_LIBS) --difference $(FIX_CASE)/difference/points.txt > $(FIX_CASE)/compare.log 2>&1; then \
 	  echo "fix_case: the comparison found a change between a netlist and itself"; exit 1; fi
 	@grep 'nothing changed' $(FIX_CASE)/compare.log
+	@python3 tests/cases/difference_points_dropped.py $(FIX_OUT)/difference/points.txt $(FIX_CASE)/dropped.txt
+	@if python3 eco/fix_cones.py compare $(FIX_FROZEN) $(FIX_SYNTH)/$(DESIGN).v $(FIX_CASE)/changed.txt \
+	  $(FIX_CASE)/registers.txt --lib $(SLOW_LIBS) --difference $(FIX_CASE)/dropped.txt > $(FIX_CASE)/dropped.log 2>&1; then \
+	  echo "fix_case: the comparison took a difference report without its differing points"; exit 1; fi
+	@grep 'missed' $(FIX_CASE)/dropped.log
+	@if $(call fix_difference,$(FIX_FROZEN),$(FIX_SYNTH)/$(DESIGN).v,$(FIX_CASE)/no_answer,1) \
+	  > $(FIX_CASE)/no_answer.log 2>&1; then \
+	  echo "fix_case: the difference search passed without an answer in one second"; exit 1; fi
+	@grep '^equivalence difference: exit' $(FIX_CASE)/no_answer.log
 	@awk '$$1 == "gate" { for (copy = 0; copy < 40; copy++) print; next } { print }' $(FIX_OUT)/plan.txt > $(FIX_CASE)/plan.txt
 	@if env $(FIX_ENV) FIX_ROUTE_LAYERS=$(FIX_ROUTE_LAYERS) FIX_START=$(FIX_OUT)/start.def FIX_PLAN=$(FIX_CASE)/plan.txt \
 	  FIX_PATCHED=$(FIX_CASE)/patched.def FIX_NETS=$(FIX_CASE)/nets.txt FIX_RECORD=$(FIX_CASE)/spares.tsv \
@@ -155,7 +172,7 @@ fix_case: fix_final
 	  CHECKPOINTS=$(CHECKPOINTS) THREADS=$(FIX_THREADS) $(EQUIVALENCE) > $(FIX_CASE)/equivalence.log 2>&1; then \
 	  echo "fix_case: the fixed netlist passed as equal to the unpatched RTL"; exit 1; fi
 	@grep '^equivalence: exit' $(FIX_CASE)/equivalence.log
-	@echo "fix_case: the comparison, the ECO script, the wiring check and the equivalence failed, as they must"
+	@echo "fix_case: the comparison (twice), the difference search, the ECO script, the wiring check and the equivalence failed, as they must"
 # an unchanged net with wires
 FIX_CASE_NET ?= _08740_
 .PHONY: fix_case

@@ -3,10 +3,7 @@ import argparse
 import gzip
 import random
 import re
-import subprocess
 import sys
-import tempfile
-from pathlib import Path
 
 PATTERNS = 4096
 
@@ -275,62 +272,6 @@ def simulate(design, net, stimulus, memo, mask):
     return memo[net]
 
 
-def blif(design, endpoints):
-    """Endpoints' cones as one combinational BLIF model, leaves as inputs named after them."""
-    nets = set()
-    for endpoint in endpoints:
-        design.cone(design.endpoints[endpoint], nets)
-    leaves = set()
-    lines = []
-    counter = [0]
-
-    def wire(name):
-        return re.sub(r"[^\w\[\].$/:]", "_", name)
-
-    def emit(expression, pins, output):
-        if isinstance(expression, int):
-            lines.append(f".names {output}\n{'1' if expression else ''}")
-            return
-        if isinstance(expression, str):
-            lines.append(f".names {pins[expression]} {output}\n1 1")
-            return
-        operator = expression[0]
-        parts = []
-        for operand in expression[1:]:
-            counter[0] += 1
-            name = f"_t{counter[0]}"
-            emit(operand, pins, name)
-            parts.append(name)
-        if operator == "not":
-            lines.append(f".names {parts[0]} {output}\n0 1")
-        elif operator == "and":
-            lines.append(f".names {parts[0]} {parts[1]} {output}\n11 1")
-        elif operator == "or":
-            lines.append(f".names {parts[0]} {parts[1]} {output}\n1- 1\n-1 1")
-        else:
-            lines.append(f".names {parts[0]} {parts[1]} {output}\n10 1\n01 1")
-
-    def source(net):
-        if net in design.leaves:
-            leaves.add(design.leaves[net][1])
-            return wire("leaf:" + design.leaves[net][1])
-        if net in ("1'b0", "1'b1"):
-            return "_one" if net == "1'b1" else "_zero"
-        return wire("net:" + net)
-
-    for net in sorted(nets):
-        name, pin = design.driver[net]
-        cell, pins = design.instances[name]
-        emit(design.function(cell, pin), {input_pin: source(pins[input_pin]) for input_pin in pins}, source(net))
-    outputs = []
-    for endpoint in endpoints:
-        output = wire("out:" + endpoint)
-        lines.append(f".names {source(design.endpoints[endpoint])} {output}\n1 1")
-        outputs.append(output)
-    lines.append(".names _one\n1\n.names _zero")
-    return leaves, outputs, lines
-
-
 def compare(arguments):
     cells = read_liberty(arguments.lib)
     frozen = Design(arguments.frozen, cells)
@@ -340,12 +281,23 @@ def compare(arguments):
     if set(frozen.inputs) != set(patched.inputs) or set(frozen.outputs) != set(patched.outputs):
         raise ValueError("the ports differ")
 
-    # structure first, random patterns on the rest, and a proof of whatever still looks equal
+    # the points that differ, as the equivalence check found them
+    differs, unmatched = read_difference(arguments.difference, patched)
+    if unmatched != {"candidate": set(new), "golden": set(removed)}:
+        raise ValueError(f"the equivalence check found registers without partner ({describe(unmatched)}), "
+                         f"where names give new: {', '.join(new) or 'none'}, removed: {', '.join(removed) or 'none'}")
+
+    # the check's list against the structure and random patterns: an endpoint whose cone is structurally equal
+    # can't differ, and one that patterns tell apart, or whose cone reads a new register, must be on the list
     frozen_memo, patched_memo = {}, {}
     shared = sorted(set(frozen.endpoints) & set(patched.endpoints))
     differing = [endpoint for endpoint in shared
                  if canonical(frozen, frozen.endpoints[endpoint], frozen_memo)
                  != canonical(patched, patched.endpoints[endpoint], patched_memo)]
+    outside = sorted(differs - set(differing))
+    if outside:
+        raise ValueError(f"the equivalence check names {len(outside)} points whose cones are structurally equal "
+                         f"or not shared: {', '.join(outside[:8])}")
     generator = random.Random(1)
     mask = (1 << PATTERNS) - 1
     words = {}
@@ -355,9 +307,11 @@ def compare(arguments):
             words[leaf] = generator.getrandbits(PATTERNS)
         return words[leaf]
 
-    changed, undecided = [], []
+    missed = []
     frozen_values, patched_values = {}, {}
     for endpoint in differing:
+        if endpoint in differs:
+            continue
         patched_net = patched.endpoints[endpoint]
         patched_leaves = set()
         for net in patched.cone(patched_net) | {patched_net}:
@@ -366,30 +320,28 @@ def compare(arguments):
             elif net in patched.driver:
                 _, pins = patched.instances[patched.driver[net][0]]
                 patched_leaves |= {patched.leaves[pin_net][1] for pin_net in pins.values() if pin_net in patched.leaves}
-        if any(leaf.split("/")[0] in new for leaf in patched_leaves):
-            changed.append(endpoint)
-            continue
-        if (simulate(frozen, frozen.endpoints[endpoint], stimulus, frozen_values, mask)
+        if (any(leaf.split("/")[0] in new for leaf in patched_leaves)
+                or simulate(frozen, frozen.endpoints[endpoint], stimulus, frozen_values, mask)
                 != simulate(patched, patched.endpoints[endpoint], stimulus, patched_values, mask)):
-            changed.append(endpoint)
-        else:
-            undecided.append(endpoint)
-    proved = prove(frozen, patched, undecided, arguments.abc) if undecided else []
-    unproved = sorted(set(undecided) - set(proved))
-    changed += unproved
+            missed.append(endpoint)
+    if missed:
+        raise ValueError(f"the equivalence check missed {len(missed)} points that random patterns or a new register "
+                         f"tell apart: {', '.join(missed[:8])}")
+    changed = sorted(differs)
 
     registers = sorted({endpoint.split("/")[0] for endpoint in changed if not endpoint.startswith("port:")} | set(new))
     with open(arguments.report, "w", encoding="utf-8") as report:
         report.write(f"endpoints compared\t{len(shared)}\nstructurally different\t{len(differing)}\n"
-                     f"equal by proof\t{len(proved)}\nchanged\t{len(changed)}\n")
-        for endpoint in sorted(changed):
+                     f"equal by the equivalence check\t{len(differing) - len(changed)}\nchanged\t{len(changed)}\n")
+        for endpoint in changed:
             report.write(f"changed\t{endpoint}\n")
         for register in new:
             report.write(f"new\t{register}\n")
         for register in removed:
             report.write(f"removed\t{register}\n")
-    print(f"fix_cones: {len(shared)} endpoints, {len(differing)} structurally different, {len(proved)} proved equal, "
-          f"{len(changed)} changed ({', '.join(sorted(changed)) or 'none'}), new registers: {', '.join(new) or 'none'}, "
+    print(f"fix_cones: {len(shared)} endpoints, {len(differing)} structurally different, "
+          f"{len(differing) - len(changed)} equal by the equivalence check, "
+          f"{len(changed)} changed ({', '.join(changed) or 'none'}), new registers: {', '.join(new) or 'none'}, "
           f"removed: {', '.join(removed) or 'none'}")
     if removed:
         raise ValueError("registers removed: a metal-only fix leaves them in place, so the RTL change does not suit")
@@ -402,30 +354,45 @@ def compare(arguments):
     return 0
 
 
-def prove(frozen, patched, endpoints, abc):
-    """Endpoints proved equal by ABC's combinational equivalence check on their cones."""
-    with tempfile.TemporaryDirectory(dir="/tmp") as folder:
-        models = []
-        inputs = set()
-        for design, name in ((frozen, "frozen"), (patched, "patched")):
-            leaves, outputs, lines = blif(design, endpoints)
-            inputs |= leaves
-            models.append((name, outputs, lines))
-        names = sorted("leaf:" + leaf for leaf in inputs)
-        names = [re.sub(r"[^\w\[\].$/:]", "_", name) for name in names]
-        files = []
-        for name, outputs, lines in models:
-            path = Path(folder) / f"{name}.blif"
-            path.write_text(f".model cones\n.inputs {' '.join(names)}\n.outputs {' '.join(outputs)}\n"
-                            + "\n".join(lines) + "\n.end\n", encoding="utf-8")
-            files.append(str(path))
-        result = subprocess.run([abc, "-c", f"cec {files[0]} {files[1]}"], capture_output=True, text=True, timeout=600)
-        if "Networks are equivalent" in result.stdout:
-            return list(endpoints)
-        if len(endpoints) == 1:
-            return []
-        half = len(endpoints) // 2
-        return prove(frozen, patched, endpoints[:half], abc) + prove(frozen, patched, endpoints[half:], abc)
+def describe(unmatched):
+    return "; ".join(f"{design}: {', '.join(sorted(names)) or 'none'}" for design, names in sorted(unmatched.items()))
+
+
+def read_difference(path, patched):
+    """The endpoints that the equivalence check finds different, and its registers without partner by netlist,
+    from its list of points (a line each: verdict, differs, new, removed). An unread line is an error."""
+    verdict, differs, unmatched = None, set(), {"candidate": set(), "golden": set()}
+    # a macro pin is named INSTANCE.PIN, an output by its name, a register's data pin INSTANCE/D as here
+    names = {}
+    for endpoint in patched.endpoints:
+        if endpoint.startswith("port:"):
+            names[endpoint[len("port:"):]] = endpoint
+        else:
+            instance, pin = endpoint.rsplit("/", 1)
+            names[f"{instance}.{pin}"] = endpoint
+            names[endpoint] = endpoint
+    with open(path, encoding="utf-8") as source:
+        for number, line in enumerate(source, 1):
+            fields = line.split()
+            if len(fields) != 2 or fields[0] not in ("verdict", "differs", "new", "removed"):
+                raise ValueError(f"{path}:{number}: unread line {line.strip()[:80]}")
+            kind, name = fields
+            if kind == "verdict":
+                if verdict is not None or name not in ("equal", "different"):
+                    raise ValueError(f"{path}:{number}: verdict {name}")
+                verdict = name
+            elif kind == "differs":
+                if name not in names:
+                    raise ValueError(f"{path}:{number}: {name} is no endpoint of the patched netlist")
+                differs.add(names[name])
+            else:
+                unmatched["candidate" if kind == "new" else "golden"].add(name)
+    if verdict is None:
+        raise ValueError(f"{path}: no verdict")
+    if (verdict == "equal") != (not differs and not unmatched["candidate"] and not unmatched["golden"]):
+        raise ValueError(f"{path}: the verdict is {verdict}, with {len(differs)} points and "
+                         f"{len(unmatched['candidate']) + len(unmatched['golden'])} registers named")
+    return differs, unmatched
 
 
 def verilog(expression, pins):
@@ -612,7 +579,7 @@ def main():
     compare_parser.add_argument("report")
     compare_parser.add_argument("registers")
     compare_parser.add_argument("--lib", nargs="+", required=True)
-    compare_parser.add_argument("--abc", default="yosys-abc")
+    compare_parser.add_argument("--difference", required=True, help="the equivalence check's list of differing points")
     extract_parser = commands.add_parser("extract", help="the changed registers' cones as a module")
     extract_parser.add_argument("frozen")
     extract_parser.add_argument("patched")
@@ -634,7 +601,7 @@ def main():
     commands = {"compare": compare, "extract": extract, "library": library, "plan": plan}
     try:
         return commands[arguments.command](arguments)
-    except (OSError, ValueError, KeyError, subprocess.SubprocessError) as error:
+    except (OSError, ValueError, KeyError) as error:
         print(f"fix_cones: {error}", file=sys.stderr)
         return 1
 

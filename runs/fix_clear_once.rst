@@ -52,9 +52,14 @@ The ECO
 -------
 
 ``make fix`` runs the same script on each revision (``eco/fix.mk``). The patched RTL is
-synthesized as its revision is, and ``eco/fix_cones.py`` compares every register's cone with the
-frozen netlist: of 21,446 endpoints, 1,315 differ in structure, 1,314 of those are proved equal,
-and the changed logic is the D cone of ``u_ring.config_fresh`` and the new ``u_ring.config_tag``.
+synthesized as its revision is, and the equivalence check compares it with the frozen netlist
+point by point (mode ``settled``; tools/README.rst, *Functional ECO*). ``eco/fix_cones.py`` holds its
+list against the cones: of 21,446 endpoints, 1,315 differ in structure (2,114 in the grade), all but
+one of those are equal by the check, and the changed logic is the D cone of ``u_ring.config_fresh``
+and the new ``u_ring.config_tag``. In the clean run below the comparison was made by ABC's ``cec``
+in place of the equivalence check; the check, run afterwards on that run's netlists, gave the same
+changed point and new register for all three revisions, and every later stage of ``make fix`` was
+kept, its inputs unchanged in content.
 Both cones, from the patched netlist back to registers and ports that the frozen layout has,
 are mapped onto the spare masters alone, and ``eco/fix.tcl`` takes the nearest free spare of
 each master by query, moves its inputs from the tie net to the cone, moves ``config_fresh``'s D
@@ -89,7 +94,11 @@ enclosure on a cell pin, on M1; the fixed configurations' ``frozen`` tables ther
 M9 and V5 to V9 as unchanged and leave M1 out, which is open (see Status).
 
 ``make fix_case`` on the base's fix of the same run saw each of the fix's own checks fail on its bad
-input: the comparison of the frozen netlist with itself found nothing changed and stopped, the ECO
+input: the comparison of the frozen netlist with itself found nothing changed and stopped; run again
+on a copy of that build once the comparison took the equivalence check's list, it also refused the
+list with its differing point dropped ("the equivalence check missed 1 points that random patterns or
+a new register tell apart: u_ring.config_fresh$_SDFF_PP0_/D"), and the difference search given one
+second failed (exit 2, no answer); the ECO
 script stopped before any change on a plan that needs forty times the gates ("the spares cannot make
 the fix, missing: 22 NAND2x1_ASAP7_75t_R (needs 120, 98 free); ..."), the wiring check refused a final
 DEF with one other net moved ("1 unlisted nets differ, such as ['_08740_']"), and the equivalence of
