@@ -178,8 +178,25 @@ all six on the spare gates' unloaded outputs; mended (commit ``d97148a``), it pa
 same run's sign-off parasitics, and the floorplan check, which had not run after that stop, passed 18 of
 18 items on the base and the grade (``runs/spare_cells.rst``).
 
-The release runs, ``signoff run signoff/NAME.toml --release`` for each of the six, were started on the
-same checkout, layouts and record, and had not ended when this note was written.
+The release runs, ``signoff run signoff/NAME.toml --release -j 2`` for each of the six, ran on that
+run's layouts and record, in its checkout brought to commit ``11aaee1`` (which changed documents
+alone), beside the locked limits, six side by side in 5,097 to 5,246 s, and passed with nothing open:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed         (bpu, bpu_1ghz; the other four 1 of 1)
+   PASS  frozen       15 of 15 items passed       (bpu_fix, bpu_eco_fix; bpu_1ghz_fix 13 of 13,
+                                                   bpu_eco 5 of 5)
+   PASS  record       46 of 46 items passed       (each of the six)
+   SIGNOFF PASS bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_eco_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_1ghz_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A first set of these runs, started on the same layouts, was cut off at about 68 minutes with every
+check that had ended passing; the runs above are a second, complete set.
 
 ``make views`` wrote the hand-off views of all six on layouts byte for byte equal to these, from the
 first clean run of commit ``556f768``; the read-back check passed on each, and each fixed revision's

@@ -74,7 +74,8 @@ the specification's 1.5 mW per macro.
 All six configurations are signed off in release 1.3: the base and the ECO revision at 900 MHz, the
 1.0 GHz grade, and the fixed revision of each, `bpu_fix`, `bpu_eco_fix` and `bpu_1ghz_fix`. One clean
 `make signoff` gave SIGNOFF PASS on each with nothing open, and the release runs
-(`signoff run signoff/NAME.toml --release`) were started on the same layouts and record and had not ended at this commit (`runs/fix_clear_once.rst`, `doc/release.rst`).
+(`signoff run signoff/NAME.toml --release`) on the same layouts and record passed on all six with
+nothing open (`doc/release.rst`, *Release 1.3*).
 The project's own checks of that run passed on each except the clock check, which stopped on the spare
 gates' unloaded outputs, as it stops on any driver without parasitics; after the check was mended it
 passed on the same run's parasitics (`runs/spare_cells.rst`). There is no pending list: nothing is open
