@@ -22,8 +22,8 @@ sdc = ["sdc/bpu_1ghz_shift.sdc"]
 [frozen]
 start = "$flow/5_route.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8", "V9"]
-reason = "metal-only fix of design review row R3-2 on spare cells: cells, places, fill, the clock tree and the pins stay, and only the nets that the fix rewires are routed again, so that the layers listed keep every shape. The changed nets are routed up to M6, where the only buffered copy of ring_rst_n that the fix reads runs, so M5 and M6 with V4 and V5 change, and M1 because each new V1 via has its bottom enclosure on a cell pin there"
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
+reason = "metal-only fix of design review row R3-2 on spare cells: cells, places, fill, the clock tree and the pins stay, and only the nets that the fix rewires are routed again, on M2 to M4, so that the layers listed keep every shape. M5 and V4 change because a copy of ring_rst_n that the fix reads loses its old wiring there when it is routed again, and M1 because each new V1 via has its bottom enclosure on a cell pin there"
 
 [[macro]]
 name = "fakeregfile_128x64"
