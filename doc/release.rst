@@ -168,18 +168,23 @@ Release 1.3 adds spare cells to all three layouts and a fixed revision of each, 
 ECO from those spares, and signs off all six: ``bpu``, ``bpu_eco`` and ``bpu_1ghz``, and ``bpu_fix``,
 ``bpu_eco_fix`` and ``bpu_1ghz_fix``. A top should take the fixed revision of the revision it
 integrates, in the same place and with the same abstract. The figures come from ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``43d4eb4`` beside the locked limits, which
-rebuilt the six layouts, ran the release regressions, gave SIGNOFF PASS on each and recorded the
-figures (``runs/signoff.csv``), and from the project's own checks of the same run, which passed on
-each (``runs/spare_cells.rst``, ``runs/fix_clear_once.rst``).
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``2cb8f6a`` beside the locked limits, which
+rebuilt the six layouts, ran the release regressions, gave SIGNOFF PASS on each, recorded the figures
+(``runs/signoff.csv``) and ran the project's own checks on each, all of which passed, the floorplan
+check 18 of 18 items on the legal placement and the final layout of the base and the grade
+(``runs/spare_cells.rst``, ``runs/fix_clear_once.rst``).
 
-The project's own checks of that run passed on each layout except the clock check, which stopped on
-all six on the spare gates' unloaded outputs; mended (commit ``d97148a``), it passed on all six on the
-same run's sign-off parasitics, and the floorplan check, which had not run after that stop, passed 18 of
-18 items on the base and the grade (``runs/spare_cells.rst``).
+An earlier clean run, of commit ``43d4eb4``, built the same six layouts (DEFs, netlists and parasitics
+byte for byte; the GDS files differ only in their time stamps) and recorded the same figures. In it the
+clock check had stopped on all six on the spare gates' unloaded outputs; mended (commit ``d97148a``),
+it passed on that run's parasitics, as it did inside the second run.
 
-The release runs, ``signoff run signoff/NAME.toml --release -j 2`` for each of the six, ran on that
-run's layouts and record, in its checkout brought to commit ``11aaee1`` (which changed documents
+After the second run, ``bpu_1ghz_fix``'s ``frozen`` table gained M6 and V5, which the grade's fix
+leaves unchanged like the other two (commit ``474afc3``); both clean runs had judged it without them
+(13 of 13 items), and its release run below judged them (15 of 15).
+
+The release runs, ``signoff run signoff/NAME.toml --release -j 2`` for each of the six, ran on the
+first run's layouts and record, in its checkout brought to commit ``11aaee1`` (which changed documents
 alone), beside the locked limits, six side by side in 5,097 to 5,246 s, and passed with nothing open:
 
 .. code-block:: text
@@ -197,6 +202,15 @@ alone), beside the locked limits, six side by side in 5,097 to 5,246 s, and pass
 
 A first set of these runs, started on the same layouts, was cut off at about 68 minutes with every
 check that had ended passing; the runs above are a second, complete set.
+
+A third set ran on the second clean run's layouts and record, in its checkout brought to commit
+``474afc3``, six side by side. ``bpu_eco``, ``bpu_1ghz``, ``bpu_fix`` and ``bpu_eco_fix`` passed
+with nothing open (4,780 to 4,944 s), with the same items as above. ``bpu_1ghz_fix`` ran with M6 and
+V5 in its ``frozen`` table and passed with nothing open (``PASS  frozen  15 of 15 items passed``;
+``SIGNOFF PASS bpu_1ghz_fix: 30 passed``). In ``bpu``
+the routing check's rules item failed to run: the kernel's out-of-memory killer stopped its router
+session ("openroad exited with -9"), with six runs sharing 47 GB, and every other check passed; the
+run was repeated alone (``-j 4``), and had not ended at this commit.
 
 ``make views`` wrote the hand-off views of all six on layouts byte for byte equal to these, from the
 first clean run of commit ``556f768``; the read-back check passed on each, and each fixed revision's
@@ -223,6 +237,9 @@ What changed since 1.2
   seeds_release`` (seeds 1 to 200 at both periods), which ``make signoff`` runs. The fixed revisions'
   bench adds ``clear_once``, which fails on the released RTL and passes on the fixed one
   (``make fix_bench``).
+- Fix flow: the fix's changed registers are the points that the equivalence check finds different
+  between the frozen and the patched netlists, held against the cones' structure and random patterns;
+  the first clean run used ABC's combinational check for that step, with the same result.
 - Checks: the floorplan check judges the spares (mix, ties, clocks, places and the reach of the
   spread) and now judges the macro keep-out on legal cells, which its row test had never done; the view
   check counts the spares' unloaded outputs apart; the fix has its own checks on bad inputs (``make

@@ -52,5 +52,6 @@ attempt, whose pins the second attempt took from the ECO revision, and "hold 0" 
 layout repaired without the hold margin. The ``seed_regression`` rows are the three configurations rebuilt
 from the RTL with the ring node's direct clear (release 1.2): base, ECO revision and 1.0 GHz grade. The
 ``spare_cells`` rows are the three rebuilt with spare cells, and the ``fix_clear_once`` rows their fixed
-revisions, from one clean ``make signoff`` (release 1.3). Stage times are kept by the flow in
+revisions, from the clean ``make signoff`` of commit ``43d4eb4`` (release 1.3); the second clean run, of
+commit ``2cb8f6a``, built the same layouts byte for byte and recorded the same figures. Stage times are kept by the flow in
 ``logs/times.log`` of its build folder.

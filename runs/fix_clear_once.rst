@@ -56,10 +56,11 @@ synthesized as its revision is, and the equivalence check compares it with the f
 point by point (mode ``settled``; tools/README.rst, *Functional ECO*). ``eco/fix_cones.py`` holds its
 list against the cones: of 21,446 endpoints, 1,315 differ in structure (2,114 in the grade), all but
 one of those are equal by the check, and the changed logic is the D cone of ``u_ring.config_fresh``
-and the new ``u_ring.config_tag``. In the clean run below the comparison was made by ABC's ``cec``
-in place of the equivalence check; the check, run afterwards on that run's netlists, gave the same
-changed point and new register for all three revisions, and every later stage of ``make fix`` was
-kept, its inputs unchanged in content.
+and the new ``u_ring.config_tag``. In the first clean run below (commit ``43d4eb4``) the comparison
+was made by ABC's ``cec`` in place of the equivalence check; the check, run afterwards on that run's
+netlists, gave the same changed point and new register for all three revisions, every later stage of
+``make fix`` was kept, its inputs unchanged in content, and the second clean run (commit ``2cb8f6a``)
+made the comparison with the check from the start.
 Both cones, from the patched netlist back to registers and ports that the frozen layout has,
 are mapped onto the spare masters alone, and ``eco/fix.tcl`` takes the nearest free spare of
 each master by query, moves its inputs from the tie net to the cone, moves ``config_fresh``'s D
@@ -110,17 +111,24 @@ Sign-off
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``43d4eb4`` built the fixed
-revisions after the three layouts and gave SIGNOFF PASS on all six:
+revisions after the three layouts and gave SIGNOFF PASS on all six; a second, of commit ``2cb8f6a``,
+built the same fixed layouts byte for byte (the GDS apart from time stamps) and gave the same verdicts:
 
 .. code-block:: text
 
    SIGNOFF PASS bpu_fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS bpu_eco_fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS bpu_1ghz_fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-   PASS  frozen       15 of 15 items passed       (each fixed revision: base_layers, clock_tree, ports,
-                                                   pins, pin_order, outline, and M6 to M9, V5 to V9)
+   PASS  frozen       15 of 15 items passed       (bpu_fix, bpu_eco_fix: base_layers, clock_tree, ports,
+                                                   pins, pin_order, outline, and M6 to M9, V5 to V9;
+                                                   bpu_1ghz_fix 13 of 13, without M6 and V5)
    PASS  equiv        6 of 6 items passed         (the fixed netlist against the patched resynthesis)
    PASS  crossings    5 of 5 items passed         (config_tag on spare_ring_ring_clk_flop_0, listed)
+
+The grade's ``frozen`` table in those runs left M6 and V5 out, and its reason said that the grade's
+changed nets reach M6; but the grade's fix changes nothing above M5, as its wiring check shows. Its table
+names them since commit ``474afc3``; ``signoff run --only frozen`` on the second run's grade fix passed
+15 of 15 items with them, and so did its release run (``doc/release.rst``, *Release 1.3*).
 
 The sign-off command's ``frozen`` figures are 0 cells added, removed, resized or moved and 23 nets
 rerouted on each. The project's equivalence run proved each fixed netlist equal to the patched RTL

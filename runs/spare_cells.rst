@@ -21,7 +21,10 @@ The three layouts were rebuilt from the frozen RTL by ``make signoff SIGNOFF_FLA
 checkout of commit ``43d4eb4``: the base from synthesis with release 1.0's pins, the ECO revision by its
 unchanged script on that base, and the grade from synthesis with the ECO revision's pins, each on release
 1.0's die. Synthesis and the floorplan are those of release 1.2 byte for byte, so the die, the core and
-the starting utilization are unchanged.
+the starting utilization are unchanged. A second clean ``make signoff SIGNOFF_FLAGS=--record``, of commit
+``2cb8f6a``, rebuilt all six layouts with the same DEFs, netlists and parasitics byte for byte (the GDS
+files differ only in their time stamps) and wrote the same ``runs/signoff.csv``; every own check passed
+in it (below).
 
 The same run built the fixed revisions and gave SIGNOFF PASS on all six with nothing open
 (``runs/fix_clear_once.rst``). It rebuilt the six DEFs byte for byte as an earlier clean run of commit
@@ -68,7 +71,10 @@ did not run in ``make signoff`` after that stop. The clock check now counts a ce
 loads with the unread inputs (commit ``d97148a``), and stops on a SPEF with one loaded net left out
 (``make check_clocks_case``); the view check had the same fault and mend. Run again on the sign-off
 parasitics of the same run, the clock check passed on all six, and the floorplan check passed 18 of 18
-items on the legal placement and the final layout of the base and the grade:
+items on the legal placement and the final layout of the base and the grade. In the second clean run,
+of commit ``2cb8f6a``, every own check passed inside ``make signoff`` on all six layouts (30 of 30 items
+of each layout's checks, the floorplan check 18 of 18 on both stages of the base and the grade, and the
+ECO checks), with these figures, the same as on rerun:
 
 .. code-block:: text
 

@@ -33,9 +33,10 @@ the eastern third, are `doc/images/bpu_1ghz_routed.png` and `doc/images/bpu_1ghz
 ## Targets and results
 
 Every figure below comes from the whole sign-off runs of `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit `43d4eb4` beside the locked limits, which gave SIGNOFF PASS on all six configurations
+checkout of commit `2cb8f6a` beside the locked limits, which gave SIGNOFF PASS on all six configurations
 with nothing open and recorded `runs/signoff.csv` (`runs/spare_cells.rst`, `runs/fix_clear_once.rst`), or
-from the project's own checks on that run's netlists and parasitics. Each fixed revision has its revision's
+from the project's own checks of the same run, which all passed. An earlier clean run, of commit `43d4eb4`,
+built the same layouts byte for byte and recorded the same figures. Each fixed revision has its revision's
 figures except where a row gives its own. Figures on paths through the register files rest on their
 typical-only timing view and are estimates.
 
@@ -74,12 +75,12 @@ the specification's 1.5 mW per macro.
 All six configurations are signed off in release 1.3: the base and the ECO revision at 900 MHz, the
 1.0 GHz grade, and the fixed revision of each, `bpu_fix`, `bpu_eco_fix` and `bpu_1ghz_fix`. One clean
 `make signoff` gave SIGNOFF PASS on each with nothing open, and the release runs
-(`signoff run signoff/NAME.toml --release`) on the same layouts and record passed on all six with
-nothing open (`doc/release.rst`, *Release 1.3*).
-The project's own checks of that run passed on each except the clock check, which stopped on the spare
-gates' unloaded outputs, as it stops on any driver without parasitics; after the check was mended it
-passed on the same run's parasitics (`runs/spare_cells.rst`). There is no pending list: nothing is open
-against a check.
+(`signoff run signoff/NAME.toml --release`) passed on all six with nothing open, on the layouts of the
+earlier clean run, byte for byte the same, and the same record (`doc/release.rst`, *Release 1.3*, which
+also gives the set on this run's layouts).
+The project's own checks of that run all passed on each layout, the floorplan check 18 of 18 items on
+the base and the grade (`runs/spare_cells.rst`). There is no pending list: nothing is open against a
+check.
 
 Open, none of them a failing check: the fix changes M1 by the bottom enclosures of its new V1 vias,
 since ASAP7's pins are on M1, so the fixed configurations freeze M6 to M9 and V5 to V9 and not M1; a clear
