@@ -115,10 +115,9 @@ sign-off command's early checks on the placed DEF, reads the ECO's and the 1.0 G
 configurations with their lock and design checks, places the grade for its floorplan and scan check
 with the eastern exit and its failing case, runs the spare checks on their six bad inputs, runs
 `clear_once` on the released RTL (which must fail) and the fixed RTL (`make fix_bench`), and reads the
-three fixed configurations with their lock and design checks. On a clean clone of commit `fdbde83` with an
-empty home folder it passed 24 of 24 steps in 1,847 s while six sign-off release runs shared the machine;
-the seed regression took 160 s and `make fix_bench` 263 s. Release 1.2's CI took 582 s on an idle
-machine.
+three fixed configurations with their lock and design checks. On a clean clone of commit `e5bccdf` with an
+empty home folder it passed 24 of 24 steps in 894 s while a sign-off release run shared the machine
+(1,847 s on commit `fdbde83` beside six). Release 1.2's CI took 582 s on an idle machine.
 
 Other targets:
 
