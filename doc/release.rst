@@ -210,7 +210,8 @@ V5 in its ``frozen`` table and passed with nothing open (``PASS  frozen  15 of 1
 ``SIGNOFF PASS bpu_1ghz_fix: 30 passed``). In ``bpu``
 the routing check's rules item failed to run: the kernel's out-of-memory killer stopped its router
 session ("openroad exited with -9"), with six runs sharing 47 GB, and every other check passed; the
-run was repeated alone (``-j 4``), and had not ended at this commit.
+run was repeated alone (``-j 4``) and passed with nothing open in 2,380 s (``PASS  routing  6 of 6
+items passed``; ``SIGNOFF PASS bpu: 29 passed``). So the third set passed on all six as well.
 
 ``make views`` wrote the hand-off views of all six on layouts byte for byte equal to these, from the
 first clean run of commit ``556f768``; the read-back check passed on each, and each fixed revision's

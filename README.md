@@ -75,9 +75,9 @@ the specification's 1.5 mW per macro.
 All six configurations are signed off in release 1.3: the base and the ECO revision at 900 MHz, the
 1.0 GHz grade, and the fixed revision of each, `bpu_fix`, `bpu_eco_fix` and `bpu_1ghz_fix`. One clean
 `make signoff` gave SIGNOFF PASS on each with nothing open, and the release runs
-(`signoff run signoff/NAME.toml --release`) passed on all six with nothing open, on the layouts of the
-earlier clean run, byte for byte the same, and the same record (`doc/release.rst`, *Release 1.3*, which
-also gives the set on this run's layouts).
+(`signoff run signoff/NAME.toml --release`) passed on all six with nothing open, both on this run's
+layouts and record and on those of the earlier clean run, which are byte for byte the same; one run
+of the first set was repeated after the machine ran out of memory (`doc/release.rst`, *Release 1.3*).
 The project's own checks of that run all passed on each layout, the floorplan check 18 of 18 items on
 the base and the grade (`runs/spare_cells.rst`). There is no pending list: nothing is open against a
 check.
