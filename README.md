@@ -77,7 +77,7 @@ All six configurations are signed off in release 1.3: the base and the ECO revis
 `make signoff` gave SIGNOFF PASS on each with nothing open, and the release runs
 (`signoff run signoff/NAME.toml --release`) passed on all six with nothing open, both on this run's
 layouts and record and on those of the earlier clean run, which are byte for byte the same; one run
-of the first set was repeated after the machine ran out of memory (`doc/release.rst`, *Release 1.3*).
+on this run's layouts was repeated after the machine ran out of memory (`doc/release.rst`, *Release 1.3*).
 The project's own checks of that run all passed on each layout, the floorplan check 18 of 18 items on
 the base and the grade (`runs/spare_cells.rst`). There is no pending list: nothing is open against a
 check.
