@@ -5,7 +5,7 @@ EQUIVALENCE_TOOL := eqcheck
 SYNTH = env SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_TOOL) tools/synth.tcl
 # synthesis effort: the released revisions at the default, a speed grade at the higher one, which searches
 # longer for faster logic on the deep paths
-SYNTH_EFFORT = $(if $(GRADE),high,medium)
+SYNTH_EFFORT = $(if $(filter 1ghz,$(GRADE)),high,medium)
 PNR = $(PNR_TOOL) -exit
 EQUIVALENCE = tclsh tools/eqcheck.tcl
 # the points at which two netlists differ, for a functional ECO
