@@ -2,12 +2,12 @@ SHELL := /bin/bash
 DESIGN := bpu
 CHECKPOINTS ?= 48
 THREADS := 8
-RTL ?= $(sort $(wildcard rtl/*.sv))
+RTL ?= $(if $(filter lp,$(GRADE)),$(LP_RTL),$(sort $(wildcard rtl/*.sv)))
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-# speed grade: empty for the 900 MHz base, or 1ghz for the 1.0 GHz grade, which has its own settings, constraints
-# by mode and build folder
+# speed grade: empty for the 900 MHz base, 1ghz for the 1.0 GHz grade, or lp for the low-power revision, each of
+# which has its own settings, constraints by mode and build folder
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 FLOW ?= build/flow$(GRADE_SUFFIX)
@@ -35,7 +35,7 @@ SDC_FILES := $(SDC_DIR)/$(DESIGN).sdc $(SDC_DIR)/$(DESIGN)_period.sdc $(SDC_DIR)
 FLOW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
   FLOW_LIBS="$(SLOW_LIBS)" FLOW_NETLIST=$(FLOW)/1_synth/$(DESIGN).v FLOW_SDC=$(FUNC_SDC)
 FLOW_SCRIPTS := flow/setup.tcl $(CONFIG) $(if $(GRADE),flow/$(DESIGN)/config.tcl) $(wildcard $(dir $(CONFIG))pin_plan.tcl) flow/checks.tcl \
-  $(SDC_FILES)
+  $(if $(filter lp,$(GRADE)),flow/$(DESIGN)_1ghz/config.tcl flow/$(DESIGN)_1ghz/pin_plan.tcl) $(SDC_FILES)
 
 .PHONY: seeds seeds_release seeds_case estimate eco eco_pins eco_route eco_repair eco_reroute eco_final ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case check_floorplan_spare_case flow \
   cts route gds final views views_one views_case views_gds views_sdc views_layout views_standalone \
@@ -47,7 +47,7 @@ $(LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
 
 libs: $(filter $(LIB_DIR)/%,$(SLOW_LIBS) $(FAST_LIBS))
 
-synth: libs
+synth: libs $(if $(filter lp,$(GRADE)),lp_src)
 	@$(STAGE) synth $(FLOW)/logs/1_synth.log "$(RTL) $(SYNTH_TOOL_FILES) $(SDC_FILES)" \
 	  "$(FLOW)/1_synth/$(DESIGN).v" \
 	  env SYNTH_DIR=$(FLOW)/1_synth SYNTH_TOP=$(DESIGN) CHECKPOINTS=$(CHECKPOINTS) THREADS=$(THREADS) \
@@ -59,7 +59,7 @@ floorplan: synth
 	  "$(FLOW)/2_floorplan.odb" env $(FLOW_ENV) $(PNR) flow/floorplan.tcl
 
 place: floorplan
-	@$(STAGE) place $(FLOW)/logs/3_1_global.log "$(FLOW)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl flow/spares.tcl" \
+	@$(STAGE) place $(FLOW)/logs/3_1_global.log "$(FLOW)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/gates.tcl" \
 	  "$(FLOW)/3_1_global.odb" env $(FLOW_ENV) $(PNR) flow/place.tcl
 
 resize: place
@@ -227,8 +227,9 @@ views_one: views_gds views_sdc views_layout $(addprefix views_routed_,$(VIEW_MOD
 	  "$(VIEWS)/check.rpt" $(call view_check,$(VIEWS))
 	@cat $(VIEWS)/check.rpt
 
-# all six: the base from $(FLOW), the ECO from $(ECO), the 1.0 GHz grade from its own build folder, and the fixed
-# revisions from $(FIX), whose abstracts and pins must equal those of the revision that each was fixed on
+# all seven: the base from $(FLOW), the ECO from $(ECO), the 1.0 GHz grade from its own build folder, the fixed
+# revisions from $(FIX), whose abstracts and pins must equal those of the revision that each was fixed on, and the
+# low-power revision from its own build folder, whose abstract and pins must equal the ECO revision's
 views:
 	@$(MAKE) --no-print-directory views_one
 	@$(MAKE) --no-print-directory views_one FLOW=$(ECO) VIEWS=build/views_eco \
@@ -238,7 +239,8 @@ views:
 	@$(MAKE) --no-print-directory views_one FLOW=$(FIX)/$(DESIGN)_eco VIEWS=build/views_eco_fix \
 	  VIEW_FUNC_SDC=eco/$(DESIGN)_eco_func.sdc VIEW_SDC_FILES="eco/$(DESIGN)_eco_func.sdc $(SDC_FILES) $(VIEW_SHIFT_SDC)"
 	@$(MAKE) --no-print-directory views_one GRADE=1ghz FLOW=$(FIX)/$(DESIGN)_1ghz VIEWS=build/views_1ghz_fix
-	@for pair in views:views_fix views_eco:views_eco_fix views_1ghz:views_1ghz_fix; do \
+	@$(MAKE) --no-print-directory views_one GRADE=lp VIEWS=build/views_lp
+	@for pair in views:views_fix views_eco:views_eco_fix views_1ghz:views_1ghz_fix views_eco:views_lp; do \
 	  python3 scripts/compare_lef.py build/$${pair%%:*}/$(DESIGN).lef build/$${pair##*:}/$(DESIGN).lef || exit 1; \
 	 done
 	@if python3 scripts/compare_lef.py build/views/$(DESIGN).lef build/views_eco/$(DESIGN).lef > build/views_fix/lef_case.log; then \
@@ -404,13 +406,14 @@ ci:
 	@bash scripts/ci.sh
 include scripts/checks.mk
 
-# all six from a clean checkout: the three released layouts to GDS (the base, the ECO revision and the 1.0 GHz
-# grade) and the metal-only fix of each, then the whole sign-off run and the project's own checks on each. The
-# regressions of the released and the fixed RTL run beside the layouts, and the six sign-off runs share the
-# machine's cores.
+# all seven from a clean checkout: the three released layouts to GDS (the base, the ECO revision and the 1.0 GHz
+# grade), the metal-only fix of each and the low-power revision, then the whole sign-off run and the project's own
+# checks on each. The regressions of the released, the fixed and the low-power RTL run beside the layouts, and the
+# seven sign-off runs share the machine's cores.
 SIGNOFF_GRADE := 1ghz
 SIGNOFF_GRADE_FLOW := build/flow_$(SIGNOFF_GRADE)
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_$(SIGNOFF_GRADE) $(DESIGN)_fix $(DESIGN)_eco_fix $(DESIGN)_$(SIGNOFF_GRADE)_fix
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_$(SIGNOFF_GRADE) $(DESIGN)_fix $(DESIGN)_eco_fix $(DESIGN)_$(SIGNOFF_GRADE)_fix \
+  $(DESIGN)_lp
 SIGNOFF_JOBS := 2
 SIGNOFF_BENCH_JOBS := 6
 signoff_checks = $(MAKE) --no-print-directory -k checks FLOW=$(1) CHECK_DIR=$(3) FINAL_NETLIST=$(2)/layout/final.v \
@@ -423,16 +426,20 @@ fix_checks = $(call signoff_checks,$(FIX)/$(1),build/signoff/$(1)_fix,build/chec
   RTL="$(FIX_RTL)" $(3))
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
 signoff:
-	rm -rf $(FLOW) $(ECO) $(SIGNOFF_GRADE_FLOW) $(FIX) build/fix_bench build/seeds/release build/signoff build/checks*
+	rm -rf $(FLOW) $(ECO) $(SIGNOFF_GRADE_FLOW) $(FIX) $(LP_FLOW) build/lp build/fix_bench build/seeds/release build/seeds/lp \
+	  build/signoff build/checks*
 	@mkdir -p build/signoff
 	status=0; \
 	($(MAKE) --no-print-directory seeds_release THREADS=$(SIGNOFF_BENCH_JOBS) && \
-	 $(MAKE) --no-print-directory fix_bench && $(MAKE) --no-print-directory fix_seeds) > build/signoff/regressions.log 2>&1 & \
+	 $(MAKE) --no-print-directory fix_bench && $(MAKE) --no-print-directory fix_bench_ports && \
+	 $(MAKE) --no-print-directory fix_seeds && $(MAKE) --no-print-directory lp_seeds && \
+	 $(MAKE) --no-print-directory lp_seeds_probe) > build/signoff/regressions.log 2>&1 & \
 	regressions=$$!; \
 	$(MAKE) --no-print-directory final && $(MAKE) --no-print-directory eco && \
-	  $(MAKE) --no-print-directory final GRADE=$(SIGNOFF_GRADE) && $(MAKE) --no-print-directory fix || status=1; \
+	  $(MAKE) --no-print-directory final GRADE=$(SIGNOFF_GRADE) && $(MAKE) --no-print-directory fix && \
+	  $(MAKE) --no-print-directory lp || status=1; \
 	wait $$regressions || status=1; \
-	grep -E '(passed|failed)|^fix_bench:' build/signoff/regressions.log; \
+	grep -E '(passed|failed)|^(fix_bench|fix_bench_ports|lp_seeds_probe):' build/signoff/regressions.log; \
 	[ $$status = 0 ] || exit 1; \
 	$(MAKE) --no-print-directory fix_bench_src; \
 	jobs=""; \
@@ -453,8 +460,10 @@ signoff:
 	($(call fix_checks,$(DESIGN)_$(SIGNOFF_GRADE),$(SIGNOFF_GRADE_FLOW),GRADE=$(SIGNOFF_GRADE)) \
 	  > build/checks_$(DESIGN)_$(SIGNOFF_GRADE)_fix.log 2>&1) & grade=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; \
+	(($(call signoff_checks,$(LP_FLOW),build/signoff/$(DESIGN)_lp,build/checks_lp,GRADE=lp) && \
+	  $(call floorplan_checks,$(LP_FLOW),GRADE=lp)) > build/checks_lp.log 2>&1) || status=1; \
 	for log in build/checks.log build/checks_eco.log build/checks_$(SIGNOFF_GRADE).log build/checks_$(DESIGN)_fix.log \
-	  build/checks_$(DESIGN)_eco_fix.log build/checks_$(DESIGN)_$(SIGNOFF_GRADE)_fix.log; do \
+	  build/checks_$(DESIGN)_eco_fix.log build/checks_$(DESIGN)_$(SIGNOFF_GRADE)_fix.log build/checks_lp.log; do \
 	  echo "== $$log"; grep -E '^(PASS|FAIL|ok|info) ' $$log; \
 	done; \
 	$(MAKE) --no-print-directory eco_checks BASE_DEF=$(FLOW)/6_final.def ECO_DEF=$(ECO)/6_final.def || status=1; \
@@ -465,3 +474,4 @@ signoff:
 
 include eco/fix.mk
 include eco/fix_bench.mk
+include eco/lp.mk

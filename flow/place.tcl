@@ -86,8 +86,15 @@ foreach stage $refill_stages {
 # stand in the way once the exit moves east, so those wires are left alone while it runs.
 set exit_nets [get_nets refill_out*]
 set_dont_touch $exit_nets
+if {[info exists macro_clock_pins]} {
+  source [file join [file dirname [info script]] gates.tcl]
+  place_macro_clock_gates LOCKED
+}
 global_placement -timing_driven -density $place_density
 unset_dont_touch $exit_nets
+if {[info exists macro_clock_pins]} {
+  release_macro_clock_gates
+}
 source [file join [file dirname [info script]] spares.tcl]
 spare_insert
 scan_stitch $flow_dir/scan_chains.txt

@@ -1,5 +1,6 @@
 module bpu #(
-  parameter int CHECKPOINTS = 48
+  parameter int CHECKPOINTS = 48,
+  parameter bit GATE_TABLE_CLOCKS = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -214,9 +215,12 @@ module bpu #(
     .committed_fold    (committed_fold[1])
   );
 
-  bpu_lookup u_lookup (
+  bpu_lookup #(
+    .GATE_TABLE_CLOCKS (GATE_TABLE_CLOCKS)
+  ) u_lookup (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .phase             (phase),
     .lookup_start      (lookup_start),
     .lookup_pc         (lookup_pc),

@@ -1,6 +1,9 @@
-module bpu_lookup (
+module bpu_lookup #(
+  parameter bit GATE_TABLE_CLOCKS = 1'b0
+) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic            phase,
   input  logic            lookup_start,
@@ -102,10 +105,15 @@ module bpu_lookup (
   assign brt_write_mask = {{18{1'b1}}, {46{brt_write_target}}};
 
   // pattern table
+  // With gated clocks a lookup reads only the bank that its local-history fold selects, since the other
+  // banks' data is never used.
   for (genvar bank = 0; bank < 8; bank++) begin : gen_pht
-    bpu_sram u_bank (
+    bpu_sram #(
+      .GATE_CLOCKS  (GATE_TABLE_CLOCKS)
+    ) u_bank (
       .clk          (clk),
-      .read_enable  (lookup_start),
+      .scan_en      (scan_en),
+      .read_enable  (GATE_TABLE_CLOCKS ? lookup_start && read_fold[4:2] == 3'(bank) : lookup_start),
       .read_row     (pht_read_row),
       .read_data    (pht_data[bank]),
       .write_enable (pht_write_enable[bank]),
@@ -117,8 +125,11 @@ module bpu_lookup (
 
   // local history table
   for (genvar bank = 0; bank < 4; bank++) begin : gen_lht
-    bpu_sram u_bank (
+    bpu_sram #(
+      .GATE_CLOCKS  (GATE_TABLE_CLOCKS)
+    ) u_bank (
       .clk          (clk),
+      .scan_en      (scan_en),
       .read_enable  (table_read_enable),
       .read_row     (lht_read_row[bank / 2]),
       .read_data    (lht_data[bank]),
@@ -131,8 +142,11 @@ module bpu_lookup (
 
   // result table
   for (genvar bank = 0; bank < 8; bank++) begin : gen_brt
-    bpu_sram u_bank (
+    bpu_sram #(
+      .GATE_CLOCKS  (GATE_TABLE_CLOCKS)
+    ) u_bank (
       .clk          (clk),
+      .scan_en      (scan_en),
       .read_enable  (table_read_enable),
       .read_row     (brt_read_row[bank / 2]),
       .read_data    (brt_data[bank]),

@@ -570,6 +570,55 @@ result spare_places [expr {![llength $intruders] && ![llength $distant] && [llen
     [llength $intruders] [lrange $intruders 0 1] [llength $distant] [lrange $distant 0 1] $reach $farthest $reach_limit \
     [expr {$legal ? "" : ", cells not legal yet and the reach judged after detailed placement"}]]
 
+# register-file clock gates: where the settings gate the macro clock pins, each pin is reached from a gate of its own,
+# through no more than the buffer that the tree builder puts at the root of each gated net, and the gate stands on
+# the pin's side of the macro, outside the keep-out, with its centre within 6 um of the pin
+proc single_driver {net} {
+  set drivers {}
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { lappend drivers [$other getInst] } else { incr loads }
+  }
+  if {[llength $drivers] != 1 || $loads != 1} { return "" }
+  return [lindex $drivers 0]
+}
+
+if {[info exists macro_clock_pins]} {
+  set gate_faults {}
+  set gate_count 0
+  set farthest 0.0
+  foreach macro $macros {
+    set box [$macro getBBox]
+    foreach pin_name $macro_clock_pins {
+      set iterm [$macro findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { lappend gate_faults "[$macro getName]/$pin_name unconnected"; continue }
+      set gate [single_driver [$iterm getNet]]
+      if {$gate ne "" && [string match BUF* [[$gate getMaster] getName]]} {
+        set input [lindex [lmap term [$gate getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0]
+        set gate [expr {$input eq "" || [$input getNet] eq "NULL" ? "" : [single_driver [$input getNet]]}]
+      }
+      if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        lappend gate_faults "[$macro getName]/$pin_name not on a gate of its own"
+        continue
+      }
+      incr gate_count
+      set pin [$iterm getBBox]
+      set cell [$gate getBBox]
+      set distance [expr {hypot(([$cell xMin] + [$cell xMax] - [$pin xMin] - [$pin xMax]) / 2.0,
+        ([$cell yMin] + [$cell yMax] - [$pin yMin] - [$pin yMax]) / 2.0) / $dbu}]
+      set farthest [expr {max($farthest, $distance)}]
+      set west_pin [expr {[$pin xMin] + [$pin xMax] < [$box xMin] + [$box xMax]}]
+      set outside [expr {$west_pin ? [$cell xMax] <= [$box xMin] - $halo : [$cell xMin] >= [$box xMax] + $halo}]
+      if {!$outside || $distance > 6.0} {
+        lappend gate_faults [format "%s %.1f um from %s/%s" [$gate getName] $distance [$macro getName] $pin_name]
+      }
+    }
+  }
+  result macro_clock_gates [expr {$gate_count == 2 * [llength $macros] && ![llength $gate_faults]}] \
+    [format "%d of %d macro clock pins on a gate of their own, farthest %.1f um, limit 6.0, %d faults %s" $gate_count \
+      [expr {2 * [llength $macros]}] $farthest [llength $gate_faults] [lrange $gate_faults 0 1]]
+}
+
 # routing layers: settings and every pin and supply shape at M7 or below
 set layer_faults {}
 foreach {name value} [list signal_layers $signal_layers clock_layers $clock_layers] {

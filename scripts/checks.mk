@@ -72,7 +72,7 @@ check_scan_case: $(CHECK_DIR)/cells/liberty_cells.v
 	@echo "check_scan_case: failed on the broken chain, as it must"
 
 # control outputs known in every cycle after both resets, on the RTL and on the netlist
-RESET_RTL_FILES := $(RTL) sim/ICGx1_ASAP7_75t_R.v $(MACRO_MODEL)
+RESET_RTL_FILES = $(RTL) sim/ICGx1_ASAP7_75t_R.v $(MACRO_MODEL)
 reset_run = mkdir -p $(CHECK_DIR)/reset && \
   $(CHECK_TIMEOUT) $(RESET_SIMULATE) $(3) tb/reset/bpu_reset_tb.sv $(2) > $(CHECK_DIR)/reset/$(1).log 2>&1; \
   python3 scripts/check_reset.py $(1) $(CHECK_DIR)/reset/$(1).log --status $$?

@@ -51,13 +51,24 @@ step grade_signoff_design signoff run signoff/bpu_1ghz.toml --only lock,design -
 step grade_check_floorplan make --no-print-directory check_floorplan GRADE=1ghz
 step grade_check_floorplan_case make --no-print-directory check_floorplan_case GRADE=1ghz
 
-# the fixed revisions: clear_once fails on the released RTL and passes on the fixed one, then each configuration,
-# its lock and design checks on the patched copies
+# the fixed revisions: clear_once fails on the released RTL and passes on the fixed one, with its probe and at the
+# ports alone, then each configuration, its lock and design checks on the patched copies
 step fix_bench make --no-print-directory fix_bench
+step fix_bench_ports make --no-print-directory fix_bench_ports
 for config in bpu_fix bpu_eco_fix bpu_1ghz_fix; do
   step ${config}_validate signoff validate signoff/$config.toml
   step ${config}_signoff_design signoff run signoff/$config.toml --only lock,design -j 2 --out "$out/${config}_design"
 done
+
+# the low-power revision: a short regression of the gated RTL with its clock probe and its planted fault, its placed
+# floorplan with the register-file clock gates beside their macros and the gate check's failing case, then its
+# configuration with its lock and design checks on the patched copy
+step lp_seeds_probe make --no-print-directory lp_seeds_probe
+step lp_seeds_case make --no-print-directory lp_seeds_case
+step lp_check_floorplan make --no-print-directory check_floorplan GRADE=lp
+step lp_floorplan_case make --no-print-directory lp_floorplan_case
+step lp_validate signoff validate signoff/bpu_lp.toml
+step lp_signoff_design signoff run signoff/bpu_lp.toml --only lock,design -j 2 --out "$out/lp_design"
 
 start=$SECONDS
 if wait "$function_job"; then
