@@ -9,8 +9,10 @@ FIX_BENCH_JOBS := 6
 FIX_BENCH_FIXED := --design design_fix.json --design design_1ghz_fix.json
 FIX_BENCH_RELEASED := --design design.json --design design_1ghz.json --bench design_fix.json
 FIX_BENCH_TEST := --test clear_once --extra $(FIX_BENCH_PROBE)
+FIX_BENCH_DOUBLE := cleared [0-9]* times|was applied again at the ring reset
+FIX_BENCH_SUMMARY := ^PROBE clears [1-9][0-9]*, .* 0 failures
 
-.PHONY: fix_bench_src fix_bench fix_seeds
+.PHONY: fix_bench_src fix_bench fix_bench_ports fix_seeds
 
 fix_bench_src:
 	@rm -rf $(FIX_BENCH_SRC) && mkdir -p $(FIX_BENCH_SRC)
@@ -20,7 +22,7 @@ fix_bench_src:
 
 # clear_once on the released RTL, which must fail every run on a clear applied twice and on nothing else
 fix_bench_released = \
-	if $(1) python3 scripts/run_seeds.py $(2) $(FIX_BENCH_RELEASED) $(FIX_BENCH_TEST) --seeds $(3) \
+	if $(1) python3 scripts/run_seeds.py $(2) $(FIX_BENCH_RELEASED) $(5) --seeds $(3) \
 	  --jobs $(FIX_BENCH_JOBS) --out $(FIX_BENCH_OUT)/$(4) > $(FIX_BENCH_OUT)/$(4).log 2>&1; then \
 	  echo "fix_bench: clear_once passed on the released RTL in $(2)"; exit 1; \
 	fi; \
@@ -28,20 +30,20 @@ fix_bench_released = \
 	tail -n 1 $(FIX_BENCH_OUT)/$(4).log; \
 	tail -n 1 $(FIX_BENCH_OUT)/$(4).log | grep -qE ': 0 passed, [1-9][0-9]* failed' || \
 	  { echo "fix_bench: a run on the released RTL in $(2) passed"; exit 1; }; \
-	if grep '^FAIL' $(FIX_BENCH_OUT)/$(4).log | grep -v 'cleared [0-9]* times'; then \
+	if grep '^FAIL' $(FIX_BENCH_OUT)/$(4).log | grep -vE '$(6)'; then \
 	  echo "fix_bench: a run on the released RTL in $(2) failed on something else"; exit 1; \
 	fi
 
-# clear_once on the fixed RTL, which must pass every run with the probe's summary in each log
+# clear_once on the fixed RTL, which must pass every run with the given summary line in each log
 fix_bench_fixed = \
-	$(1) python3 scripts/run_seeds.py $(2) $(FIX_BENCH_FIXED) $(FIX_BENCH_TEST) --seeds $(3) --jobs $(FIX_BENCH_JOBS) \
+	$(1) python3 scripts/run_seeds.py $(2) $(FIX_BENCH_FIXED) $(5) --seeds $(3) --jobs $(FIX_BENCH_JOBS) \
 	  --out $(FIX_BENCH_OUT)/$(4) > $(FIX_BENCH_OUT)/$(4).log 2>&1; status=$$?; \
 	cat $(FIX_BENCH_OUT)/$(4).log; \
 	[ $$status = 0 ] || exit 1; \
 	runs=$$(ls $(FIX_BENCH_OUT)/$(4)/runs/*.log | wc -l); \
-	summaries=$$(grep -l '^PROBE clears [1-9][0-9]*, .* 0 failures' $(FIX_BENCH_OUT)/$(4)/runs/*.log | wc -l); \
+	summaries=$$(grep -lE '$(6)' $(FIX_BENCH_OUT)/$(4)/runs/*.log | wc -l); \
 	[ $$runs -gt 0 ] && [ $$runs = $$summaries ] || \
-	  { echo "fix_bench: the probe's summary is in $$summaries of $$runs logs in $(2)"; exit 1; }
+	  { echo "fix_bench: the summary line is in $$summaries of $$runs logs in $(2)"; exit 1; }
 
 # clears lost, applied once and applied twice by delay from the accepting edge to the second reset's first edge
 fix_bench_window = \
@@ -56,12 +58,24 @@ fix_bench_window = \
 
 fix_bench: fix_bench_src
 	@mkdir -p $(FIX_BENCH_OUT)
-	@$(call fix_bench_released,,verilator,$(FIX_BENCH_SEEDS),released)
-	@$(call fix_bench_fixed,,verilator,$(FIX_BENCH_SEEDS),fixed)
+	@$(call fix_bench_released,,verilator,$(FIX_BENCH_SEEDS),released,$(FIX_BENCH_TEST),$(FIX_BENCH_DOUBLE))
+	@$(call fix_bench_fixed,,verilator,$(FIX_BENCH_SEEDS),fixed,$(FIX_BENCH_TEST),$(FIX_BENCH_SUMMARY))
 	@$(call fix_bench_window,fixed)
-	@$(call fix_bench_released,SIMULATOR="$(SIMULATOR)",simulator,$(FIX_BENCH_SIMULATOR_SEEDS),released_simulator)
-	@$(call fix_bench_fixed,SIMULATOR="$(SIMULATOR)",simulator,$(FIX_BENCH_SIMULATOR_SEEDS),fixed_simulator)
+	@$(call fix_bench_released,SIMULATOR="$(SIMULATOR)",simulator,$(FIX_BENCH_SIMULATOR_SEEDS),released_simulator,$(FIX_BENCH_TEST),$(FIX_BENCH_DOUBLE))
+	@$(call fix_bench_fixed,SIMULATOR="$(SIMULATOR)",simulator,$(FIX_BENCH_SIMULATOR_SEEDS),fixed_simulator,$(FIX_BENCH_TEST),$(FIX_BENCH_SUMMARY))
 	@echo "fix_bench: clear_once failed on the released RTL and passed on the fixed RTL, as it must"
+
+# clear_once without its probe, as the fixed configurations' extra bench holds it: on the released RTL every run
+# must fail on a port read that a second application of a clear left short, and on the fixed RTL every run must
+# pass with its port trials done (seeds 1 to 4 of the extra bench among them)
+FIX_BENCH_PORTS_SEEDS ?= 1-40
+FIX_BENCH_PORTS_DOUBLE := was applied again at the ring reset
+FIX_BENCH_PORTS_SUMMARY := ^FIGURE clear_once_port_trials [1-9]
+fix_bench_ports: fix_bench_src
+	@mkdir -p $(FIX_BENCH_OUT)
+	@$(call fix_bench_released,,verilator,$(FIX_BENCH_PORTS_SEEDS),ports_released,--test clear_once,$(FIX_BENCH_PORTS_DOUBLE))
+	@$(call fix_bench_fixed,,verilator,$(FIX_BENCH_PORTS_SEEDS),ports_fixed,--test clear_once,$(FIX_BENCH_PORTS_SUMMARY))
+	@echo "fix_bench_ports: clear_once without its probe failed on the released RTL and passed on the fixed RTL, as it must"
 
 # the seed regression on the fixed RTL with the fixed bench: every test at seeds 1 to 40 at both core periods in
 # Verilator, clear_once with its probe at the same seeds, and every test at a sample of seeds in the four-state

@@ -80,7 +80,51 @@
            default: ;
 --- a/tb/bpu_tb.sv
 +++ b/tb/bpu_tb.sv
-@@ -1692,6 +1692,76 @@
+@@ -299,6 +299,31 @@
+     return entry;
+   endfunction
+ 
++  // counts that the clear_once port trials expect of their reads, by packet
++  typedef struct {
++    int  counter_id;
++    int  once;
++    int  kept;
++    real accept_ns;
++    int  delay;
++  } clear_once_read_t;
++
++  clear_once_read_t clear_once_reads [int];
++
++  function automatic bit clear_once_read_good(clear_once_read_t read, logic [31:0] value, output string detail);
++    detail = $sformatf("counter %0d read %0d over the ring, %0d if the clear accepted at %.3f ns was applied once",
++                       read.counter_id, value, read.once, read.accept_ns);
++    if (value == 32'(read.once))
++      return 1'b1;
++    if (value < 32'(read.once))
++      detail = {detail, $sformatf(": %0d events sampled 5 ring cycles or more after it were cleared, so the clear was applied again at the ring reset %0d ring cycles after it (or first applied that late)",
++                                  read.once - int'(value), read.delay)};
++    else if (value == 32'(read.kept))
++      detail = {detail, $sformatf(": the count from before it is kept, so the ring reset %0d ring cycles after it lost the clear",
++                                  read.delay)};
++    return 1'b0;
++  endfunction
++
+   function automatic void check_ring_output();
+     node_entry_t expected = node[0];
+     string detail;
+@@ -308,7 +333,10 @@
+                          ring_cycle, expected.packet.id, ring_out_write, ring_out_done, ring_out_hop, ring_out_reg,
+                          expected.packet.write, expected.packet.done, expected.packet.hop, expected.packet.register));
+     else if (expected.counter_id >= 0) begin
+-      if (!model.ring.check_count(expected.counter_id, expected.accept_ns, ring_out_data, detail))
++      if (clear_once_reads.exists(expected.packet.id) &&
++          !clear_once_read_good(clear_once_reads[expected.packet.id], ring_out_data, detail))
++        mismatch($sformatf("ring cycle %0d: %s", ring_cycle, detail));
++      else if (!model.ring.check_count(expected.counter_id, expected.accept_ns, ring_out_data, detail))
+         mismatch($sformatf("ring cycle %0d: counter %0d read %0d, %s", ring_cycle, expected.counter_id,
+                            ring_out_data, detail));
+     end else if (ring_out_data !== expected.packet.data)
+@@ -1692,6 +1720,167 @@
      print_common_figures();
    endtask
  
@@ -118,14 +162,97 @@
 +    ring_read_all();
 +  endtask
 +
++  // redirects of unallocated tags, one in each cycle, that count on the given counter
++  task automatic counter_events(int counter_id, int count);
++    for (int i = 0; i < count; i++) begin
++      force_redirect(counter_id == COUNTER_ERRORS ? 1'(i % 2) : 1'(counter_id), 6'd63, 48'h5000, 1'b0);
++      @(posedge clk);
++    end
++  endtask
++
++  // A direct clear in the core's initialization between two ring resets, with redirects on its
++  // counter only just before it and from 5 ring cycles after its accepting edge, where the
++  // interface fixes whether they count. The read over the ring must return the later ones
++  // alone. A second application at the ring reset clears some of them only when the reset's first
++  // edge is 5 ring cycles or more after the accepting edge. At fewer, nothing that the reads can
++  // rely on falls between the two applications.
++  task automatic clear_once_port_trial(int counter_id, int offset, int delay);
++    int id;
++    int count;
++    int events_before = 3;
++    int events_after = 16;
++    real accept_ns;
++    real counted_ns;
++    logic [31:0] value;
++    clear_once_read_t read;
++
++    // core reset, then redirects that only a lost clear leaves in the count
++    @(posedge clk);
++    core_reset_request = 1'b1;
++    wait_cycles(ring_random.between(2, 6));
++    core_reset_request = 1'b0;
++    wait_cycles(2);
++    counter_events(counter_id, events_before);
++    repeat (ring_random.between(1, 2)) @(posedge ring_clk);
++
++    // first ring reset, then the clear accepted at edge offset after the release
++    @(posedge ring_clk);
++    ring_reset_request = 1'b1;
++    repeat (ring_random.between(1, 3)) @(posedge ring_clk);
++    ring_reset_request = 1'b0;
++    repeat (offset) @(posedge ring_clk);
++    id = next_packet_id;
++    clear_first(REG_MISPREDICT0 + 8'(counter_id));
++    @(posedge ring_clk);
++    require(accept_times.exists(id) && !lost.exists(id), "clear_once port trial: the clear was not accepted at once");
++    accept_ns = accept_times[id];
++    counted_ns = accept_ns + 5.0 * RING_PERIOD_NS;
++
++    // second ring reset from delay ring cycles after the accepting edge, redirects from the first
++    // clk edge 5 ring cycles after it
++    fork
++      begin
++        repeat (delay - 1) @(posedge ring_clk);
++        ring_reset_request = 1'b1;
++        repeat (ring_random.between(1, 3)) @(posedge ring_clk);
++        ring_reset_request = 1'b0;
++      end
++      begin
++        @(posedge clk);
++        while ($realtime + clk_period_ns < counted_ns)
++          @(posedge clk);
++        counter_events(counter_id, events_after);
++      end
++    join
++
++    wait_initialized();
++    repeat (9) @(posedge ring_clk);
++    require(model.ring.count_between(counter_id, accept_ns, $realtime) == events_after &&
++            model.ring.count_between(counter_id, counted_ns, $realtime) == events_after,
++            "clear_once port trial: redirects sampled less than 5 ring cycles after the clear");
++    read.counter_id = counter_id;
++    read.once = events_after;
++    read.kept = events_before + events_after;
++    read.accept_ns = accept_ns;
++    read.delay = delay;
++    id = next_packet_id;
++    clear_once_reads[id] = read;
++    ring_read(REG_MISPREDICT0 + 8'(counter_id), value);
++    require(delivered.exists(id) && model.ring.count_exact(counter_id, accept_times[id], count) && count == events_after,
++            $sformatf("clear_once port trial: the read of counter %0d allows more than one count", counter_id));
++  endtask
++
 +  // Every counter, every delay from 0 to 8 ring cycles, with redirects of unallocated tags on
 +  // both threads throughout, so that all three counters count before and after each clear. The
 +  // reads are held to the model, which lets a ring reset lose a clear accepted fewer than
 +  // CLEAR_LOSS_RING_CYCLES before its first edge. A second application of one clear is seen by
-+  // the counts only when it falls 5 ring cycles or more after the accepting edge.
++  // the counts only when it falls 5 ring cycles or more after the accepting edge, which the port
++  // trials that follow set up for every counter at every offset of the clear in the core's
++  // initialization.
 +  task automatic test_clear_once();
 +    int first = ring_random.below(3);
 +    int trials = 0;
++    int port_trials = 0;
 +    bit stream_done = 1'b0;
 +    bring_up();
 +    start_programs(40, 0);
@@ -149,15 +276,23 @@
 +        stream_done = 1'b1;
 +      end
 +    join
++
++    quiesce_traffic();
++    for (int i = 0; i < 3; i++)
++      for (int offset = 1; offset <= 6; offset++) begin
++        clear_once_port_trial((first + i) % 3, offset, 5);
++        port_trials++;
++      end
 +    quiesce_and_read_counters();
 +    $display("FIGURE clear_once_trials %0d", trials);
++    $display("FIGURE clear_once_port_trials %0d", port_trials);
 +    print_common_figures();
 +  endtask
 +
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -1730,6 +1800,7 @@
+@@ -1730,6 +1919,7 @@
        "shared_code": test_shared_code();
        "ring": test_ring();
        "stress": test_stress();

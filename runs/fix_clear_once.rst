@@ -148,3 +148,73 @@ The figures in parentheses are the revision's before the fix. The worst shift-mo
 new crossing from the tag's spare flop through five spare gates to ``u_ring.config_fresh``, which the
 constraints bound to one core period in both modes, like every crossing in the block; it meets that
 bound by over 700 ps.
+
+Port trials of clear_once
+-------------------------
+
+Without its probe, ``clear_once`` had passed on the released RTL in all 16 runs tried, because
+its reads allow every order of the events that fall within 5 ring cycles of a clear. On the
+released RTL the probe finds a clear applied twice only when the clear is accepted 4 to 6 ring
+cycles after the first ring reset is released. It then leaves in the word loaded 6 edges after
+the release, which is sent with the request at 1, and the second reset's first edge comes 1 to 3
+edges after that load. The delay from the accepting edge to that first edge is therefore 1 to 5
+ring cycles. The interface counts an event only from 5 ring cycles after the accepting edge, and
+the second application comes about 4 ns after the reset's first edge. The ports can see it at a
+delay of 5 alone.
+
+The test now ends with 18 port trials, one for each counter and each offset from 1 to 6 ring
+cycles after the release, in the core's initialization, at a delay of 5. Each trial drives 3
+redirects on its counter before the clear and 16 from the first ``clk`` edge 5 ring cycles after
+the accepting edge, one in each cycle, and none in between. The read over the ring must return
+16, and 19 is named as a lost clear. The model's own check of the same read follows. Other tests
+are unchanged, and their logs at seeds 1 and 2 (1.111 ns, fixed RTL) equal those of the bench
+before the change, apart from file paths and wall times.
+
+``make fix_bench_ports FIX_BENCH_JOBS=4`` runs ``clear_once`` without the probe at seeds 1 to 40
+at both periods, on the released RTL and on the fixed RTL. Every released run failed in the trial
+at offset 4, on 3 events cleared:
+
+.. code-block:: text
+
+   FAIL clear_once seed 1 period 1.111 ns: ERROR: ring cycle 1867: counter 0 read 13 over the ring, 16 if the clear accepted at 18507.345 ns was applied once: 3 events sampled 5 ring cycles or more after it were cleared, so the clear was applied again at the ring reset 5 ring cycles after it (or first applied that late)
+   FAIL clear_once seed 3 period 1.111 ns: ERROR: ring cycle 1859: counter 1 read 13 over the ring, 16 if the clear accepted at 18417.345 ns was applied once: 3 events sampled 5 ring cycles or more after it were cleared, so the clear was applied again at the ring reset 5 ring cycles after it (or first applied that late)
+   verilator: 1 tests, seeds 1 to 40, periods 1.111 ns and 1.0 ns: 0 passed, 80 failed, 15 s
+   verilator: 1 tests, seeds 1 to 40, periods 1.111 ns and 1.0 ns: 80 passed, 0 failed, 17 s
+
+The same bench was built with the probe and run on the released RTL at seeds 1 to 8 at both
+periods with ``+max_errors=100000``, so that no run stopped at its first error. Each of the 48
+port failures (3 in each run, one for each counter) named the counter and accepting edge of a
+clear that the probe saw applied twice at a delay of 5. The probe saw no other double clear in
+the port trials.
+
+============================================================  ==========  ==========
+Run                                                           Released    Fixed
+============================================================  ==========  ==========
+``fix_bench_ports``, no probe, seeds 1 to 40, both periods    0 of 80     80 of 80
+``fix_bench``, with probe, seeds 1 to 8, Verilator            0 of 16     16 of 16
+``fix_bench``, with probe, seeds 1 to 2, simulator            0 of 4      4 of 4
+``clear_once`` with probe, seeds 1 to 40, both periods        not run     80 of 80
+============================================================  ==========  ==========
+
+The extra bench's eight runs (seeds 1 to 4 at 1.111 and 1.0 ns) are among those of the first row.
+
+In ``make fix_bench`` the probe's table keeps its rows except at delay 5, which now also holds
+the port trials' clears (384 applied once, 288 of them from the port trials). The latest
+application was 24.441 ns after the accepting edge, and 24.443 ns at seeds 1 to 40. The runs
+now end at 22 to 23 us of simulated time.
+
+The ports still miss the double clears at delays 1 to 4, which are most of those that the
+random trials make. In the 16 released runs above the probe counted these in the random
+trials:
+
+========================  ===  ===  ===  ===  ===
+Delay, ring cycles        1    2    3    4    5
+========================  ===  ===  ===  ===  ===
+Clears applied twice      8    14   27   14   8
+========================  ===  ===  ===  ===  ===
+
+The reads of the random trials saw none of the 71, including the 8 at delay 5. At the port trials'
+delay the margin is 3 ``clk`` cycles, between the first edge that the interface counts and
+the second application. One delay step less, the second application comes before that edge.
+The probe's run in ``make fix_bench`` remains the only test of delays 1 to 4. The sign-off
+command was not run on the fixed configurations, whose layouts were not built here.
