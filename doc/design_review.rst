@@ -4,8 +4,9 @@ Hinsdale-BPU design review
 Each row is a fault shown with a concrete case against the plan, the fix that the
 specification now carries, and the test or run that covers it. Rows DR-1 to DR-11 come from
 the review of the architecture, rows R2-1 to R2-4 from the review of the interface, rows
-R3-1 to R3-3 from the seed regression of the testbench, and rows R4-1 to R4-7 from the
-review of the spare-cell plan and of the fix of row R3-2.
+R3-1 to R3-3 from the seed regression of the testbench, rows R4-1 to R4-7 from the
+review of the spare-cell plan and of the fix of row R3-2, and rows R5-1 to R5-5 from the
+review of the register-file clock gates of the low-power revision.
 A name in the last column is a testbench run, selected with ``+test=NAME``. Every run named
 here passes in both simulators on the RTL of this revision, and the run records named for
 DR-4 to DR-6 are in ``runs/``.
@@ -103,7 +104,7 @@ DR-4 to DR-6 are in ``runs/``.
      - A counter clear accepted shortly after a ring reset, before the ring side had the core's clear toggles, waited for the second count. The core cleared the counter up to 53.9 ns after the accepting edge, losing events sampled 5 ring cycles after it, and reads returned 0 for 12 ring cycles (``reset_ring``, seed 8 at 1.000 ns, seed 36 at 1.111 ns).
      - medium
      - Such a clear goes in the next word as a direct clear, which the core applies once, so it takes at most 24.4 ns. That left a second fault in the released layouts: when the core initializes after a core reset around the first ring reset, a direct clear can leave in a word sent with the request at 1, and a second ring reset within about three ring cycles returns the request to 0, so the core takes the same word again and applies the clear twice. With the core running, every direct clear leaves with the request at 0, which a ring reset does not change. The fixed revisions carry the request level in the word, and the core applies direct clears only from a word whose level matches its synchronized request. The released layouts keep the fault as an erratum.
-     - ``reset_ring`` (seeds 1 to 60 at 1.111, 1.000 and 0.999 ns), ``clear_once`` with its probe (``make fix_bench``: 16 of 16 runs fail on the released RTL, 16 of 16 pass on the fixed RTL)
+     - ``reset_ring`` (seeds 1 to 60 at 1.111, 1.000 and 0.999 ns), ``clear_once`` with its probe (``make fix_bench``: 16 of 16 runs fail on the released RTL, 16 of 16 pass on the fixed RTL), and without it at the ports (``make fix_bench_ports``: 80 of 80 runs fail on the released RTL, 80 of 80 pass on the fixed RTL), which see a second application 5 ring cycles after the clear and not one 1 to 4 ring cycles after it
    * - R3-3
      - At seeds 61 to 400, ``reset_ring`` failed 14 runs (seeds 105, 137, 265, 291, 298 and 388 at both periods, 132 and 249 at 1.000 ns) with every prediction matching the model. The traffic had settled into a loop that needed no redirect, so no lookup after the ring reset was decided by the threshold.
      - medium
@@ -144,3 +145,28 @@ DR-4 to DR-6 are in ``runs/``.
      - low
      - Not fixed. The interface states the outcome in its core-reset row. It needs the core to drop clears whose accepting edge came before its reset.
      - None in the project's bench; the probe run is not kept
+   * - R5-1
+     - The plan had each gate drive its macro clock pin as a sink of the register tree, later than the registers by the gate's delay. An ``ICGx1`` driving a 25 fF pin takes 196 ps with a 385 ps transition at SS, past the macro's 227 ps limit, so the 40 pins would arrive at about 400 ps, failing insertion (350 ps) and skew (80 ps) and adding about 84 ps of hold at every macro input at FF.
+     - medium
+     - The tree builder puts a buffer behind each gate and reaches the gate early, so the macro pins stay inside the registers' spread. The specification now says so.
+     - ``make checks`` (clocks: insertion, skew, macro spread) on ``bpu_lp`` with its late-pin case, sign-off ``slack`` and ``electrical`` on ``bpu_lp``
+   * - R5-2
+     - The plan said that every gate enable is launched from registers at the start of the cycle. The eight PHT read enables follow the L1 path from the LHT read through the fold, a bank decode and the AND with lookup start, and must meet the gate's setup ahead of the macro pins. The L1 budget did not cover them, and in the first placement of ``bpu_lp`` the worst L1 path ends at a PHT read gate.
+     - medium
+     - The specification gives the enable path its own budget (762 ps at SS) beside the L1 budget, and the enables stay in path group L1.
+     - Sign-off ``slack`` on ``bpu_lp`` at SS (group L1)
+   * - R5-3
+     - The enable table called the write enables registered, while they are decoded from the update engine's registers, and lookup start holds the redirect-tag compare.
+     - low
+     - The table says where each enable is formed.
+     - Specification, Register-file clock gates
+   * - R5-4
+     - With its read clock gated, a PHT bank that no lookup has selected since power-up holds unknown read data in a four-state simulation, in 2,432 bank-cycles of a gate-level ``workload`` run against 259 in the base. The bank multiplexer is built of AND-OR cells, so the unknown never reaches an output, but a multiplexer in XOR form could pass it.
+     - low
+     - No RTL change, since the selected bank is always the clocked one. The specification states it. Every ``bpu_lp`` netlist runs the bench at gate level from random and all-ones starts, and the reset check runs it in four states from unknown values. A four-state bench run of the netlist, as this review made it, is not part of any target.
+     - Sign-off ``gatesim`` on ``bpu_lp`` (synthesized and final netlists, from three random starts and all ones), ``make checks`` (reset) on its RTL and netlist in four states
+   * - R5-5
+     - The bench sets no parameter, and ``make seeds`` builds the released RTL with gating off, so CI never simulated the gated RTL. A planted fault that clocks the PHT bank of the previous lookup fails 20 of 22 runs with gating on and passes every run with it off.
+     - medium
+     - CI runs a short gated regression with a probe bound in that checks every macro clock edge against its enable and every L2 against a clocked bank, and the planted fault as its failing case. ``make signoff`` runs the gated RTL at seeds 1 to 200.
+     - ``make lp_seeds_probe``, ``make lp_seeds_case`` (``tests/cases/pht_gate_stale_select.patch``), ``make lp_seeds``

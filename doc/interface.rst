@@ -425,6 +425,12 @@ enable is 0 there is no write, so no collision. The enable that counts is the on
 retire's sampling edge, so a retire sampled with the enable at 1 still writes at c+1, and can
 collide, when the enable falls at c+1; the outcome is not left open.
 
+The low-power revision ``bpu_lp`` gates each register file's clock pins by its own read and
+write enables. Nothing in this document changes with it: the ports, their timing and
+budgets, the table layout, initialization and the rule above are those of the fixed ECO
+revision ``bpu_eco_fix``, and its pins are the ECO revision's. A pattern-table bank that a
+lookup does not select is not read, and its data is never seen at the ports.
+
 Register ring
 -------------
 

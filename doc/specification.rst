@@ -377,18 +377,18 @@ such fixes take, in any unit, not from one known fault:
 A fix of two such shapes at once, such as the ring node's fix of design review row R3-2,
 takes about a dozen gates and one flop. Each cluster holds that, all at RVT:
 
-========================  =====  ===================================================
-Cell                      Count  Use
-========================  =====  ===================================================
-``INVx1``                 4      polarity, a mux select, a flop's Q
-``BUFx2``                 2      a longer wire, a hold delay
-``NAND2x1``, ``NOR2x1``   2 each any two-input function with the inverters
-``AOI21x1``, ``OAI21x1``  1 each an enable or a gated term
-``AO22x1``                2      a 2:1 mux each, with an inverter on the select
-``XOR2x1``, ``XNOR2x1``   1 each a compare of two bits, a toggle
-``SDFHx1``                2      flops, on ``clk`` except in the ring node's clusters
-``TIELOx1``               1      holds the inputs of the cluster's gates and the D of its flops at 0
-========================  =====  ===================================================
+========================  ======  ===================================================
+Cell                      Count   Use
+========================  ======  ===================================================
+``INVx1``                 4       polarity, a mux select, a flop's Q
+``BUFx2``                 2       a longer wire, a hold delay
+``NAND2x1``, ``NOR2x1``   2 each  any two-input function with the inverters
+``AOI21x1``, ``OAI21x1``  1 each  an enable or a gated term
+``AO22x1``                2       a 2:1 mux each, with an inverter on the select
+``XOR2x1``, ``XNOR2x1``   1 each  a compare of two bits, a toggle
+``SDFHx1``                2       flops, on ``clk`` except in the ring node's clusters
+``TIELOx1``               1       holds the inputs of the cluster's gates and the D of its flops at 0
+========================  ======  ===================================================
 
 ASAP7 has no 2:1 mux cell, so each AO22 serves as one with a spare inverter on its select.
 A fix larger than a cluster draws on the next clusters, which are at most 20 um away.
@@ -433,6 +433,83 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``bpu_clock_gate``, with SE on ``sc
 There is one gate for each checkpoint entry of each thread, and further gates on other
 wide register groups that are loaded under an enable, such as the histories and the
 candidate-row registers.
+
+Register-file clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``fakeregfile_128x64`` draws the same energy on every edge of ``rclk`` and ``wclk``,
+whatever its enables, so a free-running core clock on its 40 clock pins costs about
+2.4 mW a pin at 900 MHz. The parameter ``GATE_TABLE_CLOCKS`` of ``bpu`` puts both clock pins
+of every macro behind a gate of its own in ``bpu_sram``. It is off in the released
+configurations and on in the low-power revision ``bpu_lp``.
+
+=============  ==========================================  ===================================
+Pin            Gate enable                                 Enable formed in
+=============  ==========================================  ===================================
+PHT ``wclk``   the bank's write enable                     decoded from the update engine's
+                                                           registers
+LHT ``wclk``   the bank's write enable                     decoded from the update engine's
+                                                           registers
+BRT ``wclk``   the bank's write enable                     decoded from the update engine's
+                                                           registers
+PHT ``rclk``   lookup start and ``lfold[4:2]`` equal to    L1, from the LHT read, and the
+               the bank                                    redirect-tag compare in lookup start
+LHT ``rclk``   the table read enable, the same for every   the front's thread state
+               bank
+BRT ``rclk``   the table read enable, the same for every   the front's thread state
+               bank
+=============  ==========================================  ===================================
+
+Each gate's enable is also the macro's ``ren_in`` or ``wen_in``, so a macro sees an edge
+exactly when it reads or writes. A read without an edge leaves the read data as it was,
+which the macro does anyway with its read enable low. The PHT is the one table whose bank
+is known before its read edge, because ``lfold[4:2]`` is formed in L1 beside ``lfold[5]``,
+the row bit. The other seven PHT banks return stale data, and the bank multiplexer in L2
+selects by the registered ``lfold[4:2]`` of the same lookup, so stale data is never chosen.
+The collision replacement beside each bank uses the same registered select. A bank that no
+lookup has selected since power-up holds unknown read data in a four-state simulation, and
+that data never reaches an output either. The LHT and BRT banks of the next read are chosen
+in L2 by the taken select, the latest signal of the loop, so their read clocks are gated by
+the table read enable alone. With both threads running that enable is high in nearly every
+cycle, so those 12 pins save little at the workload and much when the block is idle.
+
+During a core reset the update engine holds every write enable high and writes row 0, and
+initialization writes every row of every macro, so the write clocks run for those 128
+cycles. The gates have SE on ``scan_en``. In scan shift every macro clock pin therefore
+sees the core clock as in the released configurations, and the macros' contents after
+shift are unknown, as before. The read-write collision rule of the interface specification
+is unchanged, because the macro still sees both enables and both rows at the read edge.
+
+The gates stand beside their macro's clock pins, on the macro's pin edge outside its
+keep-out. An ``ICGx1`` cannot drive a macro clock pin (25 fF) itself within the macro's
+227 ps limit on transition, so the tree builder puts a buffer behind each gate and reaches
+the gate early by the delay of the gate and its buffer, about 65 to 80 ps at SS. The 40
+macro clock pins then stay within the registers' spread of arrival and within 30 ps of each
+other, and hold at the macros' inputs is as in the released layouts.
+
+Every gate enable must meet the gate's setup, about 56 ps at SS, at the gate's own clock
+pin. The write and LHT and BRT read enables are decoded from registers early in the cycle.
+The PHT read enables are not: they follow the L1 path from the LHT read through the fold to
+a bank decode and the AND with lookup start, and end in group L1 beside the PHT address
+pins.
+
+========================================================  ========
+Step to a PHT read gate enable, at SS                     ps
+========================================================  ========
+LHT read (218 ps x 1.45)                                  316
+slice and bank multiplexer                                70
+wire from the south row to the centre of the north row    80
+XOR for ``lfold[4:2]``                                    15
+bank decode and AND with lookup start                     40
+wire to the farthest PHT bank                             40
+gate setup                                                56
+gate's lead over the macro pins                           80
+setup uncertainty                                         30
+OCV                                                       35
+total                                                     762
+========================================================  ========
+
+This leaves about 350 ps of the L1 margin of 450 ps.
 
 Power grid and IR drop
 ----------------------
