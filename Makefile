@@ -429,6 +429,7 @@ signoff:
 	rm -rf $(FLOW) $(ECO) $(SIGNOFF_GRADE_FLOW) $(FIX) $(LP_FLOW) build/lp build/fix_bench build/seeds/release build/seeds/lp \
 	  build/signoff build/checks*
 	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory lp_src
 	status=0; \
 	($(MAKE) --no-print-directory seeds_release THREADS=$(SIGNOFF_BENCH_JOBS) && \
 	 $(MAKE) --no-print-directory fix_bench && $(MAKE) --no-print-directory fix_bench_ports && \
@@ -459,9 +460,9 @@ signoff:
 	  > build/checks_$(DESIGN)_eco_fix.log 2>&1) & eco=$$!; \
 	($(call fix_checks,$(DESIGN)_$(SIGNOFF_GRADE),$(SIGNOFF_GRADE_FLOW),GRADE=$(SIGNOFF_GRADE)) \
 	  > build/checks_$(DESIGN)_$(SIGNOFF_GRADE)_fix.log 2>&1) & grade=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; \
 	(($(call signoff_checks,$(LP_FLOW),build/signoff/$(DESIGN)_lp,build/checks_lp,GRADE=lp) && \
-	  $(call floorplan_checks,$(LP_FLOW),GRADE=lp)) > build/checks_lp.log 2>&1) || status=1; \
+	  $(call floorplan_checks,$(LP_FLOW),GRADE=lp)) > build/checks_lp.log 2>&1) & low_power=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; wait $$low_power || status=1; \
 	for log in build/checks.log build/checks_eco.log build/checks_$(SIGNOFF_GRADE).log build/checks_$(DESIGN)_fix.log \
 	  build/checks_$(DESIGN)_eco_fix.log build/checks_$(DESIGN)_$(SIGNOFF_GRADE)_fix.log build/checks_lp.log; do \
 	  echo "== $$log"; grep -E '^(PASS|FAIL|ok|info) ' $$log; \

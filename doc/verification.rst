@@ -183,6 +183,15 @@ The fixed revisions' bench (``eco/fix_clear_once_bench.patch`` on a copy of ``tb
        run on a clear applied twice, a captured clear never applied, an application 5 ring
        cycles or more after the accepting edge, and a clear that left as a toggle.
 
+       Then 18 port trials, one for each counter and for a clear accepted 1 to 6 ring
+       cycles after the first ring reset with the core initializing, and a second ring reset
+       5 ring cycles after the clear. Three events are counted before the clear, none for 5
+       ring cycles, then 16, one a cycle, and the counter must read back exactly 16 over the
+       ring. A clear applied again at the second reset reads 13. These trials fail on the
+       released RTL without the probe (``make fix_bench_ports``). A second application 1 to 4
+       ring cycles after the clear leaves no event between the two within the interface's
+       read window, so only the probe sees it.
+
 Each run prints ``FIGURE`` lines for its own measures and the common figures ``cycles``,
 ``predictions``, ``retires`` and ``redirects``.
 
@@ -208,7 +217,18 @@ rests on the wider ``make seeds_release``, which ``make signoff`` runs: every te
 fix_seeds`` runs the same tests and ``clear_once`` with its probe at seeds 1 to 40 on the fixed
 RTL and bench, and ``make fix_bench`` runs ``clear_once`` at seeds 1 to 8 at both periods on the
 released RTL, where every run must fail on a clear applied twice, and on the fixed RTL, where
-every run must pass.
+every run must pass. ``make fix_bench_ports`` does the same without the probe at seeds 1 to 40,
+as the fixed configurations' extra bench runs it (80 of 80 runs fail on the released RTL, 80 of
+80 pass on the fixed RTL).
+
+The low-power revision's RTL, the fixed RTL with ``GATE_TABLE_CLOCKS`` on, runs the fixed bench in
+``make lp_seeds`` at seeds 1 to 200 at both periods and at seeds 1 to 40 in the simulator, which
+``make signoff`` runs. ``make lp_seeds_probe`` runs it at seeds 1 to 4 with
+``tests/cases/table_clock_probe.sv`` bound in, which holds every macro clock edge to its enable and
+every L2 to a clocked pattern-table bank and must report clean in every run, and ``make
+lp_seeds_case`` plants ``pht_gate_stale_select.patch``, which clocks the bank of the previous
+lookup, and must fail. CI runs both. The bench sets no parameter, so ``make seeds`` runs the gates
+off.
 
 On the bench of release 1.1 the Verilator pass failed 41 of 880 runs in five classes. Each was
 taken to the first cycle at which the design and the interface specification disagree, or to
@@ -337,7 +357,9 @@ outline                     3:2 die within 2 nm, long side east-west, 53%     ``
                             utilization reported
 floorplan and scan          utilization, keep-outs, pin sides and refill      ``refill_out_east.tcl`` (base),
                             order in the revision's third, macro              ``refill_out_west.tcl`` (grade),
-                            orientation, chains, layers                       ``cell_in_macro_halo.tcl``
+                            orientation, chains, layers; in the low-power     ``cell_in_macro_halo.tcl``,
+                            revision each macro clock pin on a gate of its    ``macro_clock_gate_moved.tcl``
+                            own within 6 um of the pin
 spare cells                 each cluster's mix, its gates' inputs and flops'  ``spare_input_floating.tcl``,
                             D on its tie, gates' outputs unloaded, flops on   ``spare_output_loaded.tcl``,
                             their own clock and behind no clock gate; none    ``spare_flop_gated.tcl``,
@@ -370,9 +392,9 @@ fix: equivalence            the fixed netlist against the patched RTL         th
                                                                               without an answer)
 ==========================  ================================================  ================================
 
-The scan, reset, SLVT, clock, outline and pin checks run on all six layouts in ``make signoff`` (base,
-ECO revision and 1.0 GHz grade, and the fixed revision of each), the floorplan, scan and spare checks on
-the legal placement and on the final layout of the base and the grade, the ECO checks on the base and
-ECO layouts, the fix's held-wiring check and equivalence on each fixed layout, and the view check on all
-six sets of views. The floorplan check does not run on the fixed layouts, whose used spares no longer
+The scan, reset, SLVT, clock, outline and pin checks run on all seven layouts in ``make signoff`` (base,
+ECO revision and 1.0 GHz grade, the fixed revision of each, and the low-power revision), the floorplan,
+scan and spare checks on the legal placement and on the final layout of the base, the grade and the
+low-power revision, the ECO checks on the base and ECO layouts, the fix's held-wiring check and
+equivalence on each fixed layout, and the view check on all seven sets of views. The floorplan check does not run on the fixed layouts, whose used spares no longer
 have their inputs tied; their cells, places and fill are the sign-off command's ``frozen`` check.

@@ -8,11 +8,15 @@ LP_FLOW := build/flow_lp
 
 .PHONY: lp_src lp lp_seeds lp_seeds_probe lp_seeds_case lp_floorplan_case idle_power
 
-lp_src:
+# made once for its inputs, since the layout and the regressions read it side by side
+$(LP_SRC)/.patched: $(sort $(wildcard rtl/*.sv)) $(FIX_PATCH) $(LP_PATCH)
 	@rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
 	@cp -r rtl $(LP_SRC)
 	@patch -s -p1 --no-backup-if-mismatch -d $(LP_SRC) < $(FIX_PATCH)
 	@patch -s -p1 --no-backup-if-mismatch -d $(LP_SRC) < $(LP_PATCH)
+	@touch $@
+
+lp_src: $(LP_SRC)/.patched
 
 lp:
 	@$(MAKE) --no-print-directory final GRADE=lp
