@@ -409,12 +409,15 @@ include scripts/checks.mk
 # all seven from a clean checkout: the three released layouts to GDS (the base, the ECO revision and the 1.0 GHz
 # grade), the metal-only fix of each and the low-power revision, then the whole sign-off run and the project's own
 # checks on each. The regressions of the released, the fixed and the low-power RTL run beside the layouts, and the
-# seven sign-off runs share the machine's cores.
+# seven sign-off runs share the machine's cores, four at a time.
 SIGNOFF_GRADE := 1ghz
 SIGNOFF_GRADE_FLOW := build/flow_$(SIGNOFF_GRADE)
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_$(SIGNOFF_GRADE) $(DESIGN)_fix $(DESIGN)_eco_fix $(DESIGN)_$(SIGNOFF_GRADE)_fix \
-  $(DESIGN)_lp
-SIGNOFF_JOBS := 2
+SIGNOFF_CONFIGS := $(DESIGN)_lp $(DESIGN) $(DESIGN)_eco $(DESIGN)_$(SIGNOFF_GRADE) $(DESIGN)_fix $(DESIGN)_eco_fix \
+  $(DESIGN)_$(SIGNOFF_GRADE)_fix
+# Seven runs side by side at two jobs each ran the machine's 47 GB out of memory in three routing checks, so four
+# run at a time at three jobs each, the same twelve jobs at most that six runs of two had passed with.
+SIGNOFF_PARALLEL := 4
+SIGNOFF_JOBS := 3
 SIGNOFF_BENCH_JOBS := 6
 signoff_checks = $(MAKE) --no-print-directory -k checks FLOW=$(1) CHECK_DIR=$(3) FINAL_NETLIST=$(2)/layout/final.v \
   CLOCK_SPEF_SS=$(2)/parasitics/SS.spef CLOCK_SPEF_TT=$(2)/parasitics/TT.spef CLOCK_SPEF_FF=$(2)/parasitics/FF.spef $(4)
@@ -425,6 +428,7 @@ floorplan_checks = $(MAKE) --no-print-directory check_floorplan FLOW=$(1) FLOORP
 fix_checks = $(call signoff_checks,$(FIX)/$(1),build/signoff/$(1)_fix,build/checks_$(1)_fix,START_DEF=$(2)/2_floorplan.def \
   RTL="$(FIX_RTL)" $(3))
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
+signoff_all = printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I{} sh -c '$(call signoff_run,{})'
 signoff:
 	rm -rf $(FLOW) $(ECO) $(SIGNOFF_GRADE_FLOW) $(FIX) $(LP_FLOW) build/lp build/fix_bench build/seeds/release build/seeds/lp \
 	  build/signoff build/checks*
@@ -443,9 +447,7 @@ signoff:
 	grep -E '(passed|failed)|^(fix_bench|fix_bench_ports|lp_seeds_probe):' build/signoff/regressions.log; \
 	[ $$status = 0 ] || exit 1; \
 	$(MAKE) --no-print-directory fix_bench_src; \
-	jobs=""; \
-	for config in $(SIGNOFF_CONFIGS); do ($(call signoff_run,$$config)) & jobs="$$jobs $$!"; done; \
-	for job in $$jobs; do wait $$job || status=1; done; \
+	$(signoff_all) || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "== build/signoff/$$config"; grep -E '^ *(PASS|FAIL|N/A|SIGNOFF)' build/signoff/$$config.log; \
 	done; \
