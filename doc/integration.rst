@@ -24,8 +24,17 @@ Every layout holds spare cells (specification, Spare cells), and each revision h
 revision, ``bpu_fix``, ``bpu_eco_fix`` and ``bpu_1ghz_fix``, made from its routed layout by
 a metal-only ECO that fixes the erratum below. A fixed revision has the cells, places, fill,
 clock tree, pins and outline of its revision, and the same abstract, so a top takes it in
-the same place. A top should take the fixed revision of the revision it integrates. All six
-are signed off in release 1.3 (``runs/spare_cells.rst``, ``runs/fix_clear_once.rst``).
+the same place. A top should take the fixed revision of the revision it integrates.
+
+The low-power revision ``bpu_lp`` is the fixed revisions' RTL with each register file's
+clock pins behind gates of their own (specification, Register-file clock gates), laid out
+anew at 900 MHz with the ECO revision's interface, budgets and pins and release 1.0's
+outline. Its abstract equals the ECO revision's pin for pin, so a top takes it in the place
+of ``bpu_eco_fix``. Its power at the workload is 81.0 mW against 142.7 mW, and nothing
+at the ports changes. Since its cells and places are its own, it needs every mask, while a
+fixed revision needs metal masks alone. For the current tapeout a top takes ``bpu_eco_fix``
+(or ``bpu_1ghz_fix`` for the 1.0 GHz part), and for the next tapeout ``bpu_lp``. All seven
+are signed off in release 1.4 (``runs/power_recovery.rst``).
 
 Errata
 ------
@@ -48,14 +57,16 @@ core reset ends, up to 37 ns after it, which clears the redirects counted since 
 Views
 -----
 
-``make views`` writes the hand-off views of all six: the base's routed layout in
+``make views`` writes the hand-off views of all seven: the base's routed layout in
 ``build/flow/`` into ``build/views/``, the ECO's in ``build/eco/`` into
 ``build/views_eco/``, the 1.0 GHz grade's in ``build/flow_1ghz/`` into
 ``build/views_1ghz/``, and the fixed revisions' in ``build/fix/bpu/``, ``build/fix/bpu_eco/``
 and ``build/fix/bpu_1ghz/`` into ``build/views_fix/``, ``build/views_eco_fix/`` and
-``build/views_1ghz_fix/``. It runs after ``make final``, ``make eco``, ``make final GRADE=1ghz``
-and ``make fix``, and each step reruns only when its inputs change. It fails unless each
-fixed revision's abstract equals its revision's byte for byte. The router writes the abstract, the netlists, the parasitics, the
+``build/views_1ghz_fix/``, and the low-power revision's in ``build/flow_lp/`` into
+``build/views_lp/``. It runs after ``make final``, ``make eco``, ``make final GRADE=1ghz``,
+``make fix`` and ``make lp``, and each step reruns only when its inputs change. It fails unless
+each fixed revision's abstract equals its revision's, and the low-power revision's the ECO
+revision's, pin for pin and shape for shape. The router writes the abstract, the netlists, the parasitics, the
 timing models and the constraints after the tree from the routed database, and the GDS is the
 final layout as the flow wrote it.
 
@@ -287,7 +298,8 @@ base budgets, the ECO revision to the ECO budgets and the grade to the same shar
 ``build/views/`` with ``bpu_func.sdc`` for the base, ``build/views_eco/`` with
 ``bpu_eco_func.sdc`` for the ECO, and ``build/views_1ghz/`` with ``bpu_1ghz_func.sdc`` for
 the grade. A fixed revision's views take its revision's constraints: ``build/views_fix/``,
-``build/views_eco_fix/`` and ``build/views_1ghz_fix/``.
+``build/views_eco_fix/`` and ``build/views_1ghz_fix/``. The low-power revision's
+``build/views_lp/`` come with ``bpu_lp_func.sdc``, which holds the ECO budgets.
 
 Register ring
 -------------

@@ -262,3 +262,76 @@ Those of release 1.2 except the double clear, which the fixed revisions do not h
   there the reads alone do not see the double clear; ``make fix_bench`` does.
 - The ECO revision's setup margin at SS is +34.0 ps (+63.3 ps in release 1.2), on an L2 path between
   register files, and its models' minimum period at SS is 1,084.01 ps against the 1,111 ps period.
+
+Release 1.4
+===========
+
+Release 1.4 adds the low-power revision ``bpu_lp`` beside the six configurations of release 1.3, which
+it keeps as they were. ``bpu_lp`` is the fixed revisions' RTL with each register file's clock pins
+behind gates of their own (specification, *Register-file clock gates*), laid out fresh from synthesis
+at 900 MHz with the ECO revision's interface, 1,579 pins and budgets on release 1.0's outline. Its
+power at the workload is 81.0 mW against the ECO revision's 142.7 mW, under the locked goal of
+100 mW (``runs/power_recovery.rst``). For the current tapeout a top takes ``bpu_eco_fix`` (or
+``bpu_1ghz_fix`` for the 1.0 GHz part), a metal-only change of the layout it has. For the next
+tapeout it takes ``bpu_lp``, in the same place and with the same abstract, which needs every mask.
+
+The figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+``e7d6e10`` beside the locked limits (159.5 min), which rebuilt all seven layouts, ran the release
+regressions (``make seeds_release`` 4,400 and 880 runs, ``make fix_bench``, ``make fix_bench_ports``,
+``make fix_seeds``, and ``make lp_seeds`` 4,400 and 880 runs on the gated RTL, each target passing), gave
+SIGNOFF PASS on each, recorded the figures (``runs/signoff.csv``, which gained the rows of ``bpu_lp``
+and kept every other row) and ran the project's own checks on each, all of which passed, the floorplan
+check 19 of 19 items on both stages of ``bpu_lp``. The six released DEFs came out with the sha256 of
+release 1.3. A first clean run of commit ``7f87650``, which ran the seven sign-off runs side by side,
+lost the routing check of ``bpu_1ghz``, ``bpu_1ghz_fix`` and ``bpu_lp`` to the kernel's out-of-memory
+killer and was stopped; ``make signoff`` now runs four at a time.
+
+.. code-block:: text
+
+   SIGNOFF PASS bpu_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  power        4 of 4 items passed      (power_mw 80.98)
+   PASS  goals        3 of 3 items passed      (power_mw at most 100.0, die 18,382 um2, rate 100%)
+   ok   macro_clock_gates      40 of 40 macro clock pins on a gate of their own, farthest 4.5 um, limit 6.0
+
+``make views`` wrote the hand-off views of all seven on layouts byte for byte equal to these; the
+read-back check passed on each, and ``bpu_lp``'s abstract equals the ECO revision's pin for pin. Its
+model's ``minimum_period`` arc of ``clk`` at SS is 1,054.68 ps.
+
+RELEASE_RUN_PARAGRAPH
+
+What changed since 1.3
+----------------------
+
+- RTL: the parameter ``GATE_TABLE_CLOCKS`` of ``bpu`` gates each register file's ``rclk`` and
+  ``wclk`` in ``bpu_sram`` by the macro's own enables, and the PHT read clocks by the bank that the
+  lookup selects. It is off in the six released configurations, whose synthesized netlists and DEFs
+  came out byte for byte as in release 1.3 (DEF sha256 ``98bae120``, ``5a2b0043``, ``7256a7dc`` for
+  the base, the ECO revision and the grade, ``69cdf1a6``, ``097763b8``, ``3b467a29`` for their fixed
+  revisions), and on in ``bpu_lp`` through ``eco/lp_gate_table_clocks.patch``.
+- Layout: ``make lp`` builds ``bpu_lp`` in ``build/flow_lp/``, with each gate placed by query beside
+  its macro's clock pins and held there through global placement (``flow/gates.tcl``). The floorplan
+  check judges the gates (``macro_clock_gates``, with a moved-gate case).
+- Review: rows R5-1 to R5-5 of the design review come from a review of the gating plan, and the
+  specification carries their fixes.
+- Testbench: the fixed revisions' ``clear_once`` adds port trials that read back a clear applied
+  twice, so it fails at the ports on the released RTL (``make fix_bench_ports``: 80 of 80 runs) and
+  passes on the fixed RTL (80 of 80). The gated RTL runs at seeds 1 to 200 (``make lp_seeds``), and
+  with a clock probe and a planted fault in CI (``make lp_seeds_probe``, ``make lp_seeds_case``).
+- Flow: ``make signoff`` builds and judges all seven, four sign-off runs at a time, since seven side
+  by side ran the machine out of memory. ``make idle_power`` gives the timer's idle power of a layout.
+
+Known limitations
+-----------------
+
+Those of release 1.3, except that the sign-off bench's ``clear_once`` now fails at the ports on the
+double clear, and:
+
+- At the ports, ``clear_once`` sees a second application of a clear only when it comes 5 ring
+  cycles after the clear; at 1 to 4 ring cycles no event can fall between the two within the
+  interface's read window, and only the probe's run (``make fix_bench``) sees it.
+- The LHT and BRT read clocks are gated by the table read enable, not by bank, because their bank
+  is known only with the taken select late in L2; at the workload they save little.
+- The idle power is the timer's, with the inputs and clock-gate enables held still by hand, and not
+  from a simulated idle run.
+- A PHT bank that no lookup has selected holds unknown read data in a four-state simulation
+  (design review R5-4); a four-state bench run of the ``bpu_lp`` netlist is not part of any target.

@@ -470,8 +470,12 @@ The collision replacement beside each bank uses the same registered select. A ba
 lookup has selected since power-up holds unknown read data in a four-state simulation, and
 that data never reaches an output either. The LHT and BRT banks of the next read are chosen
 in L2 by the taken select, the latest signal of the loop, so their read clocks are gated by
-the table read enable alone. With both threads running that enable is high in nearly every
-cycle, so those 12 pins save little at the workload and much when the block is idle.
+the table read enable alone. In the signed-off layout of ``bpu_lp`` the block's worst setup
+path, +62.4 ps at SS, runs from a PHT bank through the taken select to a BRT address pin. A
+bank enable on that path would have to meet the gate's 56 ps setup about 80 ps ahead of the
+macro pin, against the pin's own 73 ps address setup, so it would miss by about 60 ps.
+With both threads running the table read enable is high in nearly every cycle, so those 12
+pins save little at the workload and much when the block is idle.
 
 During a core reset the update engine holds every write enable high and writes row 0, and
 initialization writes every row of every macro, so the write clocks run for those 128
@@ -509,7 +513,8 @@ OCV                                                       35
 total                                                     762
 ========================================================  ========
 
-This leaves about 350 ps of the L1 margin of 450 ps.
+This leaves about 350 ps of the L1 margin of 450 ps. In the signed-off layout the worst
+PHT read gate enable has +151.9 ps at SS, from the LHT collision compare.
 
 Power grid and IR drop
 ----------------------
@@ -604,4 +609,5 @@ synthesized standard cells take 3,526 um2 and the 20 macros 5,618 um2 (5,504 um2
 Liberty area), and 53% starting utilization on a 3:2 die gives a core of 161.73 x
 106.38 um and a die of 166.05 x 110.70 um, 18,382 um2. The locked limits hold the die to
 18,480 um2 (``die_area_um2``). A later RTL change needs a reason from a report, a review or a failing
-test.
+test. The register-file clock gates were added for the power report of release 1.3, behind a
+parameter that is off in every released configuration (section Register-file clock gates).

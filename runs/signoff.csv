@@ -263,3 +263,47 @@ bpu_fix,setup_slack_ns,0.081518
 bpu_fix,synth_cells,17702
 bpu_fix,timed_endpoints,42312
 bpu_fix,wire_length_um,338737
+bpu_lp,bench_alternating_bypasses,0
+bpu_lp,bench_alternating_predictions,194
+bpu_lp,bench_brt_hit_rate_pct,56.6
+bpu_lp,bench_brt_hit_rate_thread0_pct,93
+bpu_lp,bench_brt_hit_rate_thread1_pct,95.8
+bpu_lp,bench_brt_lookups_thread0,640
+bpu_lp,bench_brt_lookups_thread1,639
+bpu_lp,bench_bypasses,5159
+bpu_lp,bench_collisions_brt,21
+bpu_lp,bench_collisions_lht,49
+bpu_lp,bench_collisions_pht,16
+bpu_lp,bench_cycles,4669
+bpu_lp,bench_loop_bypasses,0
+bpu_lp,bench_loop_lookups_after_exit,1149
+bpu_lp,bench_mispredicted_blocks,287
+bpu_lp,bench_ordering_errors,9
+bpu_lp,bench_pht_update_index_checks,1682
+bpu_lp,bench_pht_updates_observed,2135
+bpu_lp,bench_prediction_rate_pct,100
+bpu_lp,bench_predictions,4215
+bpu_lp,bench_redirect_latency_max_cycles,5
+bpu_lp,bench_redirects,287
+bpu_lp,bench_redirects_timed,410
+bpu_lp,bench_retires,3052
+bpu_lp,bench_ring_packets,231
+bpu_lp,bench_ring_packets_lost_at_reset,2
+bpu_lp,bench_sensitive_bypass_off,47
+bpu_lp,bench_sensitive_threshold_0,12
+bpu_lp,bench_sensitive_threshold_1,4
+bpu_lp,bench_sensitive_threshold_3,12
+bpu_lp,bench_stress_errors,2793
+bpu_lp,cell_area_um2,4979.86
+bpu_lp,core_area_um2,17204.8
+bpu_lp,die_area_um2,18381.7
+bpu_lp,excepted_endpoints,468
+bpu_lp,exceptions,6
+bpu_lp,hold_slack_ns,0.005343
+bpu_lp,max_delays_ns,1.111
+bpu_lp,period_ns,1.111
+bpu_lp,power_mw,80.9757
+bpu_lp,setup_slack_ns,0.062363
+bpu_lp,synth_cells,17776
+bpu_lp,timed_endpoints,42394
+bpu_lp,wire_length_um,341860

@@ -96,6 +96,7 @@ def main():
     parser.add_argument("before", help="sign-off output folder of the revision with free-running clock pins")
     parser.add_argument("after", help="sign-off output folder of the revision with gated clock pins")
     parser.add_argument("--names", nargs=2, default=["bpu_eco", "bpu_lp"])
+    parser.add_argument("--checks", nargs=2, help="the project's clock-check folders of the two layouts")
     options = parser.parse_args()
     runs = []
     for folder in (options.before, options.after):
@@ -174,6 +175,40 @@ def main():
           f"their nets {buffer_power * 1e3:.3f} mW, together {(gate_power + buffer_power) * 1e3:.3f} mW")
     if len(gates) != 40:
         fail(f"{names[1]} has {len(gates)} register-file clock gates, not 40")
+    print()
+
+    print("Timing, drop, tree and size")
+    print()
+    rows = [("setup, func SS (ps)", "setup_slack_func_SS_ns", 1e3), ("hold, func FF (ps)", "hold_slack_func_FF_ns", 1e3),
+            ("worst hold, any corner (ps)", "hold_slack_ns", 1e3), ("setup, shift SS (ps)", "setup_slack_shift_SS_ns", 1e3),
+            ("IR drop (%)", "ir_drop_pct", 1), ("synthesized cells", "synth_cells", 1), ("placed cells", "placed_cells", 1)]
+    print(f"{'Figure':<30}{names[0]:>12}{names[1]:>12}")
+    for label, figure, scale in rows:
+        values = [run["figures"].get(figure) for run in runs]
+        if None in values:
+            fail(f"figure {figure} is missing")
+        print(f"{label:<30}" + "".join(f"{value * scale:>12.2f}" if scale != 1 or isinstance(value, float) and figure == "ir_drop_pct"
+                                       else f"{value:>12}" for value in values))
+    if options.checks:
+        pattern = re.compile(r"^PASS (SS|TT|FF)_clk_(insertion|skew|macro_spread)\s+([0-9.]+) ps")
+        figures = []
+        for folder in options.checks:
+            found = {}
+            for corner in ("SS", "TT", "FF"):
+                path = os.path.join(folder, "clocks", f"{corner}.log")
+                if not os.path.exists(path):
+                    fail(f"{path} is missing")
+                for line in open(path):
+                    match = pattern.match(line)
+                    if match:
+                        found[(match.group(2), match.group(1))] = float(match.group(3))
+            if len(found) != 9:
+                fail(f"{folder}: {len(found)} of 9 passing clock figures found")
+            figures.append(found)
+        for kind in ("insertion", "skew", "macro_spread"):
+            for corner in ("SS", "TT", "FF"):
+                label = f"clk {kind.replace('_', ' ')}, {corner} (ps)"
+                print(f"{label:<30}{figures[0][(kind, corner)]:>12.1f}{figures[1][(kind, corner)]:>12.1f}")
     return 0
 
 
