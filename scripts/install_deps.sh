@@ -15,3 +15,8 @@ fi
 for command in signoff verilator openroad klayout; do
   command -v "$command" >/dev/null || { echo "missing command: $command" >&2; exit 1; }
 done
+
+if [ ! -d "${FLOW_HOME:-}/platforms/asap7/lib/NLDM" ]; then
+  echo "missing kit platform: FLOW_HOME='${FLOW_HOME:-}' has no platforms/asap7/lib/NLDM" >&2
+  exit 1
+fi
