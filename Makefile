@@ -37,7 +37,7 @@ FLOW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
 FLOW_SCRIPTS := flow/setup.tcl $(CONFIG) $(if $(GRADE),flow/$(DESIGN)/config.tcl) $(wildcard $(dir $(CONFIG))pin_plan.tcl) flow/checks.tcl \
   $(if $(filter lp,$(GRADE)),flow/$(DESIGN)_1ghz/config.tcl flow/$(DESIGN)_1ghz/pin_plan.tcl) $(SDC_FILES)
 
-.PHONY: seeds seeds_release seeds_case estimate eco eco_pins eco_route eco_repair eco_reroute eco_final ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case check_floorplan_spare_case flow \
+.PHONY: release seeds seeds_release seeds_case estimate eco eco_pins eco_route eco_repair eco_reroute eco_final ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case check_floorplan_spare_case flow \
   cts route gds final views views_one views_case views_gds views_sdc views_layout views_standalone \
   views_routed_func views_routed_shift views_SS views_TT views_FF
 
@@ -473,6 +473,17 @@ signoff:
 	for name in $(DESIGN) $(DESIGN)_eco $(DESIGN)_$(SIGNOFF_GRADE); do \
 	  echo "== $(FIX)/$$name"; grep -E '^(nets rerouted|layers changed|unchanged)' $(FIX)/$$name/final_wiring.rpt || status=1; \
 	done; \
+	exit $$status
+
+# the release runs of all seven on the layouts that 'make signoff' built, four at a time at three jobs each as
+# there. The sign-off command refuses --release and --record in one run, since a release compares its figures
+# with the record, so the record is written by 'make signoff' and compared here.
+RELEASE_OUT := build/release
+release_run = signoff run signoff/$(1).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)/$(1) > $(RELEASE_OUT)/$(1).log 2>&1
+release:
+	@mkdir -p $(RELEASE_OUT)
+	@status=0; printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I{} sh -c '$(call release_run,{})' || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do echo "== $(RELEASE_OUT)/$$config"; tail -n 1 $(RELEASE_OUT)/$$config.log; done; \
 	exit $$status
 
 include eco/fix.mk

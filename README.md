@@ -146,6 +146,7 @@ Other targets:
 | `make final GRADE=1ghz` | the same for the 1.0 GHz grade in `build/flow_1ghz/`: its constraints, settings (`flow/bpu_1ghz/`) and synthesis effort; any target takes `GRADE=1ghz`, and `GRADE=lp` for the low-power revision |
 | `make estimate GRADE=1ghz` | the base's routed layout timed at the grade's constraints, to plan it (`runs/grade_1ghz_plan.rst`) |
 | `make signoff` | a clean rebuild of all three layouts, their fixed revisions and the low-power revision, the release regressions, the whole sign-off run on each of the seven (four at a time), and the project's own checks on each |
+| `make release` | after `make signoff`, the release run (`--release`) of each of the seven on its layouts, four at a time, in `build/release/`; the sign-off command refuses `--release` with `--record` in one run |
 | `make checks` | scan shift through every chain, control outputs after reset, SLVT share, clocks, outline; with `GRADE=1ghz` also the pins against the ECO revision's |
 | `make eco_checks` | the ECO's touched cells against 4%, and its clock cells, nets, wires and flop clock pins against the base |
 | `make check_cases` | each own check on its bad input from `tests/cases/`, which must fail |
