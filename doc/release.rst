@@ -297,7 +297,29 @@ killer and was stopped; ``make signoff`` now runs four at a time.
 read-back check passed on each, and ``bpu_lp``'s abstract equals the ECO revision's pin for pin. Its
 model's ``minimum_period`` arc of ``clk`` at SS is 1,054.68 ps.
 
-RELEASE_RUN_PARAGRAPH
+The release runs (``signoff run signoff/NAME.toml --release -j 3``, four at a time, the command lines of
+``make release``) passed on all seven. They ran on a clean checkout of commit ``cafe422``, which differs
+from ``e7d6e10`` only in the record, the README and the documents. Its ``make signoff`` rebuilt all seven
+layouts, the six released ones to the DEF sha256 above, and passed the release regressions again
+(``make seeds_release`` 4,400 and 880 runs, ``make fix_bench``, ``make fix_bench_ports`` 80 failing on the
+released RTL and 80 passing on the fixed RTL, ``make fix_seeds``, ``make lp_seeds`` 4,400 and 880 runs,
+``make lp_seeds_probe`` 88 of 88). Its sign-off runs had been given ``--record`` and ``--release``
+together, which the sign-off command refuses (SIGNOFF ERROR: a release compares its figures with the
+record, which is written in a run of its own), so they judged nothing and that run's own checks, which
+read their reports, failed; ``make release`` now runs the release runs after ``make signoff``. Each
+release run compared its figures with the record of the clean run of ``e7d6e10``, all 46 equal, and
+took 46 to 50 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS bpu_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_eco_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_1ghz_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       46 of 46 items passed      (each of the seven)
 
 What changed since 1.3
 ----------------------
@@ -318,7 +340,11 @@ What changed since 1.3
   passes on the fixed RTL (80 of 80). The gated RTL runs at seeds 1 to 200 (``make lp_seeds``), and
   with a clock probe and a planted fault in CI (``make lp_seeds_probe``, ``make lp_seeds_case``).
 - Flow: ``make signoff`` builds and judges all seven, four sign-off runs at a time, since seven side
-  by side ran the machine out of memory. ``make idle_power`` gives the timer's idle power of a layout.
+  by side ran the machine out of memory. ``make release`` then runs the release run of each on the
+  same layouts, four at a time. ``make idle_power`` gives the timer's idle power of a layout.
+- CI: ``.ci/run`` names the machine's flow installation when the environment leaves ``FLOW_HOME``
+  unset, and the install step stops on a missing kit platform; a clone run with no environment but
+  the path had failed 11 of 31 steps on the first missing Liberty file before that.
 
 Known limitations
 -----------------

@@ -84,7 +84,8 @@ All seven configurations are signed off in release 1.4: the base and the ECO rev
 low-power revision `bpu_lp`. One clean `make signoff` of commit `e7d6e10` gave SIGNOFF PASS on each with
 the record written, rebuilt the six released layouts to the DEFs of release 1.3, and ran the project's
 own checks on each, all of which passed; the release runs (`signoff run signoff/NAME.toml --release`)
-RELEASE_STATUS (`doc/release.rst`, *Release 1.4*). There is no pending list: nothing is open against a
+passed on all seven, on the layouts rebuilt from a clean checkout of commit `cafe422`, each with its
+46 figures equal to that record (`doc/release.rst`, *Release 1.4*). There is no pending list: nothing is open against a
 check.
 
 Open, none of them a failing check: the fix changes M1 by the bottom enclosures of its new V1 vias,
@@ -132,8 +133,10 @@ with the eastern exit and its failing case, runs the spare checks on their six b
 at the ports alone (`make fix_bench_ports`), reads the three fixed configurations with their lock and design
 checks, runs the gated RTL of the low-power revision with its clock probe and its planted fault, places it
 for its floorplan check with the gate check's failing case, and reads its configuration with its lock and
-design checks. On a clean clone of commit `e7d6e10` with an empty home folder it passed 31 of 31 steps in
-1,041 s while a clean `make signoff` built its layouts and regressions on the machine. Release 1.3's CI
+design checks. On a clean clone of commit `bbc7974`, run with an empty home folder and no other environment
+than the path (`.ci/run` then names the flow installation), it passed 31 of 31 steps in 1,023 s beside four
+sign-off release runs; a clone of commit `e7d6e10` passed the same 31 in 1,041 s while a clean `make
+signoff` built its layouts and regressions on the machine. Release 1.3's CI
 passed 24 of 24 steps in 894 s beside a sign-off release run, and release 1.2's took 582 s on an idle
 machine.
 
