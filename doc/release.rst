@@ -308,7 +308,11 @@ together, which the sign-off command refuses (SIGNOFF ERROR: a release compares 
 record, which is written in a run of its own), so they judged nothing and that run's own checks, which
 read their reports, failed; ``make release`` now runs the release runs after ``make signoff``. Each
 release run compared its figures with the record of the clean run of ``e7d6e10``, all 46 equal, and
-took 46 to 50 minutes:
+took 46 to 50 minutes. The project's own checks, run afterwards on those layouts with the release runs'
+netlists and parasitics (the calls of ``make signoff``), passed on each: 30 of 30 a layout, the
+floorplan check on both stages of the base, the grade and ``bpu_lp``, and the ECO checks.
+
+The release runs' verdicts:
 
 .. code-block:: text
 
