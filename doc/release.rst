@@ -299,7 +299,8 @@ model's ``minimum_period`` arc of ``clk`` at SS is 1,054.68 ps.
 
 The release runs (``signoff run signoff/NAME.toml --release -j 3``, four at a time, the command lines of
 ``make release``) passed on all seven. They ran on a clean checkout of commit ``cafe422``, which differs
-from ``e7d6e10`` only in the record, the README and the documents. Its ``make signoff`` rebuilt all seven
+from ``e7d6e10`` only in the record and the script that tabulates its power figures, the README and
+the documents. Its ``make signoff`` rebuilt all seven
 layouts, the six released ones to the DEF sha256 above, and passed the release regressions again
 (``make seeds_release`` 4,400 and 880 runs, ``make fix_bench``, ``make fix_bench_ports`` 80 failing on the
 released RTL and 80 passing on the fixed RTL, ``make fix_seeds``, ``make lp_seeds`` 4,400 and 880 runs,
