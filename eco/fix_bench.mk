@@ -12,7 +12,7 @@ FIX_BENCH_TEST := --test clear_once --extra $(FIX_BENCH_PROBE)
 FIX_BENCH_DOUBLE := cleared [0-9]* times|was applied again at the ring reset
 FIX_BENCH_SUMMARY := ^PROBE clears [1-9][0-9]*, .* 0 failures
 
-.PHONY: fix_bench_src fix_bench fix_bench_ports fix_seeds
+.PHONY: fix_bench_src fix_bench fix_bench_ports fix_bench_ports_case fix_seeds
 
 fix_bench_src:
 	@rm -rf $(FIX_BENCH_SRC) && mkdir -p $(FIX_BENCH_SRC)
@@ -65,15 +65,56 @@ fix_bench: fix_bench_src
 	@$(call fix_bench_fixed,SIMULATOR="$(SIMULATOR)",simulator,$(FIX_BENCH_SIMULATOR_SEEDS),fixed_simulator,$(FIX_BENCH_TEST),$(FIX_BENCH_SUMMARY))
 	@echo "fix_bench: clear_once failed on the released RTL and passed on the fixed RTL, as it must"
 
-# clear_once without its probe, as the fixed configurations' extra bench holds it: on the released RTL every run
-# must fail on a port read that a second application of a clear left short, and on the fixed RTL every run must
-# pass with its port trials done (seeds 1 to 4 of the extra bench among them)
-FIX_BENCH_PORTS_SEEDS ?= 1-40
-FIX_BENCH_PORTS_DOUBLE := was applied again at the ring reset
+# clear_once without its probe, as the fixed configurations' extra bench holds it. On the released RTL every run
+# must fail on a read that a second application of a clear left short: a port trial's read, or in the random trials
+# a count read below the model's range, since a second application at a ring reset 5 ring cycles after the clear
+# takes events that the range counts. A dropped event reads as short, so each run of the second kind is run again
+# with the probe and every error kept, and the clear of that counter still open at the read must be one that the
+# probe saw applied twice. On the fixed RTL every run must pass with its port trials done (seeds 1 to 4 of the
+# extra bench among them).
+FIX_BENCH_PORTS_SEEDS ?= 1-200
+FIX_BENCH_PORTS_PORT_READ := was applied again at the ring reset
+FIX_BENCH_PORTS_SHORT := ERROR: ring cycle [0-9]+: counter [0-2] read [0-9]+, range [0-9]+\.\.[0-9]+, [0-9]+ events since the last core reset$$
+FIX_BENCH_PORTS_DOUBLE := $(FIX_BENCH_PORTS_PORT_READ)|$(FIX_BENCH_PORTS_SHORT)
 FIX_BENCH_PORTS_SUMMARY := ^FIGURE clear_once_port_trials [1-9]
+FIX_BENCH_PORTS_PROBE := $(FIX_BENCH_OUT)/ports_released_probe
+
+# the error fields are the counter (6), the value read (8) and the range (10)
+fix_bench_ports_short = \
+	grep -E '^FAIL .*$(FIX_BENCH_PORTS_PORT_READ)' $(FIX_BENCH_OUT)/ports_released.log > $(FIX_BENCH_OUT)/ports_port_read.txt; \
+	grep -E '^FAIL .*: $(FIX_BENCH_PORTS_SHORT)' $(FIX_BENCH_OUT)/ports_released.log > $(FIX_BENCH_OUT)/ports_short.txt; \
+	echo "fix_bench_ports: released runs failed first on a port trial's read in $$(wc -l < $(FIX_BENCH_OUT)/ports_port_read.txt), on a short count read in $$(wc -l < $(FIX_BENCH_OUT)/ports_short.txt)"; \
+	if [ -s $(FIX_BENCH_OUT)/ports_short.txt ]; then \
+	  rm -rf $(FIX_BENCH_PORTS_PROBE); \
+	  seed=$$(sed -n '1s/^FAIL clear_once seed \([0-9]*\) .*/\1/p' $(FIX_BENCH_OUT)/ports_short.txt); \
+	  python3 scripts/run_seeds.py verilator $(FIX_BENCH_RELEASED) $(FIX_BENCH_TEST) --seeds $$seed --jobs 2 \
+	    --out $(FIX_BENCH_PORTS_PROBE) > $(FIX_BENCH_PORTS_PROBE).log 2>&1; \
+	  tail -n 1 $(FIX_BENCH_PORTS_PROBE).log | grep -q '^verilator: 1 tests' || \
+	    { echo "fix_bench_ports: the bench with the probe did not run, see $(FIX_BENCH_PORTS_PROBE).log"; exit 1; }; \
+	  mkdir -p $(FIX_BENCH_PORTS_PROBE)/all; \
+	  while read -r _ _ _ seed _ period _ error; do \
+	    log=$(FIX_BENCH_PORTS_PROBE)/all/clear_once.seed$$seed.$$period.log; \
+	    $(FIX_BENCH_PORTS_PROBE)/obj/bench +test=clear_once +seed=$$seed +period_ns=$$period +max_errors=1000000 \
+	      > $$log 2>&1; \
+	    awk -v error="$$error" \
+	      'BEGIN { split(error, field, " "); counter = field[6]; value = field[8] + 0; low = field[10] + 0 } \
+	       $$0 == error { found = 1; next } \
+	       found && probe == "" && $$1 == "PROBE" && $$2 == "clear" && $$4 == counter { probe = $$0 } \
+	       END { if (!found) print "the run with the probe did not repeat the read"; \
+	             else if (value >= low) print "the read is not below its range"; \
+	             else if (probe !~ / applied twice/) print "the probe saw no second application of the open clear: " probe; \
+	             else { print probe; exit 0 } \
+	             exit 1 }' $$log > $$log.verdict; \
+	    status=$$?; \
+	    echo "fix_bench_ports: seed $$seed period $$period ns: $$(cat $$log.verdict)"; \
+	    [ $$status = 0 ] || { echo "fix_bench_ports: a short count read on the released RTL is not a clear applied twice"; exit 1; }; \
+	  done < $(FIX_BENCH_OUT)/ports_short.txt; \
+	fi
+
 fix_bench_ports: fix_bench_src
 	@mkdir -p $(FIX_BENCH_OUT)
 	@$(call fix_bench_released,,verilator,$(FIX_BENCH_PORTS_SEEDS),ports_released,--test clear_once,$(FIX_BENCH_PORTS_DOUBLE))
+	@$(fix_bench_ports_short)
 	@$(call fix_bench_fixed,,verilator,$(FIX_BENCH_PORTS_SEEDS),ports_fixed,--test clear_once,$(FIX_BENCH_PORTS_SUMMARY))
 	@echo "fix_bench_ports: clear_once without its probe failed on the released RTL and passed on the fixed RTL, as it must"
 
@@ -90,3 +131,16 @@ fix_seeds: fix_bench_src
 	  --jobs $(FIX_BENCH_JOBS) --out $(FIX_BENCH_OUT)/seeds_clear_once
 	@SIMULATOR="$(SIMULATOR)" python3 scripts/run_seeds.py simulator $(FIX_BENCH_FIXED) --seeds $(FIX_SEEDS_SIMULATOR_SEEDS) \
 	  --jobs $(FIX_BENCH_JOBS) --out $(FIX_BENCH_OUT)/seeds_simulator
+
+# the released runs on RTL whose THRESHOLD read has bit 0 inverted, which fail on packet data: the target must stop
+# on them as failing on something other than a clear applied twice
+FIX_BENCH_PORTS_CASE := tests/cases/threshold_read_flipped.patch
+fix_bench_ports_case: fix_bench_src
+	@mkdir -p $(FIX_BENCH_OUT)
+	@if ($(call fix_bench_released,,verilator,1-2,ports_case,--test clear_once --patch $(FIX_BENCH_PORTS_CASE),$(FIX_BENCH_PORTS_DOUBLE))) \
+	  > $(FIX_BENCH_OUT)/ports_case.txt 2>&1; then \
+	  cat $(FIX_BENCH_OUT)/ports_case.txt; echo "fix_bench_ports_case: the released runs with $(FIX_BENCH_PORTS_CASE) passed"; exit 1; \
+	fi
+	@grep -m 2 '^FAIL' $(FIX_BENCH_OUT)/ports_case.txt
+	@grep -q 'failed on something else' $(FIX_BENCH_OUT)/ports_case.txt
+	@echo "fix_bench_ports_case: stopped on a failure other than a clear applied twice, as it must"

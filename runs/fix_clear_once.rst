@@ -218,3 +218,52 @@ delay the margin is 3 ``clk`` cycles, between the first edge that the interface 
 the second application. One delay step less, the second application comes before that edge.
 The probe's run in ``make fix_bench`` remains the only test of delays 1 to 4. The sign-off
 command was not run on the fixed configurations, whose layouts were not built here.
+
+Seeds 1 to 200
+~~~~~~~~~~~~~~
+
+At seeds 41 to 200 ``make fix_bench_ports`` stopped on its released runs, because 7 of 320
+failed first on a count read in the random trials rather than on a port trial:
+
+.. code-block:: text
+
+   FAIL clear_once seed 104 period 1.111 ns: ERROR: ring cycle 395: counter 2 read 56, range 57..107, 141 events since the last core reset
+   fix_bench: a run on the released RTL in verilator failed on something else
+
+The model's range counts as certain every event sampled from 5 ring cycles after a clear's
+accepting edge, so a second application at a ring reset 5 ring cycles after the clear takes
+events that the range counts and the read falls below it. The released RTL was run with the
+probe at seeds 1 to 200 at both periods with ``+max_errors=100000``, which kept every error.
+Apart from the probe's own, its runs gave exactly the errors of the same bench without the
+probe, in the same order: 1,200 port trial reads of 13 for 16 and 7 count reads one below the
+range (seeds 104, 116, 164, 165, 174, 181 and 190, all at 1.111 ns, all on counter 2). For each
+of the 1,207 the counter's clear still open at the read was one that the probe saw applied twice
+with the ring reset 5 ring cycles after it. The random trials applied 209 clears twice at that
+delay (124 at 1.111 ns, 85 at 1.0 ns), and their reads saw 7 of them.
+
+The target now counts both outcomes as the fault. Since an event that the counter drops reads as
+short too, each run that failed first on a count read below its range is run again with the
+probe and every error kept, and the probe must report the open clear on that counter as applied
+twice. Its seeds default to 1 to 200, and on a clean build folder with 6 jobs it took 159 s
+against 79 s at seeds 1 to 40. The runs themselves took 57 s against 14 s, and the rest of the
+difference is the third bench build, the one with the probe, and its 7 runs.
+
+=====================================================  ==========  ==========
+``fix_bench_ports``, seeds 1 to 200, both periods      Released    Fixed
+=====================================================  ==========  ==========
+runs failed first on a port trial's read               393         0
+runs failed first on a count read below the range      7           0
+runs passed                                            0           400
+=====================================================  ==========  ==========
+
+Each check was seen to fail on a bad input planted in a copy of the released RTL for the run
+alone. A THRESHOLD read with bit 0 inverted failed all 400 released runs on its packet data, and
+the target stopped with "failed on something else". That input stays as
+``tests/cases/threshold_read_flipped.patch``, and ``make fix_bench_ports_case`` runs it at seeds 1
+and 2 in CI. A counter 2 that stops at 30 failed all 400
+on a count read below the range, and the target stopped at the first of them, seed 1, where the
+probe reported the open clear as lost. A bench with the probe that did not build stopped the
+target too. The ports cannot tell a second fault that only adds to a double clear's shortfall.
+A counter 2 that dropped one event at 50 failed 53 runs first on a count read 1 or 2 below the
+range, each behind a clear applied twice, and the target passed. The port trial reads are not
+run again with the probe in the target. The 1,200 above are their only check at these seeds.
