@@ -142,7 +142,7 @@ machine.
 
 Other targets:
 
-| Target | Low power | What it does |
+| Target | What it does |
 |---|---|
 | `make final` | synthesis, floorplan, placement, clock tree, routing, GDS and pictures of the base in `build/flow/` |
 | `make eco` | the ECO revision from the base's routed database, in `build/eco/` (`eco/`) |
