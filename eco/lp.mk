@@ -6,7 +6,7 @@ LP_PATCH := eco/lp_gate_table_clocks.patch
 LP_RTL = $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 LP_FLOW := build/flow_lp
 
-.PHONY: lp_src lp lp_seeds lp_seeds_probe lp_seeds_case lp_floorplan_case idle_power
+.PHONY: lp_src lp lp_seeds lp_seeds_probe lp_seeds_case lp_floorplan_case idle_power figures
 
 # made once for its inputs, since the layout and the regressions read it side by side
 $(LP_SRC)/.patched: $(sort $(wildcard rtl/*.sv)) $(FIX_PATCH) $(LP_PATCH)
@@ -85,3 +85,16 @@ lp_seeds_case: fix_bench_src lp_src
 	@grep -m 3 '^FAIL' build/seeds/lp_case.log
 	@tail -n 1 build/seeds/lp_case.log | grep -E ' [1-9][0-9]* failed'
 	@echo "lp_seeds_case: failed on the planted fault, as it must"
+
+# the figures that an outline is planned from, for a placed layout with its clock tree: standard-cell area by kind
+# and by region of the final layout, and global-route usage by layer over the macro rows, channels, band and refill
+# path; the low-power revision by default, GRADE=compact for its derivative
+FIGURES_DIR = build/figures$(GRADE_SUFFIX)
+figures:
+	@$(STAGE) figures_route $(FIGURES_DIR)/logs/route.log "$(FLOW)/4_cts.odb flow/route_figures.tcl $(FLOW_SCRIPTS)" \
+	  "$(FIGURES_DIR)/guides.txt" env $(FLOW_ENV) FIGURES_DIR=$(FIGURES_DIR) $(PNR) flow/route_figures.tcl
+	@grep -A 12 'Final congestion report' $(FIGURES_DIR)/logs/route.log | tee $(FIGURES_DIR)/congestion.rpt
+	@grep -E 'GRT-9011|GRT-0018' $(FIGURES_DIR)/logs/route.log | tee -a $(FIGURES_DIR)/congestion.rpt
+	@python3 scripts/route_usage.py $(FIGURES_DIR)/guides.txt $(FLOW)/4_cts.def | tee $(FIGURES_DIR)/usage.rpt
+	@python3 scripts/cell_figures.py $(FLOW)/$(if $(wildcard $(FLOW)/6_final.def),6_final,3_3_detail).def $(CHECK_LEFS) \
+	  | tee $(FIGURES_DIR)/cells.rpt
