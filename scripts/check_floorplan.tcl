@@ -33,9 +33,17 @@ foreach name {utilization macro_master macro_halo signal_layers clock_layers pin
 # targets
 # The floorplan rounds the core to whole rows and sites, which moves utilization by less than 0.1 point.
 # Placement adds scan twins, taps and repair buffers, and past 65% legalization starts to cost timing.
+# A smaller outline gives its own two targets through the environment.
 set utilization_target 0.53
 set utilization_tolerance 0.005
 set placed_utilization_limit 0.65
+foreach {name variable} {FLOORPLAN_UTILIZATION utilization_target FLOORPLAN_PLACED_LIMIT placed_utilization_limit} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} continue
+  if {![string is double -strict $::env($name)] || $::env($name) <= 0 || $::env($name) >= 1} {
+    stop "$name is $::env($name), not a fraction"
+  }
+  set $variable $::env($name)
+}
 set top_layer 7
 set chain_count 8
 set ring_chain 7

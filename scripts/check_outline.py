@@ -31,7 +31,8 @@ def read_sizes(paths):
     return sizes, site_height
 
 
-# The specification's outline: a 3:2 die, long side east-west, around a core sized at 53% starting utilization.
+# The specification's outline: a 3:2 die, long side east-west, around a core sized at 53% starting utilization
+# (a smaller outline gives its own target).
 # The floorplan gives the die whole rows plus the core margin in height and 1.5 x that height in width on the
 # database grid, so width - 1.5 x height is under one database unit (1 nm); 2 nm is allowed.
 ASPECT = 1.5
@@ -94,7 +95,15 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="a die that the layout must equal, in um, for a grade that keeps an earlier outline; "
                              "starting utilization is then reported against the target, not judged")
+    parser.add_argument("--utilization", default=str(UTILIZATION),
+                        help=f"starting-utilization target as a fraction of the core, {UTILIZATION} if not given")
     arguments = parser.parse_args()
+    try:
+        target = float(arguments.utilization)
+    except ValueError:
+        target = None
+    if target is None or not 0.0 < target < 1.0:
+        return fail(f"starting-utilization target {arguments.utilization!r} is not a fraction")
     try:
         sizes, site_height = read_sizes(arguments.lefs)
         if site_height is None:
@@ -130,14 +139,14 @@ def main():
               f"die {final['die']} core {final['core']}")
     start_area = start["core"][0] * start["core"][1]
     utilization = (start["cells"][1] + start["macros"][1]) / start_area
-    ok = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE
+    ok = abs(utilization - target) <= UTILIZATION_TOLERANCE
     if arguments.die:
         verdict = "info"
     else:
         failures += not ok
         verdict = "PASS" if ok else "FAIL"
     print(f"{verdict:<4} starting_utilization          {100 * utilization:.2f}% of the core "
-          f"(target {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.1f} points): "
+          f"(target {100 * target:.4g} +/- {100 * UTILIZATION_TOLERANCE:.1f} points): "
           f"{start['cells'][0]} cells {start['cells'][1]:.1f} um2 without taps, "
           f"{start['macros'][0]} macros {start['macros'][1]:.1f} um2")
     final_utilization = (final["cells"][1] + final["macros"][1]) / core_area

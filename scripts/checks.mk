@@ -20,12 +20,12 @@ MACRO_MODEL := sim/fakeregfile_128x64.v
 
 .PHONY: checks check_cases check_scan check_scan_case check_reset check_reset_case check_slvt check_slvt_case \
   check_clocks check_clocks_case check_outline check_outline_case \
-  check_pins check_pins_case
+  check_pins check_pins_case check_pin_order_case
 
 checks: check_scan check_reset check_slvt check_clocks check_outline check_pins
 
 check_cases: check_scan_case check_reset_case check_slvt_case check_clocks_case check_outline_case eco_check_cases \
-  check_pins_case
+  check_pins_case $(if $(filter compact,$(GRADE)),check_pin_order_case)
 
 # cell models: the kit's behavioural cells for four states, and functions read from Liberty for Verilator,
 # which takes no table primitives; the clock gate has no function in Liberty and comes from sim/
@@ -139,10 +139,11 @@ check_clocks_case:
 	@echo "check_clocks_case: failed without a tree, on a late macro clock pin and on parasitics with a net left out, as it must"
 
 # die aspect and side of the final layout, starting utilization at the floorplan; a grade keeps release 1.0's die
-# (166.05 x 110.70 um) and has its starting utilization reported against the target
+# (166.05 x 110.70 um) and has its starting utilization reported against the target, except the compact grade,
+# whose smaller die is judged at the target that its settings give in COMPACT_UTILIZATION
 START_DEF ?= $(FLOW)/2_floorplan.def
 RELEASE_1_0_DIE := 166.05 110.70
-OUTLINE_OPTIONS := $(if $(GRADE),--die $(RELEASE_1_0_DIE))
+OUTLINE_OPTIONS = $(if $(filter compact,$(GRADE)),--utilization "$(COMPACT_UTILIZATION)",$(if $(GRADE),--die $(RELEASE_1_0_DIE)))
 check_outline:
 	@python3 scripts/check_outline.py $(FINAL_DEF) $(START_DEF) $(CHECK_LEFS) $(OUTLINE_OPTIONS)
 
@@ -171,10 +172,13 @@ check_outline_case:
 
 # signal pins, layer and box, against the interface that a top already has: a grade's against the ECO
 # revision's layout, the base's against release 1.0's base (its pin plan) and the ECO revision's against
-# release 1.0's ECO revision (the plan that the grade takes)
-PINS_REFERENCE ?= $(if $(GRADE),build/eco/6_final.def,$(if $(filter $(ECO),$(FLOW)),flow/$(DESIGN)_1ghz/pin_plan.tcl,flow/$(DESIGN)/pin_plan.tcl))
+# release 1.0's ECO revision (the plan that the grade takes); the compact grade's pins keep the ECO revision's
+# names, sides, layers and order on a smaller die, so they are judged by side and order, not by box
+PINS_REFERENCE ?= $(if $(filter compact,$(GRADE)),flow/$(DESIGN)_1ghz/pin_plan.tcl,$(if $(GRADE),build/eco/6_final.def,$(if $(filter $(ECO),$(FLOW)),flow/$(DESIGN)_1ghz/pin_plan.tcl,flow/$(DESIGN)/pin_plan.tcl)))
+pin_order = python3 scripts/check_pin_order.py $(PINS_REFERENCE) $(1) \
+  $(if $(filter %.tcl,$(PINS_REFERENCE)),--reference-die $(RELEASE_1_0_DIE))
 check_pins:
-	@python3 scripts/check_pins.py $(PINS_REFERENCE) $(FINAL_DEF)
+	@$(if $(filter compact,$(GRADE)),$(call pin_order,$(FINAL_DEF)),python3 scripts/check_pins.py $(PINS_REFERENCE) $(FINAL_DEF))
 
 # the base's pins against the ECO revision's, whose refill exits differ, a missing layout and a plan with an
 # unread line; each must fail
@@ -192,3 +196,27 @@ check_pins_case:
 	fi
 	@grep -q '^FAIL pins_equal .*unread line' $(CHECK_DIR)/pins_case_plan.log
 	@echo "check_pins_case: failed on the base's refill exit, on a missing layout and on a plan with an unread line, as it must"
+
+# two pins of one layer and side swapped fail on their order alone, and a missing layout fails; the layout must
+# pass first, or the swap would show nothing
+PIN_ORDER_CASE_DEF ?= $(FINAL_DEF)
+check_pin_order_case:
+	@mkdir -p $(CHECK_DIR)/pin_order
+	@if ! $(call pin_order,$(PIN_ORDER_CASE_DEF)) > $(CHECK_DIR)/pin_order/layout.log; then \
+	  cat $(CHECK_DIR)/pin_order/layout.log; echo "check_pin_order_case: $(PIN_ORDER_CASE_DEF) fails before the swap"; \
+	  exit 1; \
+	fi
+	@python3 tests/cases/pin_swap.py $(PIN_ORDER_CASE_DEF) $(CHECK_DIR)/pin_order/swapped.def
+	@if $(call pin_order,$(CHECK_DIR)/pin_order/swapped.def) > $(CHECK_DIR)/pin_order/swapped.log; then \
+	  cat $(CHECK_DIR)/pin_order/swapped.log; echo "check_pin_order_case: the check passed two swapped pins"; exit 1; \
+	fi
+	@grep '^FAIL' $(CHECK_DIR)/pin_order/swapped.log
+	@if [ "$$(grep -c '^FAIL' $(CHECK_DIR)/pin_order/swapped.log)" != 1 ] || \
+	  ! grep -q '^FAIL pin_order ' $(CHECK_DIR)/pin_order/swapped.log; then \
+	  echo "check_pin_order_case: two swapped pins did not fail on pin_order alone"; exit 1; \
+	fi
+	@if $(call pin_order,$(CHECK_DIR)/missing.def) > $(CHECK_DIR)/pin_order/missing.log; then \
+	  echo "check_pin_order_case: the check passed a missing layout"; exit 1; \
+	fi
+	@grep -q '^FAIL inputs ' $(CHECK_DIR)/pin_order/missing.log
+	@echo "check_pin_order_case: failed on two swapped pins, on their order alone, and without a layout, as it must"
