@@ -420,6 +420,139 @@ net. They are stitched into the scan chains by location like every other flop, s
 SE is on ``scan_en``, their QN drives the next scan input, and a used spare flop stays on
 its chain. A spare flop's D stays at 0 until it is used.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact derivative ``bpu_compact`` is the low-power revision's RTL and interface on a
+smaller outline for the next tapeout. Its ports, budgets, pin names, sides, layers and bit
+orders are those of ``bpu_lp``. Only the die and the pin positions change. The outline goal
+is at most 15,624 um2, 85% of release 1.0's die. The outline was derived from the measured
+layout of ``bpu_lp`` (``make figures GRADE=lp`` on its DEF with sha256 ``5c8808d6``), not from
+a sweep.
+
+=====================  ===========  ==========================================================
+Cells in ``bpu_lp``    um2          Note
+=====================  ===========  ==========================================================
+synthesized            3,540        at the floorplan, before the scan swap
+scan flops             3,202        8,754, replaced in place, so larger than the synthesized
+                                    flops
+logic                  980
+hold buffers           260          3,322 cells: 2,163 on scan inputs, 552 on the first
+                                    refill stage, 37 macro inputs; 69% of the area in the band
+repair buffers         201
+clock tree             125          690 buffers
+spares                 114          49 clusters, 935 cells
+taps                   110          scale with the core area
+port buffers           61
+clock gates            38           the 40 register-file gates among them
+placed total           5,090        4,980 without taps
+=====================  ===========  ==========================================================
+
+=========================  ==========  ==========  ===========
+Region of ``bpu_lp``       Area, um2   Cells, um2  Density
+=========================  ==========  ==========  ===========
+middle band                6,011       3,302       54.9%
+each channel (eight)       347         170 to 236  49% to 68%
+north edge strips (two)    969         32          3.3%
+south edge strips (two)    969         163         16.8%
+=========================  ==========  ==========  ===========
+
+Areas are inside the 1 um keep-outs. The band cells include the two refill stages, about
+500 um2 in their fences with the hold buffers of the refill inputs. Of the channels'
+1,534 um2, 910 um2 are checkpoint history, so only 50 to 138 um2 in each channel are the
+pair's slice logic. The south-east strip held 138 um2 (the ring node and part of the update
+engine), the other three far less.
+
+The die must be 3:2 to the nanometre and hold whole rows and sites with nothing left over,
+as release 1.0's does. With the 2.16 um margin, r rows of 0.27 um and n sites of 0.054 um
+satisfy 2n = 15r + 80, so r is even. At 362 rows the die is 153.09 x 102.06 um, 15,624.4 um2,
+just over the goal. At 360 rows it is 152.28 x 101.52 um (15,459.5 um2, 84.1% of release
+1.0's), and the core is 147.96 x 97.20 um (2,740 sites, 14,381.7 um2). The synthesized
+cells and macros give a starting utilization of 63.7%, and the end of the flow is expected
+at about 74%.
+
+The macro rows keep their height, so the middle band loses the whole 9.2 um and is 30.0 um
+high (28.0 um inside the keep-outs, 4,140 um2). The edge strips held 3% to 17% of their
+area in ``bpu_lp``, so the edge inset drops from 15 um to 8 um. Each strip must still hold a
+spare cluster, 4 um wide, beside the 1 um halo and the 2 um strip that the spares leave to
+the macro pins' hold buffers, with 1 um for legalization, which sets the 8 um. That leaves a
+7 um strip inside each keep-out (242 um2) for the 138 um2 that the busiest end held. The
+four channels of each row take the rest, 12.09 um each (10.09 um and 349 um2 inside the
+keep-outs). This puts every macro pair within 0.12 um of its place in ``bpu_lp``, so no path
+between the rows' far ends grows. The band, channels and strips give 7,900 um2 of placeable
+area against 5,090 um2 of cells, 64% against 47% in ``bpu_lp``. Outside its fences the band
+would stand at 84% with all its ``bpu_lp`` cells, so part of the histories moves from the band
+into the channels and strips, which already held 39% of them. Global placement aims at a
+density of 0.68. The placer itself reports the cells at 59% of the area it may fill, so the
+room to spread falls from 1.54 times the cells in ``bpu_lp`` (38.9% at 0.60) to 1.15 times,
+and more of the die stands dense. The routed layout records where.
+
+The refill stages keep their 52 um width and take 28 rows (7.56 um) in place of 33. The
+first stage stands at the top of the band at the middle of the die, under the north row's
+keep-out, so its top cells can reach a spare cluster only from below the fence. With
+33 rows that distance would be about 16.3 um, over the 16.1 um reach of the spread, and
+with 28 rows it is about 14.6 um. The first fence holds the 552 flops (about 205 um2) and
+the hold buffers of the refill inputs, about 60 um2 in ``bpu_lp`` and up to 94 um2 in an
+earlier run with 1,210 of them, so its 393 um2 stand at 68% to 76%. The second stage
+stands at the bottom of the band over the exit. The two fences leave the band 13 um
+between them for the histories and the jog of the bus.
+
+Global routing of ``bpu_lp`` ends without overflow. Its usage by layer, as guides over free
+tracks, is as follows.
+
+=============================  =====  =====  =====  =====  =====  =====
+Region of ``bpu_lp``           M2     M3     M4     M5     M6     M7
+=============================  =====  =====  =====  =====  =====  =====
+middle band                    32%    42%    47%    21%    42%    19%
+south row, over the macros     --     --     --     12%    45%    17%
+north row, over the macros     --     --     --     7%     34%    11%
+channels, south row            21%    36%    34%    21%    32%    19%
+channels, north row            23%    48%    32%    34%    28%    31%
+exit path, over the south row  13%    35%    20%    31%    26%    37%
+=============================  =====  =====  =====  =====  =====  =====
+
+The tightest spot, 122% of what detailed routing can fill, is over the south row in the
+exit's path, and 7.6% of the die is above 100%. Every bit of the refill bus moves about
+51 um east between its entry in the middle third and its exit in the eastern third, so
+the whole bus crosses the boundary of the thirds horizontally, in the band between the two
+stages. On the compact die M4 and M6 give about 2,000 free tracks across that line over the
+core height, 88% of those of ``bpu_lp``. On that line the band's M4 and M6 carried 72% and
+67% of their free tracks in ``bpu_lp``, and with the same nets on 75% of the band's height
+they would stand near 80%. The band's mean, 47% and 42% in ``bpu_lp``, rises to about 62%
+and 56%.
+
+The refill pins keep their layers and bit order and are scaled with the die width, so each
+bus stays in its third. The entry takes 50.7 um and the exit 48.0 um, against 55.3 um and
+52.1 um. Each layer then holds 5.5 pins per um on the north edge and 5.8 on the south edge,
+against 20.8 M5 and 15.6 M7 tracks per um. The plan has 314 and 315 of the pins on M5 and
+238 and 237 on M7, so each layer gives about 31% of its tracks to pins.
+The M7 supply straps reach the die edge every 10.8 um, and an M7 pin that would land within
+1.5 pitches of one moves along the edge, past its neighbours if need be, so the bit order
+holds. A bus pin pushed past the end of its third moves back, with the pins before it, so
+each bus stays inside its third. The west and east pins are scaled from the old band onto
+the new one and set on their tracks at least two tracks apart on each layer. Packing them
+in order puts three east pins up to 0.11 um above the band, beside the north-east strip.
+
+Where the cells stand denser than in ``bpu_lp``, legalization after global placement pushed
+spare cells into the keep-outs along the macro edges and a register-file clock gate more
+than 6 um from its macro pin. The spread clusters' squares are therefore kept free by
+placement blockages through global placement. Once inserted, every spare and every
+register-file clock gate is set on the free sites of its row nearest to its place, clear
+of taps and M3 straps, the spares also clear of their keep-outs, and fixed, so that
+legalization moves the other cells round them.
+
+The supply grid keeps its pitches. Each channel gets at least two M3 and three M5 straps.
+Of the 81 mW of ``bpu_lp`` 69 mW is in the register files, whose size and grid do not
+change, so the static IR drop of 0.78% rises only with the cells' density in the channels,
+about 1.2 to 1.4 times, to at most about 1.1% against the 2% limit. The spares keep their 20 um spread, so the
+compact die holds 47 clusters against 49 at the same reach. The register-file clock gates
+are placed by query beside their macro pins as in ``bpu_lp``, 32 of them in channels as wide
+as there and the 8 of the outer LHT macros in the edge strips. The floorplan check holds the
+placed utilization of this outline to 78%, where release 1.0's outline has 65%. The end of
+the flow is expected at about 74% (5,090 um2 of cells and 5,618 um2 of macros on
+14,382 um2), and the limit leaves four points for hold repair. The timing cost that the
+65% limit guards against is judged by the sign-off timing, not by this figure.
+
 Clocking
 --------
 
