@@ -2,12 +2,13 @@ SHELL := /bin/bash
 DESIGN := bpu
 CHECKPOINTS ?= 48
 THREADS := 8
-RTL ?= $(if $(filter lp,$(GRADE)),$(LP_RTL),$(sort $(wildcard rtl/*.sv)))
+RTL ?= $(if $(filter lp compact,$(GRADE)),$(LP_RTL),$(sort $(wildcard rtl/*.sv)))
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-# speed grade: empty for the 900 MHz base, 1ghz for the 1.0 GHz grade, or lp for the low-power revision, each of
-# which has its own settings, constraints by mode and build folder
+# speed grade: empty for the 900 MHz base, 1ghz for the 1.0 GHz grade, lp for the low-power revision, or compact
+# for the low-power revision on a smaller outline, each of which has its own settings, constraints by mode and
+# build folder
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 FLOW ?= build/flow$(GRADE_SUFFIX)
@@ -31,11 +32,12 @@ SDC_DIR ?= sdc
 FUNC_SDC := $(SDC_DIR)/$(DESIGN)$(GRADE_SUFFIX)_func.sdc
 SHIFT_SDC := $(SDC_DIR)/$(DESIGN)$(GRADE_SUFFIX)_shift.sdc
 SDC_FILES := $(SDC_DIR)/$(DESIGN).sdc $(SDC_DIR)/$(DESIGN)_period.sdc $(SDC_DIR)/$(DESIGN)_func.sdc \
-  $(if $(GRADE),$(FUNC_SDC))
+  $(if $(filter compact,$(GRADE)),$(SDC_DIR)/$(DESIGN)_lp_func.sdc) $(if $(GRADE),$(FUNC_SDC))
 FLOW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) \
   FLOW_LIBS="$(SLOW_LIBS)" FLOW_NETLIST=$(FLOW)/1_synth/$(DESIGN).v FLOW_SDC=$(FUNC_SDC)
 FLOW_SCRIPTS := flow/setup.tcl $(CONFIG) $(if $(GRADE),flow/$(DESIGN)/config.tcl) $(wildcard $(dir $(CONFIG))pin_plan.tcl) flow/checks.tcl \
-  $(if $(filter lp,$(GRADE)),flow/$(DESIGN)_1ghz/config.tcl flow/$(DESIGN)_1ghz/pin_plan.tcl) $(SDC_FILES)
+  $(if $(filter lp compact,$(GRADE)),flow/$(DESIGN)_1ghz/config.tcl flow/$(DESIGN)_1ghz/pin_plan.tcl) \
+  $(if $(filter compact,$(GRADE)),flow/$(DESIGN)_lp/config.tcl flow/pins_moved.tcl) $(SDC_FILES)
 
 .PHONY: release seeds seeds_release seeds_case estimate eco eco_pins eco_route eco_repair eco_reroute eco_final ci signoff bench bench_simulator libs synth floorplan place resize detail images equivalence early_def check_floorplan check_floorplan_case check_floorplan_spare_case flow \
   cts route gds final views views_one views_case views_gds views_sdc views_layout views_standalone \
@@ -47,7 +49,7 @@ $(LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
 
 libs: $(filter $(LIB_DIR)/%,$(SLOW_LIBS) $(FAST_LIBS))
 
-synth: libs $(if $(filter lp,$(GRADE)),lp_src)
+synth: libs $(if $(filter lp compact,$(GRADE)),lp_src)
 	@$(STAGE) synth $(FLOW)/logs/1_synth.log "$(RTL) $(SYNTH_TOOL_FILES) $(SDC_FILES)" \
 	  "$(FLOW)/1_synth/$(DESIGN).v" \
 	  env SYNTH_DIR=$(FLOW)/1_synth SYNTH_TOP=$(DESIGN) CHECKPOINTS=$(CHECKPOINTS) THREADS=$(THREADS) \
@@ -227,9 +229,10 @@ views_one: views_gds views_sdc views_layout $(addprefix views_routed_,$(VIEW_MOD
 	  "$(VIEWS)/check.rpt" $(call view_check,$(VIEWS))
 	@cat $(VIEWS)/check.rpt
 
-# all seven: the base from $(FLOW), the ECO from $(ECO), the 1.0 GHz grade from its own build folder, the fixed
-# revisions from $(FIX), whose abstracts and pins must equal those of the revision that each was fixed on, and the
-# low-power revision from its own build folder, whose abstract and pins must equal the ECO revision's
+# all eight: the base from $(FLOW), the ECO from $(ECO), the 1.0 GHz grade from its own build folder, the fixed
+# revisions from $(FIX), whose abstracts and pins must equal those of the revision that each was fixed on, the
+# low-power revision from its own build folder, whose abstract and pins must equal the ECO revision's, and the
+# compact derivative from its own, whose pins keep the ECO revision's names, sides, layers and order on its own die
 views:
 	@$(MAKE) --no-print-directory views_one
 	@$(MAKE) --no-print-directory views_one FLOW=$(ECO) VIEWS=build/views_eco \
@@ -240,6 +243,7 @@ views:
 	  VIEW_FUNC_SDC=eco/$(DESIGN)_eco_func.sdc VIEW_SDC_FILES="eco/$(DESIGN)_eco_func.sdc $(SDC_FILES) $(VIEW_SHIFT_SDC)"
 	@$(MAKE) --no-print-directory views_one GRADE=1ghz FLOW=$(FIX)/$(DESIGN)_1ghz VIEWS=build/views_1ghz_fix
 	@$(MAKE) --no-print-directory views_one GRADE=lp VIEWS=build/views_lp
+	@$(MAKE) --no-print-directory views_one GRADE=compact VIEWS=build/views_compact
 	@for pair in views:views_fix views_eco:views_eco_fix views_1ghz:views_1ghz_fix views_eco:views_lp; do \
 	  python3 scripts/compare_lef.py build/$${pair%%:*}/$(DESIGN).lef build/$${pair##*:}/$(DESIGN).lef || exit 1; \
 	 done
@@ -335,6 +339,7 @@ FLOORPLAN_EXIT := $(if $(GRADE),east,west)
 FLOORPLAN_CASE := $(if $(GRADE),tests/cases/refill_out_west.tcl,tests/cases/refill_out_east.tcl)
 FLOORPLAN_CHECK = env FLOORPLAN_SETTINGS=$(CONFIG) FLOORPLAN_DEF=$(FLOW)/2_floorplan.def FLOORPLAN_EXIT=$(FLOORPLAN_EXIT) \
   PLACED_DEF=$(FLOORPLAN_PLACED) SCAN_CHAINS=$(FLOW)/scan_chains.txt \
+  $(if $(filter compact,$(GRADE)),FLOORPLAN_UTILIZATION=$(COMPACT_UTILIZATION) FLOORPLAN_PLACED_LIMIT=$(COMPACT_PLACED_LIMIT)) \
   openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 check_floorplan: place
 	@$(FLOORPLAN_CHECK) 2>&1 | grep -v '^\[INFO ODB\|^OpenROAD\|^Features\|license'; exit $${PIPESTATUS[0]}
@@ -406,13 +411,13 @@ ci:
 	@bash scripts/ci.sh
 include scripts/checks.mk
 
-# all seven from a clean checkout: the three released layouts to GDS (the base, the ECO revision and the 1.0 GHz
-# grade), the metal-only fix of each and the low-power revision, then the whole sign-off run and the project's own
-# checks on each. The regressions of the released, the fixed and the low-power RTL run beside the layouts, and the
-# seven sign-off runs share the machine's cores, four at a time.
+# all eight from a clean checkout: the three released layouts to GDS (the base, the ECO revision and the 1.0 GHz
+# grade), the metal-only fix of each, the low-power revision and its compact derivative, then the whole sign-off run
+# and the project's own checks on each. The regressions of the released, the fixed and the low-power RTL run beside
+# the layouts, and the eight sign-off runs share the machine's cores, four at a time.
 SIGNOFF_GRADE := 1ghz
 SIGNOFF_GRADE_FLOW := build/flow_$(SIGNOFF_GRADE)
-SIGNOFF_CONFIGS := $(DESIGN)_lp $(DESIGN) $(DESIGN)_eco $(DESIGN)_$(SIGNOFF_GRADE) $(DESIGN)_fix $(DESIGN)_eco_fix \
+SIGNOFF_CONFIGS := $(DESIGN)_lp $(DESIGN)_compact $(DESIGN) $(DESIGN)_eco $(DESIGN)_$(SIGNOFF_GRADE) $(DESIGN)_fix $(DESIGN)_eco_fix \
   $(DESIGN)_$(SIGNOFF_GRADE)_fix
 # Seven runs side by side at two jobs each ran the machine's 47 GB out of memory in three routing checks, so four
 # run at a time at three jobs each, the same twelve jobs at most that six runs of two had passed with.
@@ -430,7 +435,7 @@ fix_checks = $(call signoff_checks,$(FIX)/$(1),build/signoff/$(1)_fix,build/chec
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(1) $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1
 signoff_all = printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I{} sh -c '$(call signoff_run,{})'
 signoff:
-	rm -rf $(FLOW) $(ECO) $(SIGNOFF_GRADE_FLOW) $(FIX) $(LP_FLOW) build/lp build/fix_bench build/seeds/release build/seeds/lp \
+	rm -rf $(FLOW) $(ECO) $(SIGNOFF_GRADE_FLOW) $(FIX) $(LP_FLOW) $(COMPACT_FLOW) build/lp build/fix_bench build/seeds/release build/seeds/lp \
 	  build/signoff build/checks*
 	@mkdir -p build/signoff
 	@$(MAKE) --no-print-directory lp_src
@@ -442,7 +447,7 @@ signoff:
 	regressions=$$!; \
 	$(MAKE) --no-print-directory final && $(MAKE) --no-print-directory eco && \
 	  $(MAKE) --no-print-directory final GRADE=$(SIGNOFF_GRADE) && $(MAKE) --no-print-directory fix && \
-	  $(MAKE) --no-print-directory lp || status=1; \
+	  $(MAKE) --no-print-directory lp && $(MAKE) --no-print-directory compact || status=1; \
 	wait $$regressions || status=1; \
 	grep -E '(passed|failed)|^(fix_bench|fix_bench_ports|lp_seeds_probe):' build/signoff/regressions.log; \
 	[ $$status = 0 ] || exit 1; \
@@ -464,9 +469,13 @@ signoff:
 	  > build/checks_$(DESIGN)_$(SIGNOFF_GRADE)_fix.log 2>&1) & grade=$$!; \
 	(($(call signoff_checks,$(LP_FLOW),build/signoff/$(DESIGN)_lp,build/checks_lp,GRADE=lp) && \
 	  $(call floorplan_checks,$(LP_FLOW),GRADE=lp)) > build/checks_lp.log 2>&1) & low_power=$$!; \
+	(($(call signoff_checks,$(COMPACT_FLOW),build/signoff/$(DESIGN)_compact,build/checks_compact,GRADE=compact) && \
+	  $(call floorplan_checks,$(COMPACT_FLOW),GRADE=compact)) > build/checks_compact.log 2>&1) & compact=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; wait $$low_power || status=1; \
+	wait $$compact || status=1; \
 	for log in build/checks.log build/checks_eco.log build/checks_$(SIGNOFF_GRADE).log build/checks_$(DESIGN)_fix.log \
-	  build/checks_$(DESIGN)_eco_fix.log build/checks_$(DESIGN)_$(SIGNOFF_GRADE)_fix.log build/checks_lp.log; do \
+	  build/checks_$(DESIGN)_eco_fix.log build/checks_$(DESIGN)_$(SIGNOFF_GRADE)_fix.log build/checks_lp.log \
+	  build/checks_compact.log; do \
 	  echo "== $$log"; grep -E '^(PASS|FAIL|ok|info) ' $$log; \
 	done; \
 	$(MAKE) --no-print-directory eco_checks BASE_DEF=$(FLOW)/6_final.def ECO_DEF=$(ECO)/6_final.def || status=1; \
@@ -475,7 +484,7 @@ signoff:
 	done; \
 	exit $$status
 
-# the release runs of all seven on the layouts that 'make signoff' built, four at a time at three jobs each as
+# the release runs of all eight on the layouts that 'make signoff' built, four at a time at three jobs each as
 # there. The sign-off command refuses --release and --record in one run, since a release compares its figures
 # with the record, so the record is written by 'make signoff' and compared here.
 RELEASE_OUT := build/release
@@ -489,3 +498,4 @@ release:
 include eco/fix.mk
 include eco/fix_bench.mk
 include eco/lp.mk
+include eco/compact.mk

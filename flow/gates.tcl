@@ -62,3 +62,17 @@ proc release_macro_clock_gates {} {
     }
   }
 }
+
+proc macro_clock_gate_insts {} {
+  global macro_clock_pins
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin_name $macro_clock_pins {
+      foreach other [[[$inst findITerm $pin_name] getNet] getITerms] {
+        if {[$other isOutputSignal]} { lappend gates [$other getInst] }
+      }
+    }
+  }
+  return $gates
+}

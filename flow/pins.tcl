@@ -3,6 +3,10 @@
 # not run.
 if {[info exists pin_plan_file]} {
   source [file join [file dirname $::env(DESIGN_CONFIG)] $pin_plan_file]
+  if {[info exists pin_plan_die]} {
+    source [file join [file dirname [info script]] pins_moved.tcl]
+    set pin_plan [move_pin_plan $pin_plan $pin_plan_die]
+  }
   set plan_block [ord::get_db_block]
   set planned 0
   foreach entry $pin_plan {

@@ -90,6 +90,10 @@ if {[info exists macro_clock_pins]} {
   source [file join [file dirname [info script]] gates.tcl]
   place_macro_clock_gates LOCKED
 }
+if {[info exists spare_reserve_spread]} {
+  source [file join [file dirname [info script]] spares.tcl]
+  spare_reserve
+}
 global_placement -timing_driven -density $place_density
 unset_dont_touch $exit_nets
 if {[info exists macro_clock_pins]} {

@@ -146,8 +146,81 @@ proc spare_cluster {name x y flops} {
   return [llength $cells]
 }
 
+# an even spread over the standard-cell area: the middle band, the interface strips at both ends of each macro row
+# and the channels between the macro pairs, each with points at most one pitch apart, or the nearest free point
+# within half a pitch; each point as its cluster name and place
+proc spare_spread_points {keepouts} {
+  global spare_spread_pitch spare_cluster_half macro_halo spare_keepout_margin
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set half [expr {round($spare_cluster_half * $dbu)}]
+  set core [$block getCoreArea]
+  set grow [expr {round($macro_halo * $dbu) + round($spare_keepout_margin * $dbu)}]
+  lassign [spare_macro_rows] south north
+  set extent {}
+  foreach row [list $south $north] {
+    lappend extent [list [expr {[lindex $row 0 0] - $grow}] [expr {[tcl::mathfunc::min {*}[lmap box $row { lindex $box 1 }]] - $grow}] \
+      [expr {[lindex $row end 2] + $grow}] [expr {[tcl::mathfunc::max {*}[lmap box $row { lindex $box 3 }]] + $grow}]]
+  }
+  set areas [list [list band [$core xMin] [lindex $extent 0 3] [$core xMax] [lindex $extent 1 1]]]
+  foreach row [list $south $north] box $extent side {south north} {
+    set bottom [expr {max([$core yMin], [lindex $box 1])}]
+    set top [expr {min([$core yMax], [lindex $box 3])}]
+    lappend areas [list ${side}_west [$core xMin] $bottom [lindex $box 0] $top]
+    lappend areas [list ${side}_east [lindex $box 2] $bottom [$core xMax] $top]
+    set channel 0
+    foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+      if {[lindex $right 0] - [lindex $left 2] > 2 * $grow + 2 * $half} {
+        lappend areas [list ${side}_channel_$channel [expr {[lindex $left 2] + $grow}] $bottom \
+          [expr {[lindex $right 0] - $grow}] $top]
+        incr channel
+      }
+    }
+  }
+  set pitch [expr {double($spare_spread_pitch) * $dbu}]
+  set points {}
+  foreach area $areas {
+    lassign $area name x0 y0 x1 y1
+    set columns [expr {max(1, int(ceil(($x1 - $x0) / $pitch)))}]
+    set rows [expr {max(1, int(ceil(($y1 - $y0) / $pitch)))}]
+    for {set column 0} {$column < $columns} {incr column} {
+      for {set row 0} {$row < $rows} {incr row} {
+        set x [expr {round($x0 + ($column + 0.5) * ($x1 - $x0) / $columns)}]
+        set y [expr {round($y0 + ($row + 0.5) * ($y1 - $y0) / $rows)}]
+        set point [spare_nearest_point $x $y $half $keepouts [expr {$spare_spread_pitch / 2}]]
+        if {[llength $point]} {
+          lappend points [list ${name}_${column}_$row {*}$point]
+        }
+      }
+    }
+  }
+  return $points
+}
+
+# Where the cells stand dense, detailed placement pushed spread clusters inserted after global placement into the
+# keep-outs, so a configuration that sets spare_reserve_spread keeps each spread cluster's square, grown by that
+# many um, free of cells through global placement, with a placement blockage that spare_insert removes.
+proc spare_reserve {} {
+  global spare_cluster_half spare_reserve_spread spare_reserved
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set half [expr {round(($spare_cluster_half + $spare_reserve_spread) * $dbu)}]
+  set spare_reserved {}
+  foreach point [spare_spread_points [spare_keepouts]] {
+    lassign $point name x y
+    lappend spare_reserved [odb::dbBlockage_create $block [expr {$x - $half}] [expr {$y - $half}] \
+      [expr {$x + $half}] [expr {$y + $half}]]
+  }
+  puts "spares: [llength $spare_reserved] spread clusters reserved through global placement"
+}
+
 proc spare_insert {} {
   global spare_units spare_spread_pitch spare_cluster_half spare_spread_flops macro_halo spare_keepout_margin
+  global spare_reserved
+  if {[info exists spare_reserved]} {
+    foreach blockage $spare_reserved { odb::dbBlockage_destroy $blockage }
+    unset spare_reserved
+  }
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set keepouts [spare_keepouts]
@@ -179,48 +252,138 @@ proc spare_insert {} {
     incr clusters
   }
 
-  # an even spread over the standard-cell area: the middle band, the interface strips at both ends of each macro
-  # row and the channels between the macro pairs, each with points at most one pitch apart, or the nearest free
-  # point within half a pitch
-  set core [$block getCoreArea]
-  set grow [expr {round($macro_halo * $dbu) + round($spare_keepout_margin * $dbu)}]
-  lassign [spare_macro_rows] south north
-  set extent {}
-  foreach row [list $south $north] {
-    lappend extent [list [expr {[lindex $row 0 0] - $grow}] [expr {[tcl::mathfunc::min {*}[lmap box $row { lindex $box 1 }]] - $grow}] \
-      [expr {[lindex $row end 2] + $grow}] [expr {[tcl::mathfunc::max {*}[lmap box $row { lindex $box 3 }]] + $grow}]]
+  foreach point [spare_spread_points $keepouts] {
+    incr total [spare_cluster {*}$point $spare_spread_flops]
+    incr clusters
   }
-  set areas [list [list band [$core xMin] [lindex $extent 0 3] [$core xMax] [lindex $extent 1 1]]]
-  foreach row [list $south $north] box $extent side {south north} {
-    set bottom [expr {max([$core yMin], [lindex $box 1])}]
-    set top [expr {min([$core yMax], [lindex $box 3])}]
-    lappend areas [list ${side}_west [$core xMin] $bottom [lindex $box 0] $top]
-    lappend areas [list ${side}_east [lindex $box 2] $bottom [$core xMax] $top]
-    set channel 0
-    foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
-      if {[lindex $right 0] - [lindex $left 2] > 2 * $grow + 2 * $half} {
-        lappend areas [list ${side}_channel_$channel [expr {[lindex $left 2] + $grow}] $bottom \
-          [expr {[lindex $right 0] - $grow}] $top]
-        incr channel
-      }
+  puts "spares: $clusters clusters, $total cells"
+
+  # cells that a configuration holds where they were put, through legalization
+  if {[info exists ::hold_in_place]} {
+    set insts {}
+    foreach inst [$block getInsts] {
+      if {"spares" in $::hold_in_place && [string match spare_* [$inst getName]]} { lappend insts $inst }
     }
+    if {"gates" in $::hold_in_place} {
+      set insts [concat $insts [macro_clock_gate_insts]]
+    }
+    fix_on_rows $insts
   }
-  set pitch [expr {double($spare_spread_pitch) * $dbu}]
-  foreach area $areas {
-    lassign $area name x0 y0 x1 y1
-    set columns [expr {max(1, int(ceil(($x1 - $x0) / $pitch)))}]
-    set rows [expr {max(1, int(ceil(($y1 - $y0) / $pitch)))}]
-    for {set column 0} {$column < $columns} {incr column} {
-      for {set row 0} {$row < $rows} {incr row} {
-        set x [expr {round($x0 + ($column + 0.5) * ($x1 - $x0) / $columns)}]
-        set y [expr {round($y0 + ($row + 0.5) * ($y1 - $y0) / $rows)}]
-        set point [spare_nearest_point $x $y $half $keepouts [expr {$spare_spread_pitch / 2}]]
-        if {[llength $point]} {
-          incr total [spare_cluster ${name}_${column}_$row {*}$point $spare_spread_flops]
-          incr clusters
+}
+
+# cells set on the free sites of the rows nearest to them, past the taps, the M3 straps and the spares' keep-outs,
+# and fixed, so that legalization moves the other cells round them
+proc fix_on_rows {insts} {
+  set block [ord::get_db_block]
+
+  # row segments, the spans that each row has taken (fixed cells, and the M3 straps, from under which the placer
+  # keeps cells with M2 shapes), and the spares' keep-outs
+  set segments {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend segments [list [$box yMin] [$box xMin] [$box xMax] $row]
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} continue
+    dict lappend taken [[$inst getBBox] yMin] [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M3"} continue
+        foreach segment $segments {
+          lassign $segment y x0 x1 row
+          if {[$wire yMin] < $y + [[$row getSite] getHeight] && [$wire yMax] > $y} {
+            dict lappend taken $y [list [$wire xMin] [$wire xMax]]
+          }
         }
       }
     }
   }
-  puts "spares: $clusters clusters, $total cells"
+
+  set keepouts [dict create]
+  foreach box [spare_keepouts] {
+    lassign $box low bottom high top
+    foreach segment $segments {
+      lassign $segment y x0 x1 row
+      if {$bottom < $y + [[$row getSite] getHeight] && $top > $y} { dict lappend keepouts $y [list $low $high] }
+    }
+  }
+
+  # each group in the segment nearest to it that holds its middle
+  set rows_of_cells [dict create]
+  foreach inst $insts {
+    dict lappend rows_of_cells [lindex [$inst getLocation] 1] $inst
+  }
+  # groups that share a row, split where the cells stand apart
+  set gap [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set groups {}
+  dict for {y insts} $rows_of_cells {
+    set group {}
+    set last ""
+    foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $insts] {
+      set x [lindex [$inst getLocation] 0]
+      if {$last ne "" && $x - $last > $gap} {
+        lappend groups [list $y $group]
+        set group {}
+      }
+      lappend group $inst
+      set last [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+    lappend groups [list $y $group]
+  }
+  set moved 0
+  foreach entry $groups {
+    lassign $entry y insts
+    set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
+    set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set candidates {}
+    foreach segment $segments {
+      lassign $segment row_y x0 x1 row
+      if {$middle >= $x0 && $middle <= $x1} { lappend candidates [list [expr {abs($row_y - $y)}] $segment] }
+    }
+    # widest first, each on the free sites nearest to it over the nearest ten rows
+    set insts [lsort -decreasing -command {apply {{a b} {expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}}}} $insts]
+    set candidates [lrange [lsort -integer -index 0 $candidates] 0 9]
+    foreach inst $insts {
+      set width [[$inst getMaster] getWidth]
+      set best ""
+      foreach candidate $candidates {
+        lassign $candidate distance segment
+        lassign $segment row_y x0 x1 row
+        set site [[$row getSite] getWidth]
+        set spans [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+        if {[string match spare_* [$inst getName]] && [dict exists $keepouts $row_y]} {
+          set spans [concat $spans [dict get $keepouts $row_y]]
+        }
+        set target [expr {$x0 + max(0, round(double([lindex [$inst getLocation] 0] - $x0) / $site)) * $site}]
+        for {set step 0} {$step < 200} {incr step} {
+          if {$best ne "" && $distance + $step * $site >= [lindex $best 0]} break
+          set found ""
+          foreach x [list [expr {$target - $step * $site}] [expr {$target + $step * $site}]] {
+            if {$found ne "" || $x < $x0 || $x + $width > $x1} continue
+            set clear 1
+            foreach span $spans {
+              lassign $span low high
+              if {$x < $high && $x + $width > $low} { set clear 0; break }
+            }
+            if {$clear} { set found $x }
+          }
+          if {$found ne ""} {
+            set best [list [expr {$distance + $step * $site}] $found $row_y $row]
+            break
+          }
+        }
+      }
+      if {$best eq ""} { error "rows: [$inst getName] finds no free sites in the ten rows nearest to it" }
+      lassign $best cost x row_y row
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      dict lappend taken $row_y [list $x [expr {$x + $width}]]
+      incr moved
+    }
+  }
+  puts "rows: $moved cells set on their rows and fixed"
 }

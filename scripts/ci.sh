@@ -55,6 +55,7 @@ step grade_check_floorplan_case make --no-print-directory check_floorplan_case G
 # ports alone, then each configuration, its lock and design checks on the patched copies
 step fix_bench make --no-print-directory fix_bench
 step fix_bench_ports make --no-print-directory fix_bench_ports
+step fix_bench_ports_case make --no-print-directory fix_bench_ports_case
 for config in bpu_fix bpu_eco_fix bpu_1ghz_fix; do
   step ${config}_validate signoff validate signoff/$config.toml
   step ${config}_signoff_design signoff run signoff/$config.toml --only lock,design -j 2 --out "$out/${config}_design"
@@ -69,6 +70,14 @@ step lp_check_floorplan make --no-print-directory check_floorplan GRADE=lp
 step lp_floorplan_case make --no-print-directory lp_floorplan_case
 step lp_validate signoff validate signoff/bpu_lp.toml
 step lp_signoff_design signoff run signoff/bpu_lp.toml --only lock,design -j 2 --out "$out/lp_design"
+
+# the compact derivative: its configuration with its lock and design checks, its placed floorplan on the smaller
+# outline, and the pin-order check on that placement with two pins swapped, which must fail
+step compact_validate signoff validate signoff/bpu_compact.toml
+step compact_signoff_design signoff run signoff/bpu_compact.toml --only lock,design -j 2 --out "$out/compact_design"
+step compact_check_floorplan make --no-print-directory check_floorplan GRADE=compact
+step compact_pin_order_case make --no-print-directory check_pin_order_case GRADE=compact \
+  FINAL_DEF=build/flow_compact/3_1_global.def
 
 start=$SECONDS
 if wait "$function_job"; then

@@ -185,6 +185,21 @@ def main():
             figures.append(f"{100 * used / available:5.1f}%/{100 * peak:4.0f}%" if available else f"{'blocked':>13}")
         print(f"{name:32} {cells:7d} " + " ".join(f"{figure:>13}" for figure in figures))
     print("each layer: mean usage / peak gcell usage (nets with a guide in the gcell over its free tracks)")
+
+    # the refill bus crosses the boundary of the eastern third in full, horizontally, in the band
+    cut = die[0] + 2 * (die[2] - die[0]) // 3
+    column = (cut - die[0]) // gcell
+    band_rows = [row for row in range(rows) if band[0] <= die[1] + row * gcell + gcell // 2 < band[1]]
+    figures = []
+    for layer, (direction, _) in LAYERS.items():
+        if direction != "H":
+            continue
+        tracks, blocked = capacity[layer]
+        free = sum(max(0.0, tracks - blocked[(column, row)]) for row in band_rows)
+        crossing = {net for net, boxes_of_net in guides.items() for x0, y0, x1, y1, name in boxes_of_net
+                    if name == layer and x0 < cut < x1 and band[0] <= (y0 + y1) / 2 < band[1]}
+        figures.append(f"{layer} {len(crossing)} of {free:.0f} free tracks ({100 * len(crossing) / free:.0f}%)")
+    print(f"band across x = {cut / 1000:.2f} um, the boundary of the eastern third: " + ", ".join(figures))
     return 0
 
 
