@@ -5,8 +5,12 @@ Each row is a fault shown with a concrete case against the plan, the fix that th
 specification now carries, and the test or run that covers it. Rows DR-1 to DR-11 come from
 the review of the architecture, rows R2-1 to R2-4 from the review of the interface, rows
 R3-1 to R3-3 from the seed regression of the testbench, rows R4-1 to R4-7 from the
-review of the spare-cell plan and of the fix of row R3-2, and rows R5-1 to R5-5 from the
-review of the register-file clock gates of the low-power revision.
+review of the spare-cell plan and of the fix of row R3-2, rows R5-1 to R5-5 from the
+review of the register-file clock gates of the low-power revision, and rows R6-1 to R6-18
+from the review of the compact derivative's outline. That review read the plan's first
+version (a 5 um edge inset and 48 um fences of 33 rows) and, where the plan changed while it
+was read, said what the second version changed; the fixes below are in the specification's
+section Compact outline.
 A name in the last column is a testbench run, selected with ``+test=NAME``. Every run named
 here passes in both simulators on the RTL of this revision, and the run records named for
 DR-4 to DR-6 are in ``runs/``.
@@ -104,7 +108,7 @@ DR-4 to DR-6 are in ``runs/``.
      - A counter clear accepted shortly after a ring reset, before the ring side had the core's clear toggles, waited for the second count. The core cleared the counter up to 53.9 ns after the accepting edge, losing events sampled 5 ring cycles after it, and reads returned 0 for 12 ring cycles (``reset_ring``, seed 8 at 1.000 ns, seed 36 at 1.111 ns).
      - medium
      - Such a clear goes in the next word as a direct clear, which the core applies once, so it takes at most 24.4 ns. That left a second fault in the released layouts: when the core initializes after a core reset around the first ring reset, a direct clear can leave in a word sent with the request at 1, and a second ring reset within about three ring cycles returns the request to 0, so the core takes the same word again and applies the clear twice. With the core running, every direct clear leaves with the request at 0, which a ring reset does not change. The fixed revisions carry the request level in the word, and the core applies direct clears only from a word whose level matches its synchronized request. The released layouts keep the fault as an erratum.
-     - ``reset_ring`` (seeds 1 to 60 at 1.111, 1.000 and 0.999 ns), ``clear_once`` with its probe (``make fix_bench``: 16 of 16 runs fail on the released RTL, 16 of 16 pass on the fixed RTL), and without it at the ports (``make fix_bench_ports``: 80 of 80 runs fail on the released RTL, 80 of 80 pass on the fixed RTL), which see a second application 5 ring cycles after the clear and not one 1 to 4 ring cycles after it
+     - ``reset_ring`` (seeds 1 to 60 at 1.111, 1.000 and 0.999 ns), ``clear_once`` with its probe (``make fix_bench``: 16 of 16 runs fail on the released RTL, 16 of 16 pass on the fixed RTL), and without it at the ports (``make fix_bench_ports``: 400 of 400 runs fail on the released RTL, 400 of 400 pass on the fixed RTL), which see a second application 5 ring cycles after the clear and not one 1 to 4 ring cycles after it
    * - R3-3
      - At seeds 61 to 400, ``reset_ring`` failed 14 runs (seeds 105, 137, 265, 291, 298 and 388 at both periods, 132 and 249 at 1.000 ns) with every prediction matching the model. The traffic had settled into a loop that needed no redirect, so no lookup after the ring reset was decided by the threshold.
      - medium
@@ -170,3 +174,93 @@ DR-4 to DR-6 are in ``runs/``.
      - medium
      - CI runs a short gated regression with a probe bound in that checks every macro clock edge against its enable and every L2 against a clocked bank, and the planted fault as its failing case. ``make signoff`` runs the gated RTL at seeds 1 to 200.
      - ``make lp_seeds_probe``, ``make lp_seeds_case`` (``tests/cases/pht_gate_stale_select.patch``), ``make lp_seeds``
+   * - R6-1
+     - The plan gave no figure for either loop on the compact die. With a 5 um inset the outer macro pairs stood 3.1 um farther from the centre, the north row's PHT0 to LHT2 path grew by 6.3 um, and its L2 slack at detailed placement fell from +158.3 ps to +79.5 ps, against a measured L2 margin of +40.8 ps in ``bpu_lp``'s routed layout, not the 275 ps of the budget.
+     - medium
+     - The 8 um inset puts every pair within 0.12 um of its place in ``bpu_lp``. In the routed compact layout L2 has +91.1 ps and L1 +120.6 ps at SS (flow figures), and the block's worst setup at sign-off is +76.5 ps.
+     - Sign-off ``slack`` on ``bpu_compact`` at SS; ``runs/area_recovery.rst`` (groups L1 and L2)
+   * - R6-2
+     - The L1 path from a south-row LHT to a north-row PHT address or read-gate enable crosses 9.2 um less of band. No fault was found.
+     - none
+     - None needed. L1 has +120.6 ps at SS in the routed compact layout against +137.7 ps in ``bpu_lp``.
+     - Sign-off ``slack`` on ``bpu_compact`` (group L1 ends at a PHT read gate)
+   * - R6-3
+     - The worst L2 path of ``bpu_lp`` ends in two hold buffers (126 ps at SS) on a BRT address pin, and 27 of the 140 LHT and BRT address pins carry one, so one more hold buffer on such a pin would cost about 60 ps of L2 setup.
+     - medium
+     - No change to the plan. The routed compact layout has 4 of the 140 address pins behind a hold buffer, hold +10.7 ps at FF in the flow and +5.8 ps at sign-off (a refill input), and L2 +91.1 ps.
+     - Sign-off ``slack`` on ``bpu_compact`` (hold at FF, setup at SS); ``runs/area_recovery.rst``
+   * - R6-4
+     - The plan read the channels' 170 to 236 um2 in ``bpu_lp`` as the pairs' slice logic, while 910 of their 1,534 um2 are checkpoint history. The band's overflow comes on top, so the channels would stand near 69%, and with the 5 um inset they stood at 63% to 78% at the clock tree.
+     - medium
+     - The specification states the channels' content. The 8 um inset keeps them as wide as in ``bpu_lp`` and gives the strips 7 um. The routed compact channels stand at 55% to 71% and the strips at 52% to 58%, routed without a DRC marker.
+     - ``make figures GRADE=compact`` (cells by region), the router's DRC count, sign-off ``drc``
+   * - R6-5
+     - The band figure counted the exclusive refill fences as free area (84% to 87%, not 80%), and the fence fill left out the hold buffers of the refill inputs. A 26-row first fence held 73.5% at the clock tree with 734 hold buffers, and an earlier run needed 1,210.
+     - medium
+     - The specification counts both. The fences take 28 rows, 393 um2 each. In the routed compact layout the first holds 1,167 cells (615 hold buffers) at 65.6% and the second 59.7%, and the refill inputs meet hold at FF with +5.8 ps at sign-off.
+     - ``runs/area_recovery.rst`` (fence fill), sign-off ``slack`` (hold at FF on ``refill_in``)
+   * - R6-6
+     - The plan put the hold buffers mostly on the macro inputs in the channels, while 69% of their area is in the band, on scan inputs (2,163) and the first refill stage (552), and 37 macro inputs have one.
+     - low
+     - The specification's cell table gives where they are.
+     - Specification, Compact outline
+   * - R6-7
+     - The plan took 81 um2 for the busiest edge strip, half of the two south strips, while the south-east strip held 138 um2 (the ring node and part of the update engine). With the 5 um inset the ring node was pushed into the band's east end, where a 10 um bin stood at 83%.
+     - medium
+     - The 7 um strips hold 242 um2 each. The routed compact strips stand at 52% and 58% by row.
+     - ``make figures GRADE=compact``
+   * - R6-8
+     - The density of 0.68 was justified by a ratio of two different measures. On the placer's own figure the room to spread falls from 1.54 times the cells to 1.15 times, and bins of 10 um over 70% went from 7 in ``bpu_lp`` to 20 to 46.
+     - low
+     - The specification gives the placer's figure. The routed result is judged by global-route overflow (none), the tightest spot (122%, as in ``bpu_lp``), 8.5% of the die over 100% against 7.6%, and the router's DRC count (none).
+     - ``make figures GRADE=compact``, ``runs/area_recovery.rst``, sign-off ``drc`` and ``routing``
+   * - R6-9
+     - The placed-utilization limit of 78% was set, not derived, and the check's comment still gives the 65% reason.
+     - low
+     - The specification derives the expected 74% and says that the timing cost is judged by sign-off timing. The routed compact layout stands at 73.6%.
+     - ``make check_floorplan GRADE=compact``, sign-off ``slack``
+   * - R6-10
+     - With a 5 um inset no spare cluster fits an edge strip, so 403 cells lay beyond the 16.1 um reach (worst 29.7 um).
+     - medium
+     - The 8 um inset and 28-row fences give 47 clusters and a worst reach of 14.7 um in the routed layout.
+     - ``make check_floorplan GRADE=compact`` (spare_places), on the legal placement and the final layout
+   * - R6-11
+     - The pin mover pushed pins only east and never checked a bus against its third, so ``refill_in[551]`` ended 0 nm (first version) or 64 nm inside the middle third. The pin density was given for an even layer split.
+     - low
+     - The mover moves a pin back, with those before it, when it runs past its third, and the specification gives the layer split. The pin-order check judges every refill pin's whole box inside its third, and its first run on the compact placement failed on ``refill_in[551]`` before that change.
+     - ``make checks GRADE=compact`` (``check_pin_order.py``: refill_thirds), ``make check_pin_order_case GRADE=compact``
+   * - R6-12
+     - The jog of the 552-bit bus loads the band's cut at the boundary of the thirds, not its mean. On that cut M4 and M6 carried 68% and 63% of their tracks in ``bpu_lp`` and up to 75% and 69% in the compact placements.
+     - medium
+     - ``make figures`` reports the cut. The routed compact layout has 81% of M4's and 75% of M6's free tracks on it against 72% and 67% in ``bpu_lp``, without overflow, and detailed routing ended with no marker.
+     - ``make figures GRADE=compact`` (band across the boundary), the router's DRC count, sign-off ``drc``
+   * - R6-13
+     - The plan scaled the IR drop with the area, while 69 of the 81 mW are in the register files, whose grid does not change. No fault.
+     - none
+     - The specification gives the mechanism. Sign-off reads 0.73% on the compact layout against 0.78% in ``bpu_lp``, at a PHT macro.
+     - Sign-off ``ir`` on ``bpu_compact``
+   * - R6-14
+     - The gates of the four outer LHT macros face the edge strips, not channels. No fault: they stand beside their pins.
+     - none
+     - The specification says so. In the routed compact layout the farthest gate is 3.1 um from its pin, and the macro clock pins spread 18.0 ps at SS.
+     - ``make check_floorplan GRADE=compact`` (macro_clock_gates), ``make checks GRADE=compact`` (clocks)
+   * - R6-15
+     - Packing the east pins in order puts three of them up to 0.11 um above the band, and the scan and lower ring pins enter beside the second fence.
+     - low
+     - Accepted and stated. The ring and scan ports have 40% and 45% budgets of 10 ns, and shift setup has +877 ps at sign-off.
+     - Sign-off ``slack`` (shift mode), ``check_pin_order.py`` (sides and order)
+   * - R6-16
+     - With more checkpoint entries in the channels, the 48-to-1 restore behind ``redirect_pending_tag`` spans the row and is in neither loop budget.
+     - low
+     - Recorded. It is the worst ``clk`` path of the routed compact layout in the flow, +32.0 ps at SS against +46.7 ps in ``bpu_lp``, and at sign-off the block's worst setup is +76.5 ps.
+     - Sign-off ``slack``; ``runs/area_recovery.rst``
+   * - R6-17
+     - Scan chains are stitched by location on a denser die. No fault.
+     - none
+     - None needed. The eight chains shift through in the routed compact layout.
+     - ``make checks GRADE=compact`` (scan shift), ``make check_floorplan GRADE=compact`` (scan_chains)
+   * - R6-18
+     - The 362-row die is 15,624.4 um2, not 15,624.6 um2. The conclusion stands.
+     - low
+     - Corrected.
+     - Specification, Compact outline; ``make checks GRADE=compact`` (outline)

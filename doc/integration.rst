@@ -33,8 +33,19 @@ outline. Its abstract equals the ECO revision's pin for pin, so a top takes it i
 of ``bpu_eco_fix``. Its power at the workload is 81.0 mW against 142.7 mW, and nothing
 at the ports changes. Since its cells and places are its own, it needs every mask, while a
 fixed revision needs metal masks alone. For the current tapeout a top takes ``bpu_eco_fix``
-(or ``bpu_1ghz_fix`` for the 1.0 GHz part), and for the next tapeout ``bpu_lp``. All seven
-are signed off in release 1.4 (``runs/power_recovery.rst``).
+(or ``bpu_1ghz_fix`` for the 1.0 GHz part). All seven are signed off in release 1.4
+(``runs/power_recovery.rst``).
+
+The compact derivative ``bpu_compact`` is ``bpu_lp``'s RTL laid out anew on a die of
+152.28 x 101.52 um, 84.1% of release 1.0's area (specification, Compact outline, and
+``runs/area_recovery.rst``). Its ports, their function, timing budgets and constraints are
+``bpu_lp``'s, and each pin keeps its name, side, layer and place in the order along its edge,
+with the L2's bit order and the refill exit in the eastern third of the south edge. Only the
+outline and the pin positions change, so a top that takes it needs a smaller slot and the pin
+positions of its own abstract, and nothing else. For the current tapeout a top takes
+``bpu_eco_fix`` (or ``bpu_1ghz_fix`` for the 1.0 GHz part). For the next tapeout it takes
+``bpu_compact``, or ``bpu_lp`` where the floorplan keeps release 1.0's slot. Both are signed off
+in release 1.5.
 
 Errata
 ------
@@ -57,13 +68,14 @@ core reset ends, up to 37 ns after it, which clears the redirects counted since 
 Views
 -----
 
-``make views`` writes the hand-off views of all seven: the base's routed layout in
+``make views`` writes the hand-off views of all eight: the base's routed layout in
 ``build/flow/`` into ``build/views/``, the ECO's in ``build/eco/`` into
 ``build/views_eco/``, the 1.0 GHz grade's in ``build/flow_1ghz/`` into
 ``build/views_1ghz/``, and the fixed revisions' in ``build/fix/bpu/``, ``build/fix/bpu_eco/``
 and ``build/fix/bpu_1ghz/`` into ``build/views_fix/``, ``build/views_eco_fix/`` and
-``build/views_1ghz_fix/``, and the low-power revision's in ``build/flow_lp/`` into
-``build/views_lp/``. It runs after ``make final``, ``make eco``, ``make final GRADE=1ghz``,
+``build/views_1ghz_fix/``, the low-power revision's in ``build/flow_lp/`` into
+``build/views_lp/``, and the compact derivative's in ``build/flow_compact/`` into
+``build/views_compact/``. It runs after ``make final``, ``make eco``, ``make final GRADE=1ghz``,
 ``make fix`` and ``make lp``, and each step reruns only when its inputs change. It fails unless
 each fixed revision's abstract equals its revision's, and the low-power revision's the ECO
 revision's, pin for pin and shape for shape. The router writes the abstract, the netlists, the parasitics, the
@@ -299,7 +311,31 @@ base budgets, the ECO revision to the ECO budgets and the grade to the same shar
 ``bpu_eco_func.sdc`` for the ECO, and ``build/views_1ghz/`` with ``bpu_1ghz_func.sdc`` for
 the grade. A fixed revision's views take its revision's constraints: ``build/views_fix/``,
 ``build/views_eco_fix/`` and ``build/views_1ghz_fix/``. The low-power revision's
-``build/views_lp/`` come with ``bpu_lp_func.sdc``, which holds the ECO budgets.
+``build/views_lp/`` come with ``bpu_lp_func.sdc``, which holds the ECO budgets, and the compact
+derivative's ``build/views_compact/`` with ``bpu_compact_func.sdc``, which sources it.
+
+The compact derivative's outline is 152.28 um east-west by 101.52 um north-south. Its pins
+keep the sides, layers and order above, moved onto the smaller edges: the refill buses scaled
+with the die width, so that each stays in its third (which end at x = 50.76 um and
+x = 101.52 um), and the west and east pins scaled onto its 30.0 um middle band. ``make checks
+GRADE=compact`` judges every pin's name, side, layer and order against the ECO revision's pin
+plan, and each refill pin inside its third.
+
+=====  ===================================  =====  ========================  ==========
+Edge   Ports, ``bpu_compact``               Pins   Span, um                  Layers
+=====  ===================================  =====  ========================  ==========
+west   ``fetch_*``, ``redirect_*``          107    y 51.56 to 65.74          M4, M6
+west   ``clk``, ``rst_n``                   2      y 50.80 and 50.03         M4
+west   ``pred_*``                           98     y 38.27 to 49.88          M4, M6
+east   ``retire_*``                         147    y 51.23 to 65.87          M4, M6
+east   ``ring_*``, ``ring_clk``,            104    y 40.43 to 51.15          M4, M6
+       ``ring_rst_n``
+east   ``scan_*``                           17     y 35.82 to 40.40          M4, M6
+north  ``refill_in``                        552    x 50.84 to 101.46         M5, M7
+south  ``refill_out``                       552    x 101.58 to 149.58        M5, M7
+=====  ===================================  =====  ========================  ==========
+
+Its supply pins are 14 ``VDD`` and 14 ``VSS`` M7 straps at the same 10.8 um pitch.
 
 Register ring
 -------------

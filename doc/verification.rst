@@ -217,9 +217,14 @@ rests on the wider ``make seeds_release``, which ``make signoff`` runs: every te
 fix_seeds`` runs the same tests and ``clear_once`` with its probe at seeds 1 to 40 on the fixed
 RTL and bench, and ``make fix_bench`` runs ``clear_once`` at seeds 1 to 8 at both periods on the
 released RTL, where every run must fail on a clear applied twice, and on the fixed RTL, where
-every run must pass. ``make fix_bench_ports`` does the same without the probe at seeds 1 to 40,
-as the fixed configurations' extra bench runs it (80 of 80 runs fail on the released RTL, 80 of
-80 pass on the fixed RTL).
+every run must pass. ``make fix_bench_ports`` does the same without the probe at seeds 1 to 200,
+as the fixed configurations' extra bench runs it (400 of 400 runs fail on the released RTL, 400
+of 400 pass on the fixed RTL). A released run counts as the double clear when it fails first on
+a port trial's read, or on a count read below the model's range that the same run with the
+probe shows behind a clear applied twice (7 of the 400, ``runs/fix_clear_once.rst``). ``make
+fix_bench_ports_case`` plants ``threshold_read_flipped.patch``, whose runs fail on packet data,
+and the target must stop on them. A second fault that only adds to a double clear's
+shortfall is not told apart from it.
 
 The low-power revision's RTL, the fixed RTL with ``GATE_TABLE_CLOCKS`` on, runs the fixed bench in
 ``make lp_seeds`` at seeds 1 to 200 at both periods and at seeds 1 to 40 in the simulator, which
@@ -354,7 +359,8 @@ clocks                      skew 80 ps and insertion 350 ps at SS, TT, FF,    pl
 outline                     3:2 die within 2 nm, long side east-west, 53%     ``outline_1p48.def``,
                             starting utilization within half a point; for     ``outline_no_rows.def``,
                             the 1.0 GHz grade release 1.0's die within 1 nm,  ``outline_3to2_small.def``
-                            utilization reported
+                            utilization reported; for the compact derivative
+                            its own 63.7% target
 floorplan and scan          utilization, keep-outs, pin sides and refill      ``refill_out_east.tcl`` (base),
                             order in the revision's third, macro              ``refill_out_west.tcl`` (grade),
                             orientation, chains, layers; in the low-power     ``cell_in_macro_halo.tcl``,
@@ -374,6 +380,10 @@ ECO clock cells             clock buffers, gates and macros, clock nets with  ``
 pins                        every signal pin on the layer and box of the      the base's pins against the ECO
                             interface that a top has: release 1.0's base and  revision's, a missing layout,
                             ECO pins, and the ECO layout's for the grade      ``pin_plan_unread.tcl``
+pin order                   on the compact derivative's die, every pin of     ``pin_swap.py`` (two west pins
+                            the ECO revision's plan on its side and layer,    swapped), a missing layout
+                            in its order along the edge, no two touching,
+                            each refill pin inside its third
 hand-off views              every view read back, models in corner order,     fast model with the slow delays,
                             the SS model's minimum period within 3 ps of the  an SS model whose arc is the
                             timer's, constraints read without the sign-off    constraint's period,
@@ -392,9 +402,11 @@ fix: equivalence            the fixed netlist against the patched RTL         th
                                                                               without an answer)
 ==========================  ================================================  ================================
 
-The scan, reset, SLVT, clock, outline and pin checks run on all seven layouts in ``make signoff`` (base,
-ECO revision and 1.0 GHz grade, the fixed revision of each, and the low-power revision), the floorplan,
-scan and spare checks on the legal placement and on the final layout of the base, the grade and the
-low-power revision, the ECO checks on the base and ECO layouts, the fix's held-wiring check and
-equivalence on each fixed layout, and the view check on all seven sets of views. The floorplan check does not run on the fixed layouts, whose used spares no longer
+The scan, reset, SLVT, clock, outline and pin checks run on all eight layouts in ``make signoff`` (base,
+ECO revision and 1.0 GHz grade, the fixed revision of each, the low-power revision and its compact
+derivative, whose pins the pin-order check judges), the floorplan, scan and spare checks on the legal
+placement and on the final layout of the base, the grade, the low-power revision and the compact
+derivative, the ECO checks on the base and ECO layouts, the fix's held-wiring check and equivalence on
+each fixed layout, and the view check on all eight sets of views. The compact derivative's floorplan
+check takes its own starting utilization (63.7%) and placed limit (78%). The floorplan check does not run on the fixed layouts, whose used spares no longer
 have their inputs tied; their cells, places and fill are the sign-off command's ``frozen`` check.

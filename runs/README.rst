@@ -42,6 +42,7 @@ fix_clear_once      sign-off          +81.5    0        +6.5       0          0 
 fix_clear_once ECO  sign-off          +34.0    0        +5.2       0          0         5,017
 fix_clear_once 1G   sign-off          +58.1    0        +8.1       0          0         4,963
 power_recovery      sign-off          +62.4    0        +5.3       0          0         4,980
+area_recovery       sign-off          +76.5    0        +5.8       0          0         4,969
 =================== ================= ======== ======== ========== ========== ========= =========
 
 Cell area is that of the standard cells and taps, without the macros and fill, except in the sign-off rows,
@@ -56,5 +57,7 @@ from the RTL with the ring node's direct clear (release 1.2): base, ECO revision
 revisions, from the clean ``make signoff`` of commit ``43d4eb4`` (release 1.3); the second clean run, of
 commit ``2cb8f6a``, built the same layouts byte for byte and recorded the same figures. The
 ``power_recovery`` row is the low-power revision ``bpu_lp`` from the clean ``make signoff`` of commit
-``e7d6e10`` (release 1.4), in which the six others rebuilt to the same DEFs as in release 1.3. Stage times are kept by the flow in
+``e7d6e10`` (release 1.4), in which the six others rebuilt to the same DEFs as in release 1.3. The
+``area_recovery`` row is the compact derivative ``bpu_compact`` from a whole sign-off run on the layout of
+commit ``d3d1933``, which passed every check but the record, not yet written then. Stage times are kept by the flow in
 ``logs/times.log`` of its build folder.
