@@ -149,7 +149,8 @@ VIEWS ?= build/views
 VIEW_CORNERS := SS TT FF
 VIEW_FUNC_SDC ?= $(FUNC_SDC)
 VIEW_SHIFT_SDC ?= $(SHIFT_SDC)
-VIEW_SDC_FILES ?= $(SDC_FILES) $(if $(GRADE),$(SDC_DIR)/$(DESIGN)_shift.sdc) $(VIEW_SHIFT_SDC)
+VIEW_SDC_FILES ?= $(SDC_FILES) $(if $(GRADE),$(SDC_DIR)/$(DESIGN)_shift.sdc) \
+  $(if $(filter compact,$(GRADE)),$(SDC_DIR)/$(DESIGN)_lp_shift.sdc) $(VIEW_SHIFT_SDC)
 view_libs = $(patsubst $(LIB_DIR)/%,$(PLATFORM)/lib/NLDM/%.gz,$(patsubst asap7sc7p5t_SEQ%,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ%, \
   $(call lib_names,$(1)))) $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 VIEW_ENV = DESIGN_CONFIG=$(CONFIG) FLOW_DIR=$(FLOW) THREADS=$(THREADS) VIEWS_DIR=$(VIEWS)
