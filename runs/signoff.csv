@@ -131,6 +131,50 @@ bpu_1ghz_fix,setup_slack_ns,0.058122
 bpu_1ghz_fix,synth_cells,17760
 bpu_1ghz_fix,timed_endpoints,42312
 bpu_1ghz_fix,wire_length_um,329852
+bpu_compact,bench_alternating_bypasses,0
+bpu_compact,bench_alternating_predictions,194
+bpu_compact,bench_brt_hit_rate_pct,56.6
+bpu_compact,bench_brt_hit_rate_thread0_pct,93
+bpu_compact,bench_brt_hit_rate_thread1_pct,95.8
+bpu_compact,bench_brt_lookups_thread0,640
+bpu_compact,bench_brt_lookups_thread1,639
+bpu_compact,bench_bypasses,5159
+bpu_compact,bench_collisions_brt,21
+bpu_compact,bench_collisions_lht,49
+bpu_compact,bench_collisions_pht,16
+bpu_compact,bench_cycles,4669
+bpu_compact,bench_loop_bypasses,0
+bpu_compact,bench_loop_lookups_after_exit,1149
+bpu_compact,bench_mispredicted_blocks,287
+bpu_compact,bench_ordering_errors,9
+bpu_compact,bench_pht_update_index_checks,1682
+bpu_compact,bench_pht_updates_observed,2135
+bpu_compact,bench_prediction_rate_pct,100
+bpu_compact,bench_predictions,4215
+bpu_compact,bench_redirect_latency_max_cycles,5
+bpu_compact,bench_redirects,287
+bpu_compact,bench_redirects_timed,410
+bpu_compact,bench_retires,3052
+bpu_compact,bench_ring_packets,231
+bpu_compact,bench_ring_packets_lost_at_reset,2
+bpu_compact,bench_sensitive_bypass_off,47
+bpu_compact,bench_sensitive_threshold_0,12
+bpu_compact,bench_sensitive_threshold_1,4
+bpu_compact,bench_sensitive_threshold_3,12
+bpu_compact,bench_stress_errors,2793
+bpu_compact,cell_area_um2,4969.43
+bpu_compact,core_area_um2,14381.7
+bpu_compact,die_area_um2,15459.5
+bpu_compact,excepted_endpoints,468
+bpu_compact,exceptions,6
+bpu_compact,hold_slack_ns,0.005808
+bpu_compact,max_delays_ns,1.111
+bpu_compact,period_ns,1.111
+bpu_compact,power_mw,80.8076
+bpu_compact,setup_slack_ns,0.076463
+bpu_compact,synth_cells,17776
+bpu_compact,timed_endpoints,42386
+bpu_compact,wire_length_um,328237
 bpu_eco,bench_alternating_bypasses,0
 bpu_eco,bench_alternating_predictions,194
 bpu_eco,bench_brt_hit_rate_pct,56.6
