@@ -242,7 +242,7 @@ DR-4 to DR-6 are in ``runs/``.
    * - R6-14
      - The gates of the four outer LHT macros face the edge strips, not channels. No fault: they stand beside their pins.
      - none
-     - The specification says so. In the routed compact layout the farthest gate is 3.1 um from its pin, and the macro clock pins spread 18.0 ps at SS.
+     - The specification says so. In the routed compact layout the farthest gate is 3.1 um from its pin, and the macro clock pins spread 16.7 ps at SS.
      - ``make check_floorplan GRADE=compact`` (macro_clock_gates), ``make checks GRADE=compact`` (clocks)
    * - R6-15
      - Packing the east pins in order puts three of them up to 0.11 um above the band, and the scan and lower ring pins enter beside the second fence.

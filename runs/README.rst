@@ -58,6 +58,6 @@ revisions, from the clean ``make signoff`` of commit ``43d4eb4`` (release 1.3); 
 commit ``2cb8f6a``, built the same layouts byte for byte and recorded the same figures. The
 ``power_recovery`` row is the low-power revision ``bpu_lp`` from the clean ``make signoff`` of commit
 ``e7d6e10`` (release 1.4), in which the six others rebuilt to the same DEFs as in release 1.3. The
-``area_recovery`` row is the compact derivative ``bpu_compact`` from a whole sign-off run on the layout of
-commit ``d3d1933``, which passed every check but the record, not yet written then. Stage times are kept by the flow in
+``area_recovery`` row is the compact derivative ``bpu_compact`` from the clean ``make signoff`` of commit
+``e581903`` (release 1.5), which recorded it. Stage times are kept by the flow in
 ``logs/times.log`` of its build folder.

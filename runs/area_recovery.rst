@@ -5,9 +5,10 @@ Area recovery: the compact derivative
 section Compact outline: a die of 152.28 x 101.52 um (15,459.5 um2) against the goal of
 15,624 um2, 84.1% of release 1.0's. One outline was tried. It is the largest 3:2 die on the
 site grid under the goal, so no smaller one was needed, and its placement, global route,
-detailed route and sign-off all passed. The figures come from ``make compact`` and
-``make lp`` at commit ``d3d1933`` (``make figures``, the flow's reports and ``make checks``)
-and from the sign-off runs named below.
+detailed route and sign-off all passed. The layout figures come from ``make compact`` and
+``make lp`` at commit ``d3d1933`` (``make figures`` and the flow's reports), whose DEFs the
+clean ``make signoff`` of commit ``e581903`` rebuilt byte for byte (``bpu_compact`` sha256
+``d8ac0fca``, ``bpu_lp`` ``5c8808d6``), and the sign-off and check figures from that run.
 
 The two layouts
 ---------------
@@ -75,13 +76,13 @@ The two layouts
      - 0.73
    * - clk insertion at SS, TT, FF (ps)
      - 248.1, 181.6, 145.1
-     - 248.8, 180.9, 144.0
+     - 250.6, 182.4, 145.4
    * - clk skew at SS, TT, FF (ps)
      - 39.3, 30.6, 27.3
-     - 41.4, 32.3, 28.4
+     - 41.3, 31.7, 28.1
    * - macro clock pin spread at SS, TT, FF (ps)
      - 21.5, 14.7, 13.9
-     - 18.0, 13.5, 11.3
+     - 16.7, 13.1, 11.1
    * - power at the workload (mW)
      - 80.98
      - 80.81
@@ -95,12 +96,11 @@ The two layouts
      - 3,782, 690, 935 (49 clusters)
      - 3,560, 752, 897 (47 clusters)
 
-Sign-off figures (setup, hold, shift, IR drop, power) are the sign-off command's: ``bpu_lp``'s
-from its record in ``runs/signoff.csv``, ``bpu_compact``'s from a whole run of
-``signoff/bpu_compact.toml`` on the layout of ``d3d1933`` before its record existed, which
-passed every check but ``record``. The clock figures are ``make checks`` on the flow's
-parasitics. Power is an estimate on the register files' typical-only view, and the switching
-power falls with the shorter wires.
+Sign-off figures (setup, hold, shift, IR drop, power) are the sign-off command's, both recorded
+in ``runs/signoff.csv``: ``bpu_lp``'s from release 1.4, which the run of ``e581903`` matched,
+and ``bpu_compact``'s from that run, which gave SIGNOFF PASS. The clock figures are ``make
+checks`` on the sign-off command's parasitics in the same runs. Power is an estimate on the
+register files' typical-only view, and the switching power falls with the shorter wires.
 
 .. image:: ../doc/images/bpu_lp_routed_scale.png
    :alt: bpu_lp routed, 6 pixels a um
