@@ -366,3 +366,99 @@ double clear, and:
   from a simulated idle run.
 - A PHT bank that no lookup has selected holds unknown read data in a four-state simulation
   (design review R5-4); a four-state bench run of the ``bpu_lp`` netlist is not part of any target.
+
+Release 1.5
+===========
+
+Release 1.5 adds the compact derivative ``bpu_compact`` beside the seven configurations of release
+1.4, which it keeps as they were. ``bpu_compact`` is ``bpu_lp``'s RTL, the same patched copy that
+``make lp`` builds, laid out fresh from synthesis at 900 MHz on a die of 152.28 x 101.52 um
+(15,459.5 um2, 84.1% of release 1.0's 18,381.7 um2), under the locked goal of 15,624 um2 (the
+specification's *Compact outline*, ``runs/area_recovery.rst``). Its ports, budgets, constraints,
+pin names, sides, layers and bit orders are ``bpu_lp``'s, and its pins stand in the same order on
+its smaller edges. Its power at the workload is 80.8 mW under the goal of 100 mW. For the current
+tapeout a top takes ``bpu_eco_fix`` (or ``bpu_1ghz_fix`` for the 1.0 GHz part); for the next it takes
+``bpu_compact``, or ``bpu_lp`` where the floorplan keeps release 1.0's slot.
+
+The figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+``e581903`` beside the locked limits (82 min). It rebuilt all eight layouts, ran the release
+regressions (``make seeds_release`` 4,400 and 880 runs, ``make fix_bench``, ``make fix_bench_ports``
+400 failing on the released RTL and 400 passing on the fixed RTL, ``make fix_seeds``, ``make
+lp_seeds`` 4,400 and 880 runs, ``make lp_seeds_probe`` 88 of 88), gave SIGNOFF PASS on each, recorded
+the figures (``runs/signoff.csv`` gained the rows of ``bpu_compact`` and kept every other row equal) and
+ran the project's own checks on each, all of which passed. The DEF sha256 of the eight layouts:
+
+==================  ============  ==================  ============
+Configuration       DEF sha256    Configuration       DEF sha256
+==================  ============  ==================  ============
+``bpu``             ``98bae120``  ``bpu_fix``         ``69cdf1a6``
+``bpu_eco``         ``5a2b0043``  ``bpu_eco_fix``     ``097763b8``
+``bpu_1ghz``        ``7256a7dc``  ``bpu_1ghz_fix``    ``3b467a29``
+``bpu_lp``          ``5c8808d6``  ``bpu_compact``     ``d8ac0fca``
+==================  ============  ==================  ============
+
+The first seven are those of release 1.4. A first clean run of the same commit in a folder that
+could not see the locked limits judged the lock not applicable and was stopped after its first four
+sign-off runs; the run above was made beside them.
+
+.. code-block:: text
+
+   SIGNOFF PASS bpu_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        36 of 36 items passed      (setup +76.5 ps at SS, hold +5.8 ps at FF)
+   PASS  ir           2 of 2 items passed        (0.73%)
+   PASS  goals        3 of 3 items passed        (die_area_um2 15459 at most 15624, power_mw 80.808 at most 100)
+   PASS pin_order       1579 pins judged along their sides, 0 out of the reference's order []
+   ok   macro_clock_gates      40 of 40 macro clock pins on a gate of their own, farthest 3.1 um, limit 6.0
+
+The release runs (``make release``: ``signoff run signoff/NAME.toml --release -j 3``, four at a time)
+passed on all eight in 61 min, on the layouts of that run in the same checkout brought to commit
+``0d65da6``, which adds the record and nothing else. Each compared the lock and its 46 figures with the
+record, all equal.
+
+.. code-block:: text
+
+   SIGNOFF PASS bpu_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_eco_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_1ghz_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       46 of 46 items passed      (each of the eight)
+
+What changed since 1.4
+----------------------
+
+- Layout: ``make compact`` builds ``bpu_compact`` in ``build/flow_compact/`` from ``flow/bpu_compact/``.
+  The ECO revision's pin plan is moved onto the new edges in order and inside each bus's third
+  (``flow/pins_moved.tcl``). The spread spare clusters are reserved through global placement, and the
+  spares and register-file clock gates are fixed on their rows before legalization, in this
+  configuration alone (``flow/spares.tcl``). The seven released layouts are unchanged.
+- Plan and review: the specification's *Compact outline* derives the outline from ``bpu_lp``'s
+  measured cells, regions, global-route usage and pins (``make figures``), and design review rows
+  R6-1 to R6-18 come from its review.
+- Checks: ``scripts/check_pin_order.py`` judges every pin's name, side, layer and order on the
+  layout's own die against the ECO revision's plan, and each refill pin inside its third, with a
+  swapped-pin case; the outline and floorplan checks take the compact derivative's own targets.
+- Testbench runs: ``make fix_bench_ports`` counts a count read below its range as the double clear
+  when the probe shows a clear applied twice behind it, and holds at seeds 1 to 200, with a planted
+  THRESHOLD fault as its failing case (``make fix_bench_ports_case``).
+- Flow: ``make signoff``, ``make release`` and ``make views`` cover all eight; ``make
+  compact_pictures`` draws ``bpu_lp`` and ``bpu_compact`` at one scale. The README's table of other
+  targets has a header of two columns, as its rows.
+- CI: it reads ``bpu_compact``'s configuration with its lock and design checks and places it for its
+  floorplan check with the swapped-pin case, 36 steps.
+
+Known limitations
+-----------------
+
+Those of release 1.4, and:
+
+- The restore path behind ``redirect_pending_tag`` through the checkpoints spread over the
+  channels is the worst ``clk`` path of ``bpu_compact`` in the flow (+32.0 ps at SS) and is in no
+  budget (design review R6-16).
+- ``fix_bench_ports`` cannot tell a second fault that only adds to a double clear's shortfall from
+  the double clear itself.
+- The hand-off views of ``bpu_compact`` were built on the development build, whose DEF equals the
+  clean run's; the other seven sets were not rebuilt in this release.

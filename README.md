@@ -18,8 +18,11 @@ and `bpu_1ghz_fix`, made by one metal-only ECO script that fixes the double coun
 row R3-2 from the spares, with every cell, place and fill as taped out. A top should take a fixed revision.
 The low-power revision `bpu_lp` is the fixed RTL with each register file's clock pins behind gates of their
 own, laid out fresh at 900 MHz with the ECO revision's interface, pins and budgets on release 1.0's outline;
-it draws 81.0 mW at the workload against the ECO revision's 142.7 mW. A top takes `bpu_eco_fix` for the
-current tapeout and `bpu_lp` for the next. All seven are signed off in release 1.4 (see Status).
+it draws 81.0 mW at the workload against the ECO revision's 142.7 mW. The compact derivative `bpu_compact`
+is the same RTL and interface laid out fresh on a 152.28 x 101.52 um die, 84.1% of release 1.0's area, with
+every pin on its side and layer in the same order along the smaller edges. A top takes `bpu_eco_fix` for the
+current tapeout, and `bpu_compact` for the next, or `bpu_lp` where the floorplan keeps release 1.0's slot. All
+eight are signed off in release 1.5 (see Status).
 
 ![Routed layout: register files in two rows, clock tree in the middle band](doc/images/bpu_routed.png)
 
@@ -33,45 +36,47 @@ exit wiring of the two revisions is in `doc/images/bpu_base_exit.png` and `doc/i
 the eastern third, are `doc/images/bpu_1ghz_routed.png` and `doc/images/bpu_1ghz_exit.png`, from
 `make final GRADE=1ghz` of the same run. The low-power revision's routed layout, with the clock wiring
 reaching each register file's two gates at its pin edge, is `doc/images/bpu_lp_routed.png`, from
-`make lp` in the clean run of release 1.4.
+`make lp` in the clean run of release 1.4. The compact derivative's routed layout and `bpu_lp`'s, drawn at
+one scale by `make compact_pictures`, are `doc/images/bpu_compact_routed.png` and
+`doc/images/bpu_lp_routed_scale.png` (`runs/area_recovery.rst`).
 
 ## Targets and results
 
 Every figure below comes from the whole sign-off runs of `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit `e7d6e10` beside the locked limits, which gave SIGNOFF PASS on all seven configurations
-and recorded `runs/signoff.csv` (`runs/power_recovery.rst`, `runs/spare_cells.rst`,
-`runs/fix_clear_once.rst`), or from the project's own checks of the same run, which all passed. In it the
-six configurations of release 1.3 rebuilt to the same DEFs and recorded the same figures as the clean run
-of commit `2cb8f6a`. Each fixed revision has its revision's
+checkout of commit `e581903` beside the locked limits, which gave SIGNOFF PASS on all eight configurations
+and added the rows of `bpu_compact` to `runs/signoff.csv` (`runs/area_recovery.rst`,
+`runs/power_recovery.rst`, `runs/spare_cells.rst`, `runs/fix_clear_once.rst`), or from the project's own
+checks of the same run, which all passed. In it the seven configurations of release 1.4 rebuilt to the same
+DEFs and gave the same figures as their record. Each fixed revision has its revision's
 figures except where a row gives its own. Figures on paths through the register files rest on their
 typical-only timing view and are estimates.
 
-| Target | Specification | Base | ECO | 1.0 GHz grade | Low power | Source |
-|---|---|---|---|---|---|---|
-| core clock | 900 MHz (1.111 ns); the grade 1.0 GHz (1.000 ns); at SS, 5% OCV | setup +80.4 ps at SS, hold +6.5 ps at FF; fixed +81.5 / +6.5 ps | setup +34.0 ps at SS, hold +5.2 ps at FF; fixed the same | setup +58.1 ps at SS, hold +8.1 ps at FF; fixed the same | setup +62.4 ps at SS, hold +5.3 ps at FF | sign-off `slack` |
-| register ring, scan shift | 100 MHz | setup +901 ps in shift mode; fixed +727 ps | setup +899 ps; fixed +720 ps | setup +792 ps; fixed +710 ps | setup +871 ps in shift mode | sign-off `slack` |
-| uncertainty | 30 ps setup, 8 ps hold | as specified | as specified | as specified | as specified | sign-off `sdc` |
-| redirect, prediction budgets | 45% and 40%; 55% and 50% after the ECO and in the grade | met at 45% and 40% | met at 55% and 50% | met at 55% and 50% | met at 55% and 50% | sign-off `sdc`, `slack` |
-| other port budgets | fetch 40%, retire 50%, refill 50%, ring 45% | met | met | met | met | sign-off `sdc`, `slack` |
-| refill exit | western third, then eastern third, L2 bit order | x 3.23 to 55.31 um | x 110.75 to 162.83 um | the ECO's pins, all 1,579 equal | the ECO's pins, all 1,579 equal | `make check_floorplan`, `make check_pins` |
-| pins | those of release 1.0 | all 1,579 equal to release 1.0's base | all 1,579 equal to release 1.0's ECO | all 1,579 equal to the ECO's | all 1,579 equal to the ECO's | `make checks` (pins) |
-| prediction rate | one per cycle (100%) | 100% over a 1,000-cycle window | same RTL | 100% at 1.000 ns | 100% over a 1,000-cycle window | bench `workload` |
-| redirect to first prediction | at most 6 cycles | 5 cycles at most | same RTL | 5 cycles at most | 5 cycles at most | bench `redirect_latency` |
-| clock skew | 80 ps | 28.7 ps at SS, 18.9 ps at TT, 15.9 ps at FF | 34.4 ps at SS, 22.1 ps at TT, 17.3 ps at FF | 43.9 ps at SS, 29.6 ps at TT, 23.3 ps at FF | 39.3 ps at SS, 30.6 ps at TT, 27.3 ps at FF | `make checks` (clocks) |
-| insertion delay | 350 ps | 252.3 ps at SS, 185.7 ps at TT, 149.0 ps at FF | 270.6 ps at SS, 197.8 ps at TT, 158.9 ps at FF | 257.8 ps at SS, 189.8 ps at TT, 152.8 ps at FF | 248.1 ps at SS, 181.6 ps at TT, 145.1 ps at FF | `make checks` (clocks) |
-| ECO changes | at most 4% of cells; clock cells, nets and macros as the base | | 81 of 25,715 cells (0.31%): 7 added, 74 resized; tree identical to the base's | laid out fresh, no ECO | laid out fresh, no ECO | `make eco_checks`, sign-off `frozen` |
-| spare cells | a late fix of a few gates and flops within a short wire (specification, *Spare cells*) | 49 clusters, 935 cells; every cell within 14.2 um of a cluster | the base's | 49 clusters, 935 cells; within 15.4 um | 49 clusters, 935 cells; within 15.3 um | `make check_floorplan` |
-| metal-only fix of R3-2 | cells, places, fill, clock tree, pins and outline as the revision | 11 spare gates and 1 spare flop, 23 nets rerouted, M6 to M9 and V5 to V9 unchanged, M1 to M5 changed | the same | 12 spare gates and 1 spare flop, otherwise the same | in its RTL (fixed revisions' RTL) | sign-off `frozen`, `equiv`; `make fix` |
-| SLVT share | at most 25% of cells | 3.1% | 3.3% | 2.3% | 1.3% | `make checks` (SLVT) |
-| static IR drop | 2% per rail at 1.5 mW per macro | 1.04% | 1.04% | 1.12% | 0.78% | sign-off `ir` |
-| power at the workload | the low-power revision at most 100 mW, with 1.5 mW per register file | 142.0 mW | 142.7 mW; fixed the same | 153.4 mW | 81.0 mW, 69.4 mW of it in the register files | sign-off `power`, `goals` |
-| outline | 3:2, long side east-west, 53% starting utilization; the grade on release 1.0's die | die 166.05 x 110.70 um (18,382 um2), 3:2 exactly, 53.12% | same | same die, 53.16% starting utilization | release 1.0's die, 53.23% starting utilization | `make checks` (outline), sign-off `goals` |
-| layers | M1 to M7 | signals M2 to M7, supply pins on M7 | same | same | same | sign-off `routing` |
-| DRC, LVS | clean | clean (no marker beyond stock rules), fixed too | clean, fixed too | clean, fixed too | clean | sign-off `drc`, `lvs` |
-| size | about 25,000 placed cells (corrected plan) | 17,609 synthesized (fixed 17,702), 25,715 placed | 25,722 placed | 17,676 synthesized (fixed 17,760), 25,491 placed | 17,776 synthesized (40 register-file clock gates), 25,666 placed | sign-off `size`, `placement` |
-| coverage | 90% of lines and branches | 100% and 100% | same RTL, 100% and 100% | same RTL, 100% and 100% | fixed RTL with gates, 100% and 100% | sign-off `coverage` |
-| mutants | 85% and 70% caught | 96.7% and 95%, fixed the same | 96.7% and 95% | 96.7% and 95% | 96.7% and 95% | sign-off `mutants` |
-| seed regression | every bench test passes at any seed | `make seeds_release` 4,400 of 4,400 (seeds 1 to 200, 1.111 and 1.000 ns) and 880 of 880 in the four-state simulator (seeds 1 to 40); CI's `make seeds` covers seeds 1 to 40 (880 runs) and 1 to 10 in the simulator; the fixed RTL 960 of 960 (`make fix_seeds`) | same RTL | same runs | `make lp_seeds` 4,400 of 4,400 (seeds 1 to 200, both periods) and 880 of 880 in the simulator; CI's `make lp_seeds_probe` 88 of 88 with the clock probe | `make seeds_release`, `make seeds`, `make fix_seeds` |
+| Target | Specification | Base | ECO | 1.0 GHz grade | Low power | Compact | Source |
+|---|---|---|---|---|---|---|---|
+| core clock | 900 MHz (1.111 ns); the grade 1.0 GHz (1.000 ns); at SS, 5% OCV | setup +80.4 ps at SS, hold +6.5 ps at FF; fixed +81.5 / +6.5 ps | setup +34.0 ps at SS, hold +5.2 ps at FF; fixed the same | setup +58.1 ps at SS, hold +8.1 ps at FF; fixed the same | setup +62.4 ps at SS, hold +5.3 ps at FF | setup +76.5 ps at SS, hold +5.8 ps at FF | sign-off `slack` |
+| register ring, scan shift | 100 MHz | setup +901 ps in shift mode; fixed +727 ps | setup +899 ps; fixed +720 ps | setup +792 ps; fixed +710 ps | setup +871 ps in shift mode | setup +877 ps in shift mode | sign-off `slack` |
+| uncertainty | 30 ps setup, 8 ps hold | as specified | as specified | as specified | as specified | as specified | sign-off `sdc` |
+| redirect, prediction budgets | 45% and 40%; 55% and 50% after the ECO and in the grade | met at 45% and 40% | met at 55% and 50% | met at 55% and 50% | met at 55% and 50% | met at 55% and 50% | sign-off `sdc`, `slack` |
+| other port budgets | fetch 40%, retire 50%, refill 50%, ring 45% | met | met | met | met | met | sign-off `sdc`, `slack` |
+| refill exit | western third, then eastern third, L2 bit order | x 3.23 to 55.31 um | x 110.75 to 162.83 um | the ECO's pins, all 1,579 equal | the ECO's pins, all 1,579 equal | eastern third of its own die, x 101.58 to 149.58 um, L2 bit order | `make check_floorplan`, `make check_pins` |
+| pins | those of release 1.0 | all 1,579 equal to release 1.0's base | all 1,579 equal to release 1.0's ECO | all 1,579 equal to the ECO's | all 1,579 equal to the ECO's | the ECO's 1,579 by name, side, layer and order on its own edges | `make checks` (pins) |
+| prediction rate | one per cycle (100%) | 100% over a 1,000-cycle window | same RTL | 100% at 1.000 ns | 100% over a 1,000-cycle window | 100% over a 1,000-cycle window (the low-power RTL) | bench `workload` |
+| redirect to first prediction | at most 6 cycles | 5 cycles at most | same RTL | 5 cycles at most | 5 cycles at most | 5 cycles at most | bench `redirect_latency` |
+| clock skew | 80 ps | 28.7 ps at SS, 18.9 ps at TT, 15.9 ps at FF | 34.4 ps at SS, 22.1 ps at TT, 17.3 ps at FF | 43.9 ps at SS, 29.6 ps at TT, 23.3 ps at FF | 39.3 ps at SS, 30.6 ps at TT, 27.3 ps at FF | 41.3 ps at SS, 31.7 ps at TT, 28.1 ps at FF | `make checks` (clocks) |
+| insertion delay | 350 ps | 252.3 ps at SS, 185.7 ps at TT, 149.0 ps at FF | 270.6 ps at SS, 197.8 ps at TT, 158.9 ps at FF | 257.8 ps at SS, 189.8 ps at TT, 152.8 ps at FF | 248.1 ps at SS, 181.6 ps at TT, 145.1 ps at FF | 250.6 ps at SS, 182.4 ps at TT, 145.4 ps at FF | `make checks` (clocks) |
+| ECO changes | at most 4% of cells; clock cells, nets and macros as the base | | 81 of 25,715 cells (0.31%): 7 added, 74 resized; tree identical to the base's | laid out fresh, no ECO | laid out fresh, no ECO | laid out fresh, no ECO | `make eco_checks`, sign-off `frozen` |
+| spare cells | a late fix of a few gates and flops within a short wire (specification, *Spare cells*) | 49 clusters, 935 cells; every cell within 14.2 um of a cluster | the base's | 49 clusters, 935 cells; within 15.4 um | 49 clusters, 935 cells; within 15.3 um | 47 clusters, 897 cells; within 14.7 um | `make check_floorplan` |
+| metal-only fix of R3-2 | cells, places, fill, clock tree, pins and outline as the revision | 11 spare gates and 1 spare flop, 23 nets rerouted, M6 to M9 and V5 to V9 unchanged, M1 to M5 changed | the same | 12 spare gates and 1 spare flop, otherwise the same | in its RTL (fixed revisions' RTL) | in its RTL (the low-power RTL) | sign-off `frozen`, `equiv`; `make fix` |
+| SLVT share | at most 25% of cells | 3.1% | 3.3% | 2.3% | 1.3% | 1.8% | `make checks` (SLVT) |
+| static IR drop | 2% per rail at 1.5 mW per macro | 1.04% | 1.04% | 1.12% | 0.78% | 0.73% | sign-off `ir` |
+| power at the workload | the low-power revision at most 100 mW, with 1.5 mW per register file | 142.0 mW | 142.7 mW; fixed the same | 153.4 mW | 81.0 mW, 69.4 mW of it in the register files | 80.8 mW, 69.4 mW of it in the register files | sign-off `power`, `goals` |
+| outline | 3:2, long side east-west, 53% starting utilization; the grade on release 1.0's die | die 166.05 x 110.70 um (18,382 um2), 3:2 exactly, 53.12% | same | same die, 53.16% starting utilization | release 1.0's die, 53.23% starting utilization | die 152.28 x 101.52 um (15,459.5 um2, 84.1% of release 1.0's, goal 15,624), 3:2 exactly, 63.68% starting utilization, 74.3% at the end | `make checks` (outline), sign-off `goals` |
+| layers | M1 to M7 | signals M2 to M7, supply pins on M7 | same | same | same | same | sign-off `routing` |
+| DRC, LVS | clean | clean (no marker beyond stock rules), fixed too | clean, fixed too | clean, fixed too | clean | clean | sign-off `drc`, `lvs` |
+| size | about 25,000 placed cells (corrected plan) | 17,609 synthesized (fixed 17,702), 25,715 placed | 25,722 placed | 17,676 synthesized (fixed 17,760), 25,491 placed | 17,776 synthesized (40 register-file clock gates), 25,666 placed | 17,776 synthesized, 25,691 placed | sign-off `size`, `placement` |
+| coverage | 90% of lines and branches | 100% and 100% | same RTL, 100% and 100% | same RTL, 100% and 100% | fixed RTL with gates, 100% and 100% | the low-power RTL, 100% and 100% | sign-off `coverage` |
+| mutants | 85% and 70% caught | 96.7% and 95%, fixed the same | 96.7% and 95% | 96.7% and 95% | 96.7% and 95% | 96.7% and 95% | sign-off `mutants` |
+| seed regression | every bench test passes at any seed | `make seeds_release` 4,400 of 4,400 (seeds 1 to 200, 1.111 and 1.000 ns) and 880 of 880 in the four-state simulator (seeds 1 to 40); CI's `make seeds` covers seeds 1 to 40 (880 runs) and 1 to 10 in the simulator; the fixed RTL 960 of 960 (`make fix_seeds`) | same RTL | same runs | `make lp_seeds` 4,400 of 4,400 (seeds 1 to 200, both periods) and 880 of 880 in the simulator; CI's `make lp_seeds_probe` 88 of 88 with the clock probe | the low-power RTL's runs | `make seeds_release`, `make seeds`, `make fix_seeds` |
 
 The IR drop is judged by the sign-off command with each register file at its own Liberty power (about
 4.97 mW at the workload) plus the specification's 1.5 mW, so at about 6.5 mW a macro. That is stricter than
@@ -79,14 +84,13 @@ the specification's 1.5 mW per macro.
 
 ## Status
 
-All seven configurations are signed off in release 1.4: the base and the ECO revision at 900 MHz, the
-1.0 GHz grade, the fixed revision of each, `bpu_fix`, `bpu_eco_fix` and `bpu_1ghz_fix`, and the
-low-power revision `bpu_lp`. One clean `make signoff` of commit `e7d6e10` gave SIGNOFF PASS on each with
-the record written, rebuilt the six released layouts to the DEFs of release 1.3, and ran the project's
-own checks on each, all of which passed; the release runs (`signoff run signoff/NAME.toml --release`)
-passed on all seven, on the layouts rebuilt from a clean checkout of commit `cafe422`, each with its
-46 figures equal to that record (`doc/release.rst`, *Release 1.4*). There is no pending list: nothing is open against a
-check.
+All eight configurations are signed off in release 1.5: the base and the ECO revision at 900 MHz, the
+1.0 GHz grade, the fixed revision of each, `bpu_fix`, `bpu_eco_fix` and `bpu_1ghz_fix`, the low-power
+revision `bpu_lp` and its compact derivative `bpu_compact`, whose die of 15,459.5 um2 meets the goal of
+15,624 um2. One clean `make signoff` of commit `e581903` (82 min) gave SIGNOFF PASS on each with the record
+written, rebuilt the seven layouts of release 1.4 to their DEFs, and ran the project's own checks on each,
+all of which passed; the release runs (`make release`) passed on all eight on those layouts, each with its 46 figures equal to the record (`doc/release.rst`, *Release 1.5*). There is no pending list: nothing
+is open against a check.
 
 Open, none of them a failing check: the fix changes M1 by the bottom enclosures of its new V1 vias,
 since ASAP7's pins are on M1, so the fixed configurations freeze M6 to M9 and V5 to V9 and not M1; a clear
@@ -100,8 +104,11 @@ the activity held by hand; a four-state bench run of the `bpu_lp` netlist is not
 R5-4); two surviving mutants with no catching test, listed in `doc/verification.rst`; the 55 seeded bench
 cases run in the sign-off command's coverage and mutant checks and in the seed regressions, not at gate
 level; `scan_out` unknown after reset in functional mode, which the reset check reports and does not
-judge; and every figure through the register files, power included, which rests on their typical-only
-view.
+judge; every figure through the register files, power included, which rests on their typical-only
+view; the restore path through the checkpoints that `bpu_compact` spreads into its channels, its worst
+`clk` path in the flow (+32.0 ps), which no loop budget covers (design review R6-16); and `make
+fix_bench_ports`, which cannot tell a second fault that only adds to a double clear's shortfall from the
+double clear.
 
 RTL freeze: the RTL is frozen. It reopened once, for the ring node's direct counter clear, whose reason is
 the failing seeds of `reset_ring` (design review row R3-2), and a second time for the register-file clock
@@ -114,7 +121,7 @@ beside 5,618 um2 of macros, 53.12% of the core that 53% starting utilization on 
 161.73 x 106.38 um and a die of 166.05 x 110.70 um (18,382 um2). The grade keeps that die; its synthesis at
 1.000 ns gives 3,528 um2 and 53.16%. A later RTL change needs a reason from a report, a review or a failing
 test. The fix of row R3-2 is made in metal: `eco/fix_clear_once.patch` is applied to a copy of the RTL, which
-the fixed revisions are proved against, and `rtl/` stays frozen.
+the fixed revisions are proved against, and `rtl/` stays frozen. The compact derivative takes `bpu_lp`'s patched RTL as it is, with no RTL change; its die is its own (specification, *Compact outline*).
 
 ## Building and testing
 
@@ -130,12 +137,14 @@ sign-off command's early checks on the placed DEF, reads the ECO's and the 1.0 G
 configurations with their lock and design checks, places the grade for its floorplan and scan check
 with the eastern exit and its failing case, runs the spare checks on their six bad inputs, runs
 `clear_once` on the released RTL (which must fail) and the fixed RTL, with its probe (`make fix_bench`) and
-at the ports alone (`make fix_bench_ports`), reads the three fixed configurations with their lock and design
+at the ports alone (`make fix_bench_ports`, seeds 1 to 200, with its planted-fault case), reads the three fixed configurations with their lock and design
 checks, runs the gated RTL of the low-power revision with its clock probe and its planted fault, places it
-for its floorplan check with the gate check's failing case, and reads its configuration with its lock and
-design checks. On a clean clone of commit `bbc7974`, run with an empty home folder and no other environment
-than the path (`.ci/run` then names the flow installation), it passed 31 of 31 steps in 1,023 s beside four
-sign-off release runs; a clone of commit `e7d6e10` passed the same 31 in 1,041 s while a clean `make
+for its floorplan check with the gate check's failing case, reads its configuration with its lock and
+design checks, and does the same for the compact derivative, whose placed floorplan it checks on its own
+outline with the pin-order check's swapped-pin case. On a clean clone of commit `e581903`, run with an empty
+home folder and no other environment than the path, it passed 36 of 36 steps in 795 s while a clean `make
+signoff` built its layouts and regressions on the machine. A clean clone of commit `bbc7974` passed 31 of 31
+steps in 1,023 s beside four sign-off release runs; a clone of commit `e7d6e10` passed the same 31 in 1,041 s while a clean `make
 signoff` built its layouts and regressions on the machine. Release 1.3's CI
 passed 24 of 24 steps in 894 s beside a sign-off release run, and release 1.2's took 582 s on an idle
 machine.
@@ -148,9 +157,9 @@ Other targets:
 | `make eco` | the ECO revision from the base's routed database, in `build/eco/` (`eco/`) |
 | `make final GRADE=1ghz` | the same for the 1.0 GHz grade in `build/flow_1ghz/`: its constraints, settings (`flow/bpu_1ghz/`) and synthesis effort; any target takes `GRADE=1ghz`, and `GRADE=lp` for the low-power revision |
 | `make estimate GRADE=1ghz` | the base's routed layout timed at the grade's constraints, to plan it (`runs/grade_1ghz_plan.rst`) |
-| `make signoff` | a clean rebuild of all three layouts, their fixed revisions and the low-power revision, the release regressions, the whole sign-off run on each of the seven (four at a time), and the project's own checks on each |
-| `make release` | after `make signoff`, the release run (`--release`) of each of the seven on its layouts, four at a time, in `build/release/`; the sign-off command refuses `--release` with `--record` in one run |
-| `make checks` | scan shift through every chain, control outputs after reset, SLVT share, clocks, outline; with `GRADE=1ghz` also the pins against the ECO revision's |
+| `make signoff` | a clean rebuild of all three layouts, their fixed revisions, the low-power revision and its compact derivative, the release regressions, the whole sign-off run on each of the eight (four at a time), and the project's own checks on each |
+| `make release` | after `make signoff`, the release run (`--release`) of each of the eight on its layouts, four at a time, in `build/release/`; the sign-off command refuses `--release` with `--record` in one run |
+| `make checks` | scan shift through every chain, control outputs after reset, SLVT share, clocks, outline; with `GRADE=1ghz` also the pins against the ECO revision's, with `GRADE=compact` their names, sides, layers, order and thirds on the compact die |
 | `make eco_checks` | the ECO's touched cells against 4%, and its clock cells, nets, wires and flop clock pins against the base |
 | `make check_cases` | each own check on its bad input from `tests/cases/`, which must fail |
 | `make bench`, `make bench_simulator` | the twelve testbench runs in Verilator or in the simulator |
@@ -163,7 +172,11 @@ Other targets:
 | `make lp_seeds`, `make lp_seeds_probe`, `make lp_seeds_case` | the gated RTL at seeds 1 to 200; at seeds 1 to 4 with the clock probe bound in; with a planted stale bank select, which must fail |
 | `make lp_floorplan_case`, `make idle_power` | the floorplan check on a clock gate moved from its macro, which must fail; the timer's idle power of a routed layout (`IDLE_NAME=bpu_eco IDLE_FROM=build/eco` for the ECO revision) |
 | `make fix_bench_ports` | `clear_once` without its probe, as the sign-off configurations run it: it must fail on the released RTL and pass on the fixed RTL |
-| `make views` | hand-off views of all seven in `build/views/`, `build/views_eco/`, `build/views_1ghz/`, the fixed revisions' `build/views_fix/`, `build/views_eco_fix/`, `build/views_1ghz_fix/` and `build/views_lp/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC |
+| `make fix_bench_ports_case` | `fix_bench_ports` on released RTL with a planted THRESHOLD fault, which must stop on it as a failure other than the double clear |
+| `make compact` | the compact derivative (`make final GRADE=compact`) in `build/flow_compact/`, from the low-power RTL on its own outline (`flow/bpu_compact/`, `eco/compact.mk`); `make check_pin_order_case GRADE=compact` must fail on two swapped pins |
+| `make figures` | cell area by kind and region and global-route usage by layer and region of a layout with its tree (`GRADE=lp` or `GRADE=compact`), in `build/figures_*/` |
+| `make compact_pictures` | the routed `bpu_lp` and `bpu_compact` drawn at one scale, 6 pixels a um, in `build/pictures/` |
+| `make views` | hand-off views of all eight in `build/views/`, `build/views_eco/`, `build/views_1ghz/`, the fixed revisions' `build/views_fix/`, `build/views_eco_fix/`, `build/views_1ghz_fix/`, `build/views_lp/` and `build/views_compact/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC |
 
 `build/` is made by the flow and never committed. Each stage saves a database and is redone only when
 the content of its inputs changes.
