@@ -141,9 +141,10 @@ at the ports alone (`make fix_bench_ports`, seeds 1 to 200, with its planted-fau
 checks, runs the gated RTL of the low-power revision with its clock probe and its planted fault, places it
 for its floorplan check with the gate check's failing case, reads its configuration with its lock and
 design checks, and does the same for the compact derivative, whose placed floorplan it checks on its own
-outline with the pin-order check's swapped-pin case. On a clean clone of commit `e581903`, run with an empty
-home folder and no other environment than the path, it passed 36 of 36 steps in 795 s while a clean `make
-signoff` built its layouts and regressions on the machine. A clean clone of commit `bbc7974` passed 31 of 31
+outline with the pin-order check's swapped-pin case. On a clean clone of commit `23be38f`, run with an empty
+home folder and no other environment than the path on an idle machine, it passed 36 of 36 steps in 657 s,
+and a clone of commit `e581903` passed the same 36 in 795 s while a clean `make signoff` built its layouts
+and regressions on the machine. A clean clone of commit `bbc7974` passed 31 of 31
 steps in 1,023 s beside four sign-off release runs; a clone of commit `e7d6e10` passed the same 31 in 1,041 s while a clean `make
 signoff` built its layouts and regressions on the machine. Release 1.3's CI
 passed 24 of 24 steps in 894 s beside a sign-off release run, and release 1.2's took 582 s on an idle
