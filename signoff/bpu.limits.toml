@@ -72,10 +72,12 @@ modes = ["func"]
 input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 
+# the core reset reaches fetch_ready and retire_ready within its cycle, so that no port accepts a transfer
+# in reset; the top delivers it within a fifth of the period
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_pct = [0.0, 50.0]
+input_pct = [0.0, 20.0]
 
 [[timing.port]]
 name = ["scan_*"]
