@@ -1,6 +1,6 @@
 --- a/rtl/bpu_ring.sv
 +++ b/rtl/bpu_ring.sv
-@@ -288,6 +288,16 @@
+@@ -309,6 +309,16 @@
      end
    end
  
@@ -17,17 +17,17 @@
    // configuration from ring
    //
    // After a core reset the ring may replace a word whose acknowledge it saw before the
-@@ -334,7 +344,8 @@
-   // core clears
+@@ -356,7 +366,8 @@
    //
-   // The first valid toggles after a core reset are adopted, and only the clears that the
--  // ring still has in progress are applied, since the counters start from 0 anyway.
-+  // ring still has in progress are applied, since the counters start from 0 anyway. Direct
-+  // clears are applied only from a word whose tag matches the request level that it came with.
+   // The first valid toggles after a core reset are adopted, and only the clears that flip in
+   // that word are applied. The word that was pending when the reset ended is acknowledged
+-  // unseen, so every clear in it was accepted before the counters started from 0.
++  // unseen, so every clear in it was accepted before the counters started from 0. Direct clears,
++  // and those of that first word, are applied only from a word whose tag matches its request level.
  
    logic [2:0] clear_echo;
    logic       clear_adopted;
-@@ -355,7 +366,7 @@
+@@ -377,7 +388,7 @@
      if (!rst_n) begin
        config_fresh <= 1'b0;
      end else begin

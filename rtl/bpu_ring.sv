@@ -35,7 +35,7 @@ module bpu_ring (
   localparam logic [3:0] CTRL_DEFAULT = 4'hF;
   localparam logic [1:0] THRESHOLD_DEFAULT = 2'd2;
 
-  // configuration word: {clears in progress, toggles valid, clear toggles, THRESHOLD, CTRL}
+  // configuration word: {clears sent in it, toggles valid, clear toggles, THRESHOLD, CTRL}
   localparam logic [12:0] CONFIG_DEFAULT = {3'd0, 1'b0, 3'd0, THRESHOLD_DEFAULT, CTRL_DEFAULT};
 
   logic        config_request;
@@ -97,15 +97,19 @@ module bpu_ring (
   logic        skid_valid;
   logic [48:0] skid_packet;
   logic [48:0] out_packet;
+  logic        ring_in_ready_state;
 
   assign out_free = !ring_out_valid || ring_out_ready;
+
+  // low in every cycle of a ring reset, so that no packet is taken at a reset edge
+  assign ring_in_ready = ring_in_ready_state && ring_rst_n;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_out_valid <= 1'b0;
       out_packet <= '0;
       skid_valid <= 1'b0;
-      ring_in_ready <= 1'b0;
+      ring_in_ready_state <= 1'b0;
     end else if (out_free) begin
       ring_out_valid <= skid_valid || accept;
       if (skid_valid) begin
@@ -114,10 +118,10 @@ module bpu_ring (
         out_packet <= forward_packet;
       end
       skid_valid <= 1'b0;
-      ring_in_ready <= 1'b1;
+      ring_in_ready_state <= 1'b1;
     end else if (accept) begin
       skid_valid <= 1'b1;
-      ring_in_ready <= 1'b0;
+      ring_in_ready_state <= 1'b0;
     end
   end
 
@@ -193,14 +197,19 @@ module bpu_ring (
   // first one may predate a clear that the core applied just before the reset. A clear
   // accepted before then is sent at once as a direct clear in the next word, which the core
   // applies once, so that it is not held back until the toggles are known.
+  //
+  // A clear still unsent 4 ring cycles after its accepting edge is dropped with its toggle.
+  // Only a core in reset holds the handshake that long, and that reset clears the counters
+  // anyway, whereas applying the clear after it would lose the events counted from then on.
 
   logic [1:0] clear_state;
   logic       clear_adopt;
   logic       clear_known;
   logic [2:0] clear_toggle;
   logic [2:0] clear_toggle_next;
-  logic [2:0] clear_direct;
   logic [2:0] clear_unsent;
+  logic [2:0][1:0] clear_wait;
+  logic [2:0] clear_expired;
   logic [2:0] clear_unsent_now;
   logic [2:0] clear_flight;
   logic [2:0] clear_settle_first;
@@ -212,13 +221,19 @@ module bpu_ring (
 
   assign clear_adopt = clear_state == 2'd2;
   assign clear_known = clear_state == 2'd3;
-  assign clear_unsent_now = clear_unsent | clear_write;
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      clear_expired[i] = clear_unsent[i] && !clear_write[i] && clear_wait[i] == 2'd3;
+    end
+  end
+
+  assign clear_unsent_now = (clear_unsent & ~clear_expired) | clear_write;
 
   always_comb begin
     if (clear_adopt) begin
       clear_toggle_next = echo_copy ^ clear_unsent_now;
     end else if (clear_known) begin
-      clear_toggle_next = clear_toggle ^ (clear_write & ~clear_unsent);
+      clear_toggle_next = clear_toggle ^ (clear_write & ~clear_unsent) ^ clear_expired;
     end else begin
       clear_toggle_next = clear_toggle;
     end
@@ -236,8 +251,8 @@ module bpu_ring (
     if (!ring_rst_n) begin
       clear_state <= 2'd0;
       clear_toggle <= 3'd0;
-      clear_direct <= 3'd0;
       clear_unsent <= 3'd0;
+      clear_wait <= '0;
       clear_flight <= 3'd0;
       clear_settle_first <= 3'd0;
       clear_settle_second <= 3'd0;
@@ -247,8 +262,14 @@ module bpu_ring (
         clear_state <= clear_state + 2'd1;
       end
       clear_toggle <= clear_toggle_next;
-      clear_direct <= ({3{!clear_state[1]}} & clear_flip_out) | (clear_direct & {3{!config_load}});
       clear_unsent <= {3{!config_load}} & clear_unsent_now;
+      for (int i = 0; i < 3; i++) begin
+        if (clear_write[i]) begin
+          clear_wait[i] <= 2'd0;
+        end else if (clear_unsent[i] && clear_wait[i] != 2'd3) begin
+          clear_wait[i] <= clear_wait[i] + 2'd1;
+        end
+      end
       clear_flight <= clear_flip_out | (clear_flight & {3{!config_load}});
       clear_settle_first <= clear_flight & {3{config_load}} & ~clear_flip_out;
       clear_settle_second <= clear_settle_first;
@@ -284,7 +305,7 @@ module bpu_ring (
   // not reset, so that a ring reset never changes the word while the core captures it
   always_ff @(posedge ring_clk) begin
     if (ring_rst_n && config_load) begin
-      config_word <= {clear_unsent_now | (clear_flight & ~clear_direct), clear_state[1], clear_toggle_next, ring_threshold_next, ring_ctrl_next};
+      config_word <= {clear_unsent_now, clear_state[1], clear_toggle_next, ring_threshold_next, ring_ctrl_next};
     end
   end
 
@@ -333,8 +354,9 @@ module bpu_ring (
 
   // core clears
   //
-  // The first valid toggles after a core reset are adopted, and only the clears that the
-  // ring still has in progress are applied, since the counters start from 0 anyway.
+  // The first valid toggles after a core reset are adopted, and only the clears that flip in
+  // that word are applied. The word that was pending when the reset ended is acknowledged
+  // unseen, so every clear in it was accepted before the counters started from 0.
 
   logic [2:0] clear_echo;
   logic       clear_adopted;
@@ -347,7 +369,7 @@ module bpu_ring (
     end else if (clear_adopted) begin
       clear_apply = config_copy[8:6] ^ clear_echo;
     end else begin
-      clear_apply = config_copy[12:10];
+      clear_apply = {3{config_fresh}} & config_copy[12:10];
     end
   end
 

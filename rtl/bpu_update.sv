@@ -46,6 +46,8 @@ module bpu_update (
   logic [1:0]  retire_pending_conf;
   logic        retire_gated_clk;
 
+  logic        retire_ready_state;
+  logic        fetch_ready_state;
   logic        initializing;
   logic [6:0]  init_row;
   logic        table_write;
@@ -59,13 +61,13 @@ module bpu_update (
     if (!rst_n) begin
       retire_pending <= 1'b0;
     end else begin
-      retire_pending <= retire_valid && retire_ready;
+      retire_pending <= retire_valid && retire_ready_state;
     end
   end
 
   bpu_clock_gate u_retire_gate (
     .clk       (clk),
-    .enable    (retire_valid && retire_ready),
+    .enable    (retire_valid && retire_ready_state),
     .scan_en   (scan_en),
     .gated_clk (retire_gated_clk)
   );
@@ -89,16 +91,20 @@ module bpu_update (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_row <= '0;
-      retire_ready <= 1'b0;
-      fetch_ready <= 1'b0;
+      retire_ready_state <= 1'b0;
+      fetch_ready_state <= 1'b0;
     end else if (initializing) begin
       init_row <= init_row + 7'd1;
-      retire_ready <= init_row == 7'd127;
-      fetch_ready <= init_row == 7'd127;
+      retire_ready_state <= init_row == 7'd127;
+      fetch_ready_state <= init_row == 7'd127;
     end
   end
 
-  assign initializing = !retire_ready;
+  // low in every cycle of a core reset, so that no request is taken at a reset edge
+  assign retire_ready = retire_ready_state && rst_n;
+  assign fetch_ready = fetch_ready_state && rst_n;
+
+  assign initializing = !retire_ready_state;
   assign table_write = retire_pending && update_enable;
 
   // counter step
