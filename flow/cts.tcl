@@ -7,6 +7,15 @@ read_constraints
 # a buffer behind every input port, which later repairs keep
 set_opt_config -keep_port_buffers 1
 buffer_ports -inputs
+
+# a buffer at each output that a gate drives, beside its pin
+foreach port $gated_outputs {
+  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  insert_buffer -net $port -buffer_cell $output_buffer -location [list $x $y] -buffer_name ${port}_port \
+    -net_name ${port}_gate
+}
 detailed_placement
 
 # clock trees

@@ -37,10 +37,12 @@ proc read_constraints {} {
   set_wire_rc -clock -layer M5
   set_dont_use $dont_use_cells
 
-  # One session holds both corners, so the macros take the fast corner's early derate on both; hold from their
-  # outputs is then read as sign-off reads it at the fast corner.
+  # One session holds both corners, so the macros take the fast corner's early derate and hold check on both;
+  # hold from and into them is then read as sign-off reads it at the fast corner, and setup keeps the slow
+  # corner's scaled checks.
   if {[info exists ::env(FLOW_FAST_LIBS)]} {
     set_timing_derate -cell_delay -early 0.72 [get_lib_cells */fakeregfile_128x64]
+    set_timing_derate -cell_check -early 1.00 [get_lib_cells */fakeregfile_128x64]
   }
   if {[llength [[ord::get_db_block] getTrackGrids]]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -21,8 +21,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # register file macros
-# The macro has a typical view only, so it is scaled as the kit's cells scale from TT to the corner (1.45 to
-# SS, 0.72 to FF), with the 10% minimum on the other side.
+# The macro has a typical view only, so its delays are scaled as the kit's cells scale from TT to the corner
+# (1.45 to SS, 0.72 to FF), with the 10% minimum on the other side. Its setup and hold checks are scaled by
+# 1.45 at SS, since the timer scales checks only under -cell_check. At TT and FF they keep the typical
+# values, because the view gives no faster figure to scale them down to.
 set role slow
 if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne ""} {
   set role $::env(SIGNOFF_ROLE)
@@ -30,6 +32,9 @@ if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne ""} {
 set macro_derate [dict get {slow {0.90 1.45} typical {0.90 1.10} fast {0.72 1.10}} $role]
 set_timing_derate -cell_delay -early [lindex $macro_derate 0] [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late [lindex $macro_derate 1] [get_lib_cells */fakeregfile_128x64]
+set macro_check [dict get {slow 1.45 typical 1.00 fast 1.00} $role]
+set_timing_derate -cell_check -early $macro_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_check -late $macro_check [get_lib_cells */fakeregfile_128x64]
 
 # lookup loop
 set lookup_first [get_cells -hierarchical -filter {ref_name == fakeregfile_128x64} {*gen_lht* *gen_brt*}]

@@ -41,6 +41,10 @@ set refill_stages {{u_refill_first.* top {}} {u_refill_second.* bottom refill_ou
 set refill_stage_width 52
 set refill_stage_height 9
 
+# outputs that leave a gate rather than a register, each with a buffer at its pin
+set gated_outputs {fetch_ready retire_ready ring_in_ready}
+set output_buffer BUFx4_ASAP7_75t_R
+
 # clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
