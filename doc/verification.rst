@@ -49,13 +49,16 @@ the accepting edge, so such a lookup may use either value. A counter read must l
 between the counts at the two ends of its six-cycle age window. A clear, a core reset
 (which holds the counts from before it until after initialization) and a ring reset
 (which may return 0 for a short time) widen that window as the specification states.
+After a core reset the count must hold every event from edge s, except inside the
+five-ring-cycle window of a clear accepted before edge s.
 A clear and a read that both fall in quiet traffic leave a single count, and the runs
 that make such reads require the window to allow that count alone.
 Retires are held back while the update enable may be changing, because the tables would
 then be unknown to the model.
 
 Other checks run in every cycle of every run: ``fetch_ready`` and ``retire_ready`` are
-low in reset and for exactly the 128 cycles of initialization, the prediction outputs are
+low in every cycle in which ``rst_n`` is low and for exactly the 128 cycles of
+initialization, ``ring_in_ready`` is low in every ring cycle in which ``ring_rst_n`` is low, the prediction outputs are
 0 after a reset edge and hold while ``pred_valid`` is low, no core or ring output is
 unknown after its reset, ``refill_out`` is ``refill_in`` of two cycles before, and the
 ring node follows its rules for ``ring_in_ready``, ``ring_out_valid``, order and
@@ -163,6 +166,35 @@ than one mismatch before it stops.
        allocated checkpoint), fetch requests, thread and bypass enables and thresholds, on
        a small code region so that table rows are shared and often collide. Every
        prediction and count is compared.
+
+Three runs cover the readies and the clears across a reset. The sign-off bench's twelve
+runs are full, so each sign-off configuration holds them at seed 1 in its extra bench, and
+the seed regressions run them with the others. Each fails on the RTL of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``reset_ring_ready``
+     - A read of CTRL offered by the previous node in the first cycle of a ring reset, with
+       the node empty before it. ``ring_in_ready`` must be low in both reset cycles, the
+       packet is accepted in ring cycle r0+1 and comes back done with the default. Five
+       more rounds take resets of 1 to 4 cycles and THRESHOLD.
+   * - ``reset_core_ready``
+     - A fetch request and a retire offered in the first cycle of a two-cycle core reset.
+       Both readies must be low in the reset cycles, both requests are accepted in cycle
+       s+128, the fetch gives its first prediction in cycle s+132 with the retire's target,
+       and ERRORS reads 1.
+   * - ``reset_core_clear``
+     - A clear accepted 10 to 30 ns before a 24-cycle core reset, clears accepted 6 to 8
+       ring cycles into a longer reset, and clears accepted 10 to 30 ns after edge s, each
+       followed from edge s by 75 redirects of each thread to unallocated tags. Each read,
+       10 quiet ring cycles after initialization, must hold every redirect from edge s
+       outside the clear's own window, and none sampled before its accepting edge. On
+       release 1.5's RTL with only its readies mended, so that the reads are reached, a
+       clear before the reset read 58 to 73 of 75 at seeds 1 to 20.
 
 The fixed revisions' bench (``eco/fix_clear_once_bench.patch`` on a copy of ``tb/``) adds one run.
 

@@ -12,6 +12,8 @@ import time
 
 MODELS = ["sim/fakeregfile_128x64.v", "sim/ICGx1_ASAP7_75t_R.v"]
 DESIGNS = ["design.json", "design_1ghz.json"]
+# tests beyond the twelve runs of the sign-off bench, which the sign-off configurations list as extra runs
+RESET_TESTS = ["reset_ring_ready", "reset_core_ready", "reset_core_clear"]
 
 
 def seed_range(text):
@@ -97,7 +99,7 @@ def main():
     design = designs[0]
     if options.bench:
         design["bench"] = json.load(open(options.bench))["bench"]
-    tests = options.test or tests_of(design["bench"])
+    tests = options.test or tests_of(design["bench"]) + RESET_TESTS
     seeds = seed_range(options.seeds)
     folder = options.out or os.path.join("build", "seeds", options.mode)
     shutil.rmtree(os.path.join(folder, "runs"), ignore_errors=True)

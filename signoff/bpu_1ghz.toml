@@ -108,4 +108,7 @@ plusargs = [
   "+test=shared_code +seed=25 +period_ns=1.0",
   "+test=shared_code +seed=39 +period_ns=1.0",
   "+test=bypass +seed=38 +period_ns=1.111",
+  "+test=reset_ring_ready +seed=1 +period_ns=1.0",
+  "+test=reset_core_ready +seed=1 +period_ns=1.0",
+  "+test=reset_core_clear +seed=1 +period_ns=1.0",
 ]

@@ -127,4 +127,7 @@ plusargs = [
   "+test=clear_once +seed=2 +period_ns=1.0",
   "+test=clear_once +seed=3 +period_ns=1.0",
   "+test=clear_once +seed=4 +period_ns=1.0",
+  "+test=reset_ring_ready +seed=1 +period_ns=1.0",
+  "+test=reset_core_ready +seed=1 +period_ns=1.0",
+  "+test=reset_core_clear +seed=1 +period_ns=1.0",
 ]

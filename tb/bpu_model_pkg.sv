@@ -442,9 +442,16 @@ package bpu_model_pkg;
     // counts that a read accepted at read_ns may return after one zero point
     function void count_range(int id, zero_point_t zero, real read_ns, output int low, output int high);
       real age_ns = 6.0 * RING_PERIOD_NS + margin_ns;
-      real certain_ns = zero.core_reset ? zero.init_end_ns : zero.end_ns;
+      real certain_ns = zero.end_ns;
+      // After a core reset every event from edge s counts, except inside the window of a clear
+      // accepted before s, which the core may still apply then.
+      if (zero.core_reset)
+        foreach (zeros[i])
+          if (zeros[i].counter_id == id && !zeros[i].core_reset && zeros[i].start_ns < zero.end_ns &&
+              zeros[i].end_ns > certain_ns)
+            certain_ns = zeros[i].end_ns;
       high = count_between(id, zero.start_ns, read_ns);
-      if (certain_ns < 0.0 || read_ns - age_ns <= certain_ns)
+      if (read_ns - age_ns <= certain_ns)
         low = 0;
       else
         low = count_between(id, certain_ns, read_ns - age_ns);
@@ -624,6 +631,7 @@ package bpu_model_pkg;
 
     int reset_edge;
     int first_high_edge;
+    real first_high_ns;
     bit reset_seen;
     bit in_reset;
     bit initialized;
@@ -665,6 +673,7 @@ package bpu_model_pkg;
       tables.initialize();
       reset_edge = -1000;
       first_high_edge = -1000;
+      first_high_ns = -1.0;
       reset_seen = 1'b0;
       in_reset = 1'b0;
       initialized = 1'b0;
@@ -857,17 +866,21 @@ package bpu_model_pkg;
       state.next_pc = observed.next_pc;
     endfunction
 
-    function void check_outputs(int cycle, outputs_t observed);
+    // the readies as they stand once rst_n of this cycle is driven
+    function void check_outputs(int cycle, outputs_t observed, bit reset_n);
       bit reset_edge_before = reset_edge == cycle - 1;
       block_ready = 1'b0;
+      if (!reset_n && (observed.fetch_ready || observed.retire_ready))
+        mismatch($sformatf("cycle %0d: fetch_ready %0d, retire_ready %0d with rst_n low", cycle, observed.fetch_ready,
+                           observed.retire_ready));
       if (!reset_seen)
         return;
 
       if (observed.fetch_ready != observed.retire_ready)
         mismatch($sformatf("cycle %0d: fetch_ready %0d and retire_ready %0d differ", cycle, observed.fetch_ready,
                            observed.retire_ready));
-      if (reset_edge_before || in_reset) begin
-        if (observed.fetch_ready)
+      if (!reset_n || reset_edge_before || in_reset) begin
+        if (observed.fetch_ready && reset_n)
           mismatch($sformatf("cycle %0d: fetch_ready high in core reset", cycle));
       end else if (!initialized) begin
         if (observed.fetch_ready && cycle < first_high_edge + 128)
@@ -1045,6 +1058,7 @@ package bpu_model_pkg;
       if (in_reset) begin
         in_reset = 1'b0;
         first_high_edge = edge_number;
+        first_high_ns = edge_ns;
         ring.core_reset_released(edge_ns);
       end
       if (initialized && ready_cycle == edge_number)

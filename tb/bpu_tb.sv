@@ -17,6 +17,10 @@ module bpu_tb;
   localparam logic [47:0] IDLE_THREAD0 = 48'h0000_0013_0000;
   localparam logic [47:0] IDLE_THREAD1 = 48'h0000_0ABD_8000;
 
+  // A ready may fall with its reset input in the same cycle, so each step drives the reset first
+  // and samples the ready this much later, still clear of every clock edge.
+  localparam real SETTLE_NS = 0.01;
+
   typedef struct {
     bit          write;
     bit          done;
@@ -172,8 +176,10 @@ module bpu_tb;
   int ring_release_cycle = -1;
   int first_accept_after_reset = -1;
   int ring_stall_cycles = 0;
+  bit ring_ready_seen = 1'b0;
 
   int thread0_predictions [$];
+  block_t recent_blocks [$];
   bit ring_activity_done = 1'b0;
 
   // clocks
@@ -228,8 +234,12 @@ module bpu_tb;
   task automatic core_step();
     outputs_t observed;
     inputs_t request;
+    real edge_ns = $realtime + clk_low_ns;
     cycle++;
 
+    request.reset_n = !core_reset_request;
+    rst_n = request.reset_n;
+    #(SETTLE_NS);
     if (model.reset_seen && model.reset_edge < cycle - 1 &&
         $isunknown({fetch_ready, retire_ready, pred_valid, pred_thread, pred_next_pc, pred_dir, pred_tag,
                     pred_counters, pred_lhist, pred_conf}))
@@ -244,7 +254,7 @@ module bpu_tb;
     observed.counters = pred_counters;
     observed.local_history = pred_lhist;
     observed.confidence = pred_conf;
-    model.check_outputs(cycle, observed);
+    model.check_outputs(cycle, observed, request.reset_n);
     if (model.block_ready) begin
       traffic.on_prediction(model.last_block);
       note_block(model.last_block);
@@ -257,10 +267,8 @@ module bpu_tb;
     refill_sent[cycle & 3] = refill_in;
 
     traffic.decide(cycle, observed.fetch_ready, request);
-    request.reset_n = !core_reset_request;
     if (!request.reset_n)
       traffic.core_reset();
-    rst_n = request.reset_n;
     fetch_valid = request.fetch_valid;
     fetch_thread = request.fetch_thread;
     fetch_pc = request.fetch_pc;
@@ -277,7 +285,7 @@ module bpu_tb;
     retire_counters = request.retire_counters;
     retire_lhist = request.retire_lhist;
     retire_conf = request.retire_conf;
-    model.apply_edge(cycle, $realtime + clk_low_ns, request, observed);
+    model.apply_edge(cycle, edge_ns, request, observed);
 
     if (mismatches >= max_errors)
       finish_fail();
@@ -324,14 +332,9 @@ module bpu_tb;
     ring_cycle++;
 
     if (ring_checks) begin
-      bit expected_ready = !ring_reset_last_edge && node.size() <= 1;
       bit expected_valid = !ring_reset_last_edge && node.size() >= 1;
-      if ($isunknown({ring_in_ready, ring_out_valid, ring_out_write, ring_out_done, ring_out_hop, ring_out_reg,
-                      ring_out_data}))
+      if ($isunknown({ring_out_valid, ring_out_write, ring_out_done, ring_out_hop, ring_out_reg, ring_out_data}))
         mismatch($sformatf("ring cycle %0d: unknown value on a ring output", ring_cycle));
-      if (ring_in_ready !== expected_ready)
-        mismatch($sformatf("ring cycle %0d: ring_in_ready %b, expected %b with %0d packets held", ring_cycle,
-                           ring_in_ready, expected_ready, node.size()));
       if (ring_reset_last_edge && {ring_out_write, ring_out_done, ring_out_hop, ring_out_reg, ring_out_data} !== '0)
         mismatch($sformatf("ring cycle %0d: ring outputs not 0 after a ring reset edge", ring_cycle));
       if (ring_out_valid !== expected_valid)
@@ -339,6 +342,19 @@ module bpu_tb;
                            ring_out_valid, expected_valid, node.size()));
       else if (expected_valid)
         check_ring_output();
+    end
+
+    ring_rst_n = !ring_reset_request;
+    #(SETTLE_NS);
+    ring_ready_seen = ring_in_ready === 1'b1;
+    if (ring_rst_n === 1'b0) begin
+      if (ring_in_ready !== 1'b0)
+        mismatch($sformatf("ring cycle %0d: ring_in_ready %b with ring_rst_n low", ring_cycle, ring_in_ready));
+    end else if (ring_checks) begin
+      bit expected_ready = !ring_reset_last_edge && node.size() <= 1;
+      if (ring_in_ready !== expected_ready)
+        mismatch($sformatf("ring cycle %0d: ring_in_ready %b, expected %b with %0d packets held", ring_cycle,
+                           ring_in_ready, expected_ready, node.size()));
     end
 
     if (!upstream_valid && send_queue.size() > 0) begin
@@ -354,7 +370,6 @@ module bpu_tb;
     ring_out_ready = ring_stall_cycles > 0 ? 1'b0 : ring_random.chance(out_ready_percent);
     if (ring_stall_cycles > 0)
       ring_stall_cycles--;
-    ring_rst_n = !ring_reset_request;
 
     out_transfer = ring_out_valid === 1'b1 && ring_out_ready && node.size() > 0;
     in_transfer = upstream_valid && ring_in_ready === 1'b1;
@@ -684,6 +699,9 @@ module bpu_tb;
       thread0_predictions.push_back(block.cycle);
     if (thread0_predictions.size() > 64)
       void'(thread0_predictions.pop_front());
+    recent_blocks.push_back(block);
+    if (recent_blocks.size() > 64)
+      void'(recent_blocks.pop_front());
     for (int i = 0; i < 2; i++) begin
       if (block.thread == 1'b0 && {block.pc[47:5], 5'b0} == watched_pc[i]) begin
         watched_predictions[i]++;
@@ -698,6 +716,15 @@ module bpu_tb;
         end
       end
     end
+  endfunction
+
+  function automatic bit find_block(bit thread, int target_cycle, output block_t found);
+    foreach (recent_blocks[i])
+      if (recent_blocks[i].thread == thread && recent_blocks[i].cycle == target_cycle) begin
+        found = recent_blocks[i];
+        return 1'b1;
+      end
+    return 1'b0;
   endfunction
 
   function automatic bit thread0_predicted_in(int target_cycle);
@@ -963,6 +990,264 @@ module bpu_tb;
     exact_counter_reads();
     quiesce_and_read_counters();
     $display("FIGURE ring_packets_lost_at_reset %0d", lost_count);
+    print_common_figures();
+  endtask
+
+  // A read offered in the first cycle of a ring reset, with the node empty and ready in the
+  // cycle before, must stay with the previous node and be taken in the cycle after the first
+  // edge with ring_rst_n high.
+  task automatic reset_ring_ready_round(logic [7:0] register, int reset_cycles, output int accept_offset);
+    int id;
+    int reset_cycle;
+    logic [31:0] written = register == REG_CTRL ? 32'h5 : 32'h0;
+    logic [31:0] expected = register == REG_CTRL ? 32'hF : 32'h2;
+    ring_write(register, written);
+    ring_settle();
+    @(posedge ring_clk);
+    require(node.size() == 0 && !upstream_valid && send_queue.size() == 0 && ring_ready_seen,
+            $sformatf("ring cycle %0d: node not empty and ready before the ring reset", ring_cycle));
+    ring_send(1'b0, register, ring_random.next(), 7'd0, 1'b0, id);
+    ring_reset_request = 1'b1;
+    reset_cycle = ring_cycle + 1;
+    repeat (reset_cycles) @(posedge ring_clk);
+    ring_reset_request = 1'b0;
+    ring_wait(id);
+    accept_offset = first_accept_after_reset - ring_release_cycle;
+    require(!lost.exists(id), $sformatf("read of register %h offered in ring cycle %0d, the first of the ring reset, was lost",
+                                        register, reset_cycle));
+    if (lost.exists(id))
+      return;
+    require(ring_release_cycle == reset_cycle + reset_cycles,
+            $sformatf("ring reset of ring cycles %0d to %0d released at ring edge %0d", reset_cycle,
+                      reset_cycle + reset_cycles - 1, ring_release_cycle));
+    require(accept_offset == 1,
+            $sformatf("read held through the ring reset accepted in ring cycle %0d, first edge with ring_rst_n high %0d",
+                      first_accept_after_reset, ring_release_cycle));
+    require(responses[id] == expected, $sformatf("read of register %h after the ring reset returned %h, default %h",
+                                                 register, responses[id], expected));
+  endtask
+
+  task automatic test_reset_ring_ready();
+    int accept_offset;
+    int rounds = 0;
+    bring_up();
+    reset_ring_ready_round(REG_CTRL, 2, accept_offset);
+    rounds++;
+    for (int i = 0; i < 5; i++) begin
+      reset_ring_ready_round(i % 2 ? REG_CTRL : REG_THRESHOLD, ring_random.between(1, 4), accept_offset);
+      rounds++;
+    end
+    ring_read_all();
+    $display("FIGURE reset_ring_ready_rounds %0d", rounds);
+    $display("FIGURE reset_ring_ready_accept_offset %0d", accept_offset);
+    print_common_figures();
+  endtask
+
+  // A fetch request and a retire offered in the first cycle of a core reset must stay with the
+  // sender and be accepted in cycle s+128. The retire writes a BRT entry for the fetch PC that
+  // bypasses the counters, so the first prediction shows that both took effect.
+  task automatic test_reset_core_ready();
+    logic [47:0] pc = BASE_THREAD0 + 48'(test_random.below(64)) * 48'd32 + 48'(test_random.below(8)) * 48'd4;
+    logic [47:0] target = BASE_THREAD0 + 48'h4000 + 48'(test_random.below(64)) * 48'd32;
+    int reset_cycle;
+    int release_edge;
+    block_t first;
+    logic [31:0] value;
+    bring_up();
+    wait_cycles(test_random.between(10, 40));
+
+    @(posedge clk);
+    core_reset_request = 1'b1;
+    force_fetch(1'b0, pc);
+    force_retire(1'b0, pc, 8'h80, target, 6'(test_random.below(64)), 16'(test_random.next()), 16'(test_random.next()),
+                 2'd3);
+    reset_cycle = cycle + 1;
+    repeat (2) @(posedge clk);
+    core_reset_request = 1'b0;
+    release_edge = reset_cycle + 2;
+    @(posedge clk);
+    for (int i = 0; i < 200 && (traffic.forced_fetch || traffic.forced_retire); i++)
+      @(posedge clk);
+    require(model.first_high_edge == release_edge,
+            $sformatf("core reset of cycles %0d and %0d released at edge %0d", reset_cycle, reset_cycle + 1,
+                      model.first_high_edge));
+    require(!traffic.forced_fetch && traffic.forced_fetch_cycle == release_edge + 128,
+            $sformatf("fetch request offered from cycle %0d accepted in cycle %0d, s+128 is %0d", reset_cycle,
+                      traffic.forced_fetch_cycle, release_edge + 128));
+    require(!traffic.forced_retire && traffic.forced_retire_cycle == release_edge + 128,
+            $sformatf("retire offered from cycle %0d accepted in cycle %0d, s+128 is %0d", reset_cycle,
+                      traffic.forced_retire_cycle, release_edge + 128));
+    wait_cycles(8);
+    if (!find_block(1'b0, release_edge + 132, first))
+      mismatch($sformatf("no thread 0 prediction in cycle s+132 (%0d)", release_edge + 132));
+    else
+      require(first.pc == pc && first.prediction.next_pc == target,
+              $sformatf("first prediction at pc %h next_pc %h, the retire wrote pc %h target %h", first.pc,
+                        first.prediction.next_pc, pc, target));
+
+    quiesce_traffic();
+    repeat (9) @(posedge ring_clk);
+    ring_read(REG_ERRORS, value);
+    require(value == 32'd1, $sformatf("ERRORS is %0d after one retire with no checkpoint allocated", value));
+    $display("FIGURE reset_core_ready_accept_cycle %0d", traffic.forced_fetch_cycle - release_edge);
+    $display("FIGURE reset_core_ready_first_prediction_cycle %0d", first.cycle - release_edge);
+    $display("FIGURE reset_core_ready_errors %0d", value);
+    print_common_figures();
+  endtask
+
+  localparam int CLEAR_REDIRECTS = 150;
+
+  // redirects of tags that no checkpoint holds, one in each cycle from the next, threads alternating
+  task automatic unallocated_redirects(int count);
+    for (int i = 0; i < count; i++) begin
+      force_redirect(1'(i % 2), 6'(test_random.between(48, 63)), test_random.address(), 1'b0);
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic void require_stream_from_s(int counter_id);
+    int expected = counter_id == COUNTER_ERRORS ? CLEAR_REDIRECTS : CLEAR_REDIRECTS / 2;
+    int counted = model.ring.count_between(counter_id, model.first_high_ns, $realtime);
+    require(counted == expected, $sformatf("%0d redirects of counter %0d sampled from edge s, the stream has %0d",
+                                           counted, counter_id, expected));
+  endfunction
+
+  // reads of the reset_core_clear cases
+  int clear_cases = 0;
+  int clear_exact_cases = 0;
+  int clear_exact_reads = 0;
+  int clear_exact_redirects = 0;
+  int clear_free_max = 0;
+
+  // The read must include every event of the counter from counted_ns and none before from_ns.
+  task automatic reset_clear_read(string label, int counter_id, real from_ns, real counted_ns);
+    int id;
+    int low;
+    int high;
+    real read_ns;
+    logic [31:0] value;
+    ring_send(1'b0, REG_MISPREDICT0 + 8'(counter_id), ring_random.next(), 7'd0, 1'b0, id);
+    ring_wait(id);
+    value = responses.exists(id) ? responses[id] : 32'hDEAD_DEAD;
+    read_ns = accept_times[id];
+    high = model.ring.count_between(counter_id, from_ns, read_ns);
+    low = model.ring.count_between(counter_id, counted_ns, read_ns);
+    $display("%s: counter %0d read %0d, %0d events from %.3f ns, %0d from %.3f ns", label, counter_id, value, high,
+             from_ns, low, counted_ns);
+    clear_cases++;
+    if (high - low > clear_free_max)
+      clear_free_max = high - low;
+    if (low == high) begin
+      clear_exact_cases++;
+      clear_exact_reads += int'(value);
+      clear_exact_redirects += high;
+      require(value == 32'(high), $sformatf("%s: counter %0d read %0d, %0d redirects of it sampled from %.3f ns",
+                                            label, counter_id, value, high, from_ns));
+    end else
+      require(value >= 32'(low) && value <= 32'(high),
+              $sformatf("%s: counter %0d read %0d, %0d redirects of it sampled from %.3f ns, %0d from %.3f ns",
+                        label, counter_id, value, high, from_ns, low, counted_ns));
+  endtask
+
+  // clear accepted at ring edge a, the core reset's first edge offset_cycles core cycles after
+  // the first clk edge after a
+  task automatic clear_before_reset(int counter_id, int offset_cycles);
+    int id;
+    real accept_ns;
+    real reset_ns;
+    @(posedge ring_clk);
+    id = next_packet_id;
+    clear_first(REG_MISPREDICT0 + 8'(counter_id));
+    @(posedge ring_clk);
+    require(accept_times.exists(id) && !lost.exists(id), "clear before the core reset not accepted at once");
+    accept_ns = accept_times[id];
+    @(posedge clk);
+    repeat (offset_cycles - 1) @(posedge clk);
+    core_reset_request = 1'b1;
+    reset_ns = $realtime + clk_period_ns;
+    repeat (24) @(posedge clk);
+    core_reset_request = 1'b0;
+    unallocated_redirects(CLEAR_REDIRECTS);
+    repeat (10) @(posedge ring_clk);
+    require(model.first_high_ns > reset_ns, "no core reset after the clear");
+    require_stream_from_s(counter_id);
+    reset_clear_read($sformatf("clear %.3f ns before the core reset", reset_ns - accept_ns), counter_id,
+                     model.first_high_ns, model.first_high_ns > accept_ns + 5.0 * RING_PERIOD_NS ?
+                     model.first_high_ns : accept_ns + 5.0 * RING_PERIOD_NS);
+  endtask
+
+  // clear accepted 5 ring cycles or more into a core reset, which stays 5 ring cycles more
+  task automatic clear_in_reset(int counter_id);
+    int id;
+    real accept_ns;
+    @(posedge clk);
+    core_reset_request = 1'b1;
+    repeat (ring_random.between(6, 8)) @(posedge ring_clk);
+    id = next_packet_id;
+    clear_first(REG_MISPREDICT0 + 8'(counter_id));
+    @(posedge ring_clk);
+    require(accept_times.exists(id) && !lost.exists(id), "clear in the core reset not accepted at once");
+    accept_ns = accept_times[id];
+    repeat (ring_random.between(5, 7)) @(posedge ring_clk);
+    @(posedge clk);
+    core_reset_request = 1'b0;
+    unallocated_redirects(CLEAR_REDIRECTS);
+    repeat (10) @(posedge ring_clk);
+    require(model.first_high_ns > accept_ns + 5.0 * RING_PERIOD_NS, "clear window reaches the end of the core reset");
+    require_stream_from_s(counter_id);
+    reset_clear_read($sformatf("clear %.3f ns before the end of the core reset", model.first_high_ns - accept_ns),
+                     counter_id, accept_ns, accept_ns + 5.0 * RING_PERIOD_NS);
+  endtask
+
+  // clear accepted at the first ring edge from delay_ns after edge s, while the redirects go on
+  task automatic clear_in_initialization(int counter_id, real delay_ns);
+    int id;
+    real accept_ns;
+    wait_cycles(test_random.below(9));
+    @(posedge clk);
+    core_reset_request = 1'b1;
+    repeat (24) @(posedge clk);
+    core_reset_request = 1'b0;
+    fork
+      unallocated_redirects(CLEAR_REDIRECTS);
+      begin
+        @(posedge clk);
+        @(posedge ring_clk);
+        while ($realtime + RING_PERIOD_NS < model.first_high_ns + delay_ns)
+          @(posedge ring_clk);
+        id = next_packet_id;
+        clear_first(REG_MISPREDICT0 + 8'(counter_id));
+        @(posedge ring_clk);
+        require(accept_times.exists(id) && !lost.exists(id), "clear in initialization not accepted at once");
+        accept_ns = accept_times[id];
+      end
+    join
+    repeat (10) @(posedge ring_clk);
+    require_stream_from_s(counter_id);
+    reset_clear_read($sformatf("clear %.3f ns after edge s", accept_ns - model.first_high_ns), counter_id, accept_ns,
+                     accept_ns + 5.0 * RING_PERIOD_NS);
+  endtask
+
+  // Clears next to a core reset, with a redirect in every cycle from edge s. A clear accepted 1
+  // to 3 ring cycles before the reset's first edge is swept over that range in core-cycle steps.
+  task automatic test_reset_core_clear();
+    int first = ring_random.below(3);
+    int sweep_first = int'($floor(RING_PERIOD_NS / clk_period_ns));
+    int sweep_last = int'($floor(3.0 * RING_PERIOD_NS / clk_period_ns)) - 1;
+    bring_up();
+    for (int offset = sweep_first; offset <= sweep_last; offset++)
+      clear_before_reset((first + offset) % 3, offset);
+    for (int i = 0; i < 3; i++)
+      clear_in_reset((first + i) % 3);
+    for (int i = 0; i < 3; i++)
+      clear_in_initialization((first + i) % 3, RING_PERIOD_NS * (1.0 + 0.5 * i));
+    quiesce_and_read_counters();
+    require(clear_exact_cases >= 3, $sformatf("only %0d of %0d reads allowed one count", clear_exact_cases, clear_cases));
+    $display("FIGURE reset_core_clear_cases %0d", clear_cases);
+    $display("FIGURE reset_core_clear_exact_cases %0d", clear_exact_cases);
+    $display("FIGURE reset_core_clear_exact_reads %0d", clear_exact_reads);
+    $display("FIGURE reset_core_clear_exact_redirects_from_s %0d", clear_exact_redirects);
+    $display("FIGURE reset_core_clear_free_max %0d", clear_free_max);
     print_common_figures();
   endtask
 
@@ -1722,6 +2007,9 @@ module bpu_tb;
       "workload": test_workload();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
+      "reset_ring_ready": test_reset_ring_ready();
+      "reset_core_ready": test_reset_core_ready();
+      "reset_core_clear": test_reset_core_clear();
       "redirect_latency": test_redirect_latency();
       "ordering": test_ordering();
       "collision": test_collision();

@@ -172,6 +172,7 @@ package bpu_traffic_pkg;
     bit forced_retire;
     inputs_t forced_retire_request;
     int forced_retire_cycle;
+    int forced_fetch_cycle;
 
     int retired [2];
     int redirects_issued [2];
@@ -434,6 +435,8 @@ package bpu_traffic_pkg;
 
       if (request.fetch_valid && ready) begin
         int t = request.fetch_thread;
+        if (forced_fetch)
+          forced_fetch_cycle = cycle;
         forced_fetch = 1'b0;
         start_pending[t] = 1'b0;
         fetches_issued[t]++;
