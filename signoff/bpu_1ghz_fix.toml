@@ -47,8 +47,8 @@ reason = "words that their handshake holds still while the other side loads them
 
 [[crossing]]
 scheme = "qualified"
-from = ["spare_ring_ring_clk_flop_0"]
-reason = "the configuration tag of R3-2 on its spare flop, which the ring loads with its word and holds still while the core compares it on the synchronized request toggle"
+from = ["spare_ring*_ring_clk_flop_*"]
+reason = "the configuration tag of R3-2 on the spare ring-clock flop that the fix takes, which the ring loads with its word and holds still while the core compares it on the synchronized request toggle"
 
 [[allow]]
 what = "unread_input"
