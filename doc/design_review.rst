@@ -6,8 +6,9 @@ specification now carries, and the test or run that covers it. Rows DR-1 to DR-1
 the review of the architecture, rows R2-1 to R2-4 from the review of the interface, rows
 R3-1 to R3-3 from the seed regression of the testbench, rows R4-1 to R4-7 from the
 review of the spare-cell plan and of the fix of row R3-2, rows R5-1 to R5-5 from the
-review of the register-file clock gates of the low-power revision, and rows R6-1 to R6-18
-from the review of the compact derivative's outline. That review read the plan's first
+review of the register-file clock gates of the low-power revision, rows R6-1 to R6-18
+from the review of the compact derivative's outline, and rows R7-1 to R7-3 from the review of
+the repair of the readies and of the core clears across a core reset. That review read the plan's first
 version (a 5 um edge inset and 48 um fences of 33 rows) and, where the plan changed while it
 was read, said what the second version changed; the fixes below are in the specification's
 section Compact outline.
@@ -92,8 +93,8 @@ DR-4 to DR-6 are in ``runs/``.
    * - R2-3
      - A ring reset of one node drops the packets that the previous node sends it, which belong to other nodes.
      - medium
-     - ``ring_in_ready`` and ``ring_out_ready`` are added. A node holds its packet until the next accepts it, and ``ring_in_ready`` is low during ring reset. Still open: the two packets that a node may hold when its reset starts, and one that enters at the edge where the reset is first sampled, are lost, because the node's state must be cleared for a known power-up. The ring's owner must retry a packet that does not return.
-     - ``ring`` (back-pressure), ``reset_ring``
+     - ``ring_in_ready`` and ``ring_out_ready`` are added. A node holds its packet until the next accepts it. ``ring_in_ready`` is its register ANDed with ``ring_rst_n``, so no packet enters at a reset edge. Still open: the two packets that a node may hold when its reset starts are lost, because the node's state must be cleared for a known power-up. The ring's owner must retry a packet that does not return.
+     - ``ring`` (back-pressure), ``reset_ring``, ``reset_ring_ready``
    * - R2-4
      - A core reset alone can change the counter word while the ring side captures it, so the ring copies a mix of old and new counts.
      - medium
@@ -147,8 +148,8 @@ DR-4 to DR-6 are in ``runs/``.
    * - R4-7
      - Clears are applied again after a core reset. The core's first word after the reset can carry clears that the ring still has in progress or a direct clear that was already applied, and applies them 12 to 37 ns after the reset ends, so redirects counted from edge s are cleared again. In a probe of 20,000 steps with about 130 core resets, 27 such clears were applied, the same number on the released and the fixed RTL.
      - low
-     - Not fixed. The interface states the outcome in its core-reset row. It needs the core to drop clears whose accepting edge came before its reset.
-     - None in the project's bench; the probe run is not kept
+     - Fixed in the RTL. A word carries only the clears that flip in it, so none is sent twice. The core acknowledges unseen the word that was pending when its reset ended. A clear still unsent 4 ring cycles after its accepting edge is dropped with its toggle, since only a core in reset holds the handshake that long. A clear accepted before edge s is then applied after it only within its 5 ring cycles.
+     - ``reset_core_clear``
    * - R5-1
      - The plan had each gate drive its macro clock pin as a sink of the register tree, later than the registers by the gate's delay. An ``ICGx1`` driving a 25 fF pin takes 196 ps with a 385 ps transition at SS, past the macro's 227 ps limit, so the 40 pins would arrive at about 400 ps, failing insertion (350 ps) and skew (80 ps) and adding about 84 ps of hold at every macro input at FF.
      - medium
@@ -264,3 +265,18 @@ DR-4 to DR-6 are in ``runs/``.
      - low
      - Corrected.
      - Specification, Compact outline; ``make checks GRADE=compact`` (outline)
+   * - R7-1
+     - The repair's first version also marked the word pending at edge s as stale and applied nothing from the next capture. The core already acknowledges that word unseen, so the next capture is the first word loaded after edge s, and a clear accepted 0 to 32 ns after edge s was lost, its toggle adopted without the clear. In a random run of the ring node with core resets of 2 to 440 ns, 3,628 clears were lost.
+     - high
+     - The stale mark is removed before any layout. The same random runs then lost no clear accepted after edge s and applied none twice.
+     - ``reset_core_clear``
+   * - R7-2
+     - A clear accepted within two core cycles after edge s waits 3 ring cycles for its word, so a ring reset 3 ring cycles later loses it, where the interface said that a clear 3 ring cycles or more before a ring reset is always applied.
+     - low
+     - The interface's Configuration and counts now states that case.
+     - None in the project's testbench
+   * - R7-3
+     - A direct clear sent while the ring does not yet know the core's toggles does not flip a toggle, so the visibility of the ring's copy rests on the settle loads alone. When a core reset follows soon after, the reset's withdrawn snapshot request makes the ring capture the held word again, and that word can predate the clear. In one case a read returned 181, of which 179 events came before the clear, until the first snapshot after initialization. Release 1.5 does the same.
+     - low
+     - Not fixed, since it needs a new bit in the held word. Listed in the integration notes.
+     - None in the project's testbench

@@ -50,7 +50,7 @@ in release 1.5.
 Errata
 ------
 
-The unfixed layouts ``bpu``, ``bpu_eco`` and ``bpu_1ghz`` have one functional fault, design
+The unfixed layouts ``bpu``, ``bpu_eco`` and ``bpu_1ghz`` have the functional fault of design
 review row R3-2. When the core initializes after a core reset around a ring reset, a counter
 clear accepted soon after that ring reset can leave as a direct clear in a configuration word
 sent with the ring's request at 1. A second ring reset within about three ring cycles returns
@@ -61,9 +61,13 @@ the core's counts. With the core running, a direct clear always leaves with the 
 core reset should read the counters it clears again before relying on them, or the top
 should take a fixed revision.
 
-Every layout, fixed or not, applies again a clear that the ring still has in progress when a
-core reset ends, up to 37 ns after it, which clears the redirects counted since the reset
-(design review row R4-7, and the core-reset row of the interface specification's Resets).
+Every layout, fixed or not, can return a count from before a clear in one case (design review
+row R7-3). A clear accepted while the ring node does not yet know the core's toggles, in the
+first few ring cycles after a ring reset, is sent as a direct clear. When a core reset starts
+soon after the core applied it, the ring captures the held word again, and that word can
+predate the clear. Reads then return that count until the first count after initialization.
+Software that clears a counter just after a ring reset should not reset the core before it has
+read the counter back as 0 or small.
 
 Views
 -----
@@ -241,7 +245,8 @@ Port              What the top provides
 ================  ==================================================================
 ``clk``           900 MHz (1.111 ns), 10 ns in scan shift; 1.0 GHz (1.000 ns) for the grade
 ``ring_clk``      100 MHz (10 ns), asynchronous to ``clk``, 10 ns in scan shift
-``rst_n``         Active low, synchronous, already synchronized to ``clk``
+``rst_n``         Active low, synchronous, already synchronized to ``clk``, at most 25% of the period after
+                  the mean clock arrival, since it holds ``fetch_ready`` and ``retire_ready`` low in the same cycle
 ``ring_rst_n``    Active low, synchronous, already synchronized to ``ring_clk``
 ``scan_en``       Low in functional operation; high in shift, which opens every clock gate
 ================  ==================================================================
@@ -297,7 +302,7 @@ redirect           ``redirect_*``                           45%, 500 ps   55%, 6
 prediction         ``pred_*``                               40%, 444 ps   50%, 556 ps   50%, 500 ps
 retire             ``retire_*``                             50%, 556 ps   50%, 556 ps   50%, 500 ps
 refill             ``refill_in``, ``refill_out``            50%, 556 ps   50%, 556 ps   50%, 500 ps
-core reset         ``rst_n``                                50%, 556 ps   50%, 556 ps   50%, 500 ps
+core reset         ``rst_n``                                25%, 278 ps   25%, 278 ps   25%, 250 ps
 register ring      ``ring_*``, ``ring_rst_n``               45%, 4.5 ns   45%, 4.5 ns   45%, 4.5 ns
 scan, chains 0-6   ``scan_in[6:0]``, ``scan_out[6:0]``,     40%, 444 ps   40%, 444 ps   40%, 400 ps
                    ``scan_en``
@@ -344,21 +349,20 @@ The block is one node of the register ring, and the top chains the nodes in a li
 previous node drives ``ring_in_*`` and ``ring_in_valid`` and reads ``ring_in_ready``; the
 next node reads ``ring_out_*`` and ``ring_out_valid`` and drives ``ring_out_ready``. A packet
 reaches this node when its ``hop`` field is 0 on arrival, so software addresses the node
-by its position in the chain. Every ring output is driven by a register and every ring
-input is captured in one, so a link between two nodes is a short path on ``ring_clk``,
-which the top times with the models.
-The node holds a packet while ``ring_out_ready`` is low, and ``ring_in_ready`` is low in
-ring reset.
+by its position in the chain. Every ring input is captured in a register, and every ring
+output is driven by one, except ``ring_in_ready``, which is its register ANDed with
+``ring_rst_n``. A link between two nodes is therefore a short path on ``ring_clk``, which the
+top times with the models. The node holds a packet while ``ring_out_ready`` is low, and
+``ring_in_ready`` is low in every ring cycle in which ``ring_rst_n`` is low.
 
 Ring reset
 ----------
 
 A ring reset of one node alone is safe for the other nodes' packets that have not reached
-it, because ``ring_in_ready`` is low during the reset and the previous node holds its packet
-until the node accepts it. Up to two packets already held inside the node when its own ring
-reset starts, and one transferred in at the edge where the reset is first sampled, are lost,
-because the node's state must clear for a known power-up. The ring's owner must retry a
-packet that does not come back. This is the open residual of design review row R2-3.
+it, because ``ring_in_ready`` is low in every cycle of the reset and the previous node holds
+its packet until the node accepts it. Up to two packets already held inside the node when its
+own ring reset starts are lost, because the node's state must clear for a known power-up. The
+ring's owner must retry a packet that does not come back. This is the open residual of design review row R2-3.
 
 Scan
 ----

@@ -18,7 +18,9 @@ Ports
 
 Every input is captured in a register with no logic before it, apart from the acceptance
 terms (valid and ready) of the fetch, retire and ring ports. Every output is driven by a
-register. The reset column gives the value that an output takes at a reset edge of its
+register, except that ``fetch_ready``, ``retire_ready`` and ``ring_in_ready`` are each a
+register ANDed with the reset input of its domain, so that they are low in every cycle of
+that reset. The reset column gives the value that an output takes at a reset edge of its
 domain. PCs are byte addresses. Bits 1:0 of an input PC are not used, and bits 1:0 of
 ``pred_next_pc`` are always 0.
 
@@ -47,7 +49,7 @@ Fetch request and redirect
 Port                  Dir  Width  Clock  Reset  Meaning
 ====================  ===  =====  =====  =====  ================================================
 ``fetch_valid``       in   1      clk           A fetch request is presented.
-``fetch_ready``       out  1      clk    0      Fetch requests are accepted. Low in core reset and during initialization, high otherwise.
+``fetch_ready``       out  1      clk    0      Fetch requests are accepted. Low while ``rst_n`` is low and during initialization, high otherwise.
 ``fetch_thread``      in   1      clk           Thread of the fetch request.
 ``fetch_pc``          in   48     clk           Address at which the thread restarts.
 ``redirect_valid``    in   1      clk           A redirect is presented. There is no ready.
@@ -81,7 +83,7 @@ Retire
 Port                  Dir  Width  Clock  Reset  Meaning
 ====================  ===  =====  =====  =====  ================================================
 ``retire_valid``      in   1      clk           A retired block is presented.
-``retire_ready``      out  1      clk    0      Retires are accepted. Low in core reset and during initialization, high otherwise.
+``retire_ready``      out  1      clk    0      Retires are accepted. Low while ``rst_n`` is low and during initialization, high otherwise.
 ``retire_thread``     in   1      clk           Thread of the block.
 ``retire_pc``         in   48     clk           PC at which the block was looked up.
 ``retire_outcome``    in   8      clk           Actual direction of each slot, 1 for taken.
@@ -99,7 +101,7 @@ Ring ports
 Port                   Dir  Width  Clock     Reset  Meaning
 =====================  ===  =====  ========  =====  ================================================
 ``ring_in_valid``      in   1      ring_clk         A packet is presented by the previous node.
-``ring_in_ready``      out  1      ring_clk  0      The node accepts a packet. Low during ring reset and while the skid entry is full.
+``ring_in_ready``      out  1      ring_clk  0      The node accepts a packet. Low while ``ring_rst_n`` is low, in the cycle after a ring reset edge, and while the skid entry is full.
 ``ring_in_write``      in   1      ring_clk         Packet field ``write``.
 ``ring_in_done``       in   1      ring_clk         Packet field ``done``.
 ``ring_in_hop``        in   7      ring_clk         Packet field ``hop``.
@@ -131,8 +133,8 @@ Handshakes
 ----------
 
 A fetch request or a retire is transferred at a ``clk`` edge at which its valid and ready
-are both high. The ready outputs are registered and do not depend on valid. The block
-places no rule on a valid that is not accepted, and a request that is not accepted has no
+are both high. Each ready output is a register ANDed with ``rst_n`` and does not depend on
+valid. The block places no rule on a valid that is not accepted, and a request that is not accepted has no
 effect. Because ``fetch_ready`` and ``retire_ready`` are low only in core reset and during
 initialization, the block applies no back-pressure in operation.
 
@@ -142,7 +144,8 @@ event, and the fetch unit must take every prediction.
 
 A ring packet is transferred at a ``ring_clk`` edge at which valid and ready are both
 high, on either side of the node. ``ring_out_valid`` stays high with the packet fields
-unchanged until the packet is transferred. ``ring_in_ready`` is registered.
+unchanged until the packet is transferred. ``ring_in_ready`` is a register ANDed with
+``ring_rst_n``.
 
 Timing conventions
 ------------------
@@ -458,8 +461,8 @@ packet is transferred at an edge, it takes the skid entry's packet if there is o
 otherwise the packet accepted at that edge. A packet accepted while the output packet is
 held goes to the skid entry. An accepted packet is therefore offered on ``ring_out`` in
 the next ring cycle unless packets are held ahead of it. ``ring_in_ready`` is high in a
-ring cycle when the skid entry is empty after the previous edge and that edge was not a
-ring reset edge.
+ring cycle when the skid entry is empty after the previous edge, that edge was not a ring
+reset edge, and ``ring_rst_n`` is high in that cycle.
 
 Registers
 ~~~~~~~~~
@@ -492,22 +495,24 @@ the ``reset_ring`` runs at the same seeds and periods, the core applied each cle
 
 * A write to CTRL or THRESHOLD is used by every lookup whose L1 begins 5 ring cycles or
   more after the edge that accepted the packet, and by every retire sampled from then on,
-  unless a later write replaces it. A lookup uses one value of each field throughout,
-  because L1 reads them once.
+  unless a later write or a ring reset replaces it. A lookup uses one value of each field
+  throughout, because L1 reads them once.
 * A read of a counter returns the core's count as it stood at some ``clk`` edge at most 6
-  ring cycles before the accepting edge. A clear and a reset of either domain change this
-  as stated below and under `Resets`_.
+  ring cycles before the accepting edge. An event sampled at edge e is in the count from
+  edge e+1. A clear and a reset of either domain change this as stated below and under
+  `Resets`_.
 * A clear sets the ring's copy to 0 at the accepting edge, and reads return 0 until a count
-  taken after the core applied the clear arrives. The count then includes no event sampled
-  before the accepting edge and every event sampled 5 ring cycles or more after it.
+  taken after the core applied the clear arrives, at most 11 ring cycles after the accepting
+  edge unless a reset intervenes. The count then includes no event sampled before the
+  accepting edge and every event sampled 5 ring cycles or more after it.
 
 A clear is applied by the core at most once, whatever ring resets follow it, in the fixed
 revisions ``bpu_fix``, ``bpu_eco_fix`` and ``bpu_1ghz_fix``. A ring reset may still lose a
 clear whose configuration word had not left the node when the reset's first edge came. That
-happens only to a clear accepted 1 or 2 ring cycles before that edge (a packet at the edge
-itself is lost with the node's other packets), and then the core's count stays as it was
-and reads after the reset return it. A clear accepted 3 ring cycles or more before a ring
-reset is always applied, exactly once. In the ``clear_once`` runs of the fixed RTL (seeds 1
+happens only to a clear accepted 1 or 2 ring cycles before that edge, or 3 when the clear
+was accepted within two core cycles after a core reset ended. The core's count then stays as
+it was, and reads after the reset return it. Every other clear accepted before a ring reset
+is applied, exactly once. In the ``clear_once`` runs of the fixed RTL (seeds 1
 to 8 at 1.111 and 1.000 ns) the core applied each clear at most 24.4 ns after its accepting
 edge. In the unfixed revisions ``bpu``, ``bpu_eco`` and ``bpu_1ghz`` a second ring reset
 may instead make the core apply a direct clear twice, as the integration notes list among
@@ -533,22 +538,27 @@ behind it is in reset.
        4'hF, THRESHOLD 2). Initialization follows. The held count word that the ring side
        copies is not cleared, and no new count is taken until initialization is done.
      - Ring ports run on. CTRL and THRESHOLD read back unchanged. Counter reads return the
-       counts from before the reset until at most 6 ring cycles after initialization ends,
-       and then counts from 0. The ring's configuration reaches the core before
-       initialization ends. A clear that the ring still has in progress, or a direct clear
-       just sent, may be applied again up to 37 ns after the reset ends, which clears the
-       redirects counted since edge s (design review row R4-7).
-     - ``fetch_ready`` and ``retire_ready`` from cycle s+128. Redirects are sampled from
-       edge s and, since no thread runs, count in MISPREDICT and ERRORS.
+       counts of the held word, the last that the core loaded before the reset, which is
+       older when a ring reset or another core reset came shortly before, or 0 where a ring
+       reset overlaps the core reset or its initialization, until at most 6 ring cycles after
+       initialization ends (13 with such a ring reset), and then counts from 0. The ring's
+       configuration reaches the core before initialization ends. A clear accepted before
+       edge s is applied after it only within 5 ring cycles of its accepting edge, so it can
+       leave out redirects sampled from edge s only inside that window. A clear accepted from
+       edge s on is applied as at any other time.
+     - ``fetch_ready`` and ``retire_ready`` are low in every cycle in which ``rst_n`` is low,
+       and high from cycle s+128. Redirects are sampled from edge s and, since no thread
+       runs, count in MISPREDICT and ERRORS.
    * - ``ring_rst_n`` alone
      - CTRL to 4'hF, THRESHOLD to 2, the ring's counter copies to 0, the output register
-       and skid entry (``ring_out_valid`` low). Packets inside the node, and a packet
-       transferred in at a reset edge, are lost.
+       and skid entry (``ring_out_valid`` low). Packets inside the node are lost.
      - Predictions and retires run on. The core uses the default configuration from at
        most 5 ring cycles after the last ring reset edge. The core's counts are not
-       cleared, and reads return them again within 7 ring cycles after the reset ends.
-     - ``ring_in_ready`` is low in every ring cycle after a reset edge and high from the
-       ring cycle after the first edge with ``ring_rst_n`` sampled high.
+       cleared, and reads return them again within 7 ring cycles after the reset ends,
+       unless a core reset overlaps, as the core row states.
+     - ``ring_in_ready`` is low in every ring cycle in which ``ring_rst_n`` is low and in
+       every ring cycle after a reset edge, and high from the ring cycle after the first
+       edge with ``ring_rst_n`` sampled high.
 
 A write to CTRL or THRESHOLD accepted while ``rst_n`` is low is in use by the core when
 initialization ends. When both resets are applied together, each domain behaves as its
@@ -660,11 +670,13 @@ shared tables and counters are listed for them.
        returns the written value.
    * - Ring reset of this node while packets flow
      - The previous node holds its packet while ``ring_in_ready`` is low. Packets inside
-       the node, and one transferred in at a reset edge, are lost.
+       the node are lost.
    * - Core reset while the ring side copies the counts
      - The held word does not change, so the ring copies a complete set of counts from
        before the reset. New counts follow initialization.
    * - Ring reset while the core predicts
      - The core runs on with its configuration copy until the defaults arrive.
-   * - Fetch request, retire or redirect at a core reset edge
+   * - Fetch request or retire while ``rst_n`` is low
+     - Not accepted. The sender holds it until the readies rise in cycle s+128.
+   * - Redirect at a core reset edge
      - Discarded.
