@@ -57,11 +57,11 @@ typical-only timing view and are estimates.
 | register ring, scan shift | 100 MHz | setup +901 ps in shift mode; fixed +727 ps | setup +899 ps; fixed +720 ps | setup +792 ps; fixed +710 ps | setup +871 ps in shift mode | setup +877 ps in shift mode | sign-off `slack` |
 | uncertainty | 30 ps setup, 8 ps hold | as specified | as specified | as specified | as specified | as specified | sign-off `sdc` |
 | redirect, prediction budgets | 45% and 40%; 55% and 50% after the ECO and in the grade | met at 45% and 40% | met at 55% and 50% | met at 55% and 50% | met at 55% and 50% | met at 55% and 50% | sign-off `sdc`, `slack` |
-| other port budgets | fetch 40%, retire 50%, refill 50%, ring 45% | met | met | met | met | met | sign-off `sdc`, `slack` |
+| other port budgets | fetch 40%, retire 50%, refill 50%, ring 45%, core reset 25% (specification, *Port budgets*) | met | met | met | met | met | sign-off `sdc`, `slack` |
 | refill exit | western third, then eastern third, L2 bit order | x 3.23 to 55.31 um | x 110.75 to 162.83 um | the ECO's pins, all 1,579 equal | the ECO's pins, all 1,579 equal | eastern third of its own die, x 101.58 to 149.58 um, L2 bit order | `make check_floorplan`, `make check_pins` |
 | pins | those of release 1.0 | all 1,579 equal to release 1.0's base | all 1,579 equal to release 1.0's ECO | all 1,579 equal to the ECO's | all 1,579 equal to the ECO's | the ECO's 1,579 by name, side, layer and order on its own edges | `make checks` (pins) |
 | prediction rate | one per cycle (100%) | 100% over a 1,000-cycle window | same RTL | 100% at 1.000 ns | 100% over a 1,000-cycle window | 100% over a 1,000-cycle window (the low-power RTL) | bench `workload` |
-| redirect to first prediction | at most 6 cycles | 5 cycles at most | same RTL | 5 cycles at most | 5 cycles at most | 5 cycles at most | bench `redirect_latency` |
+| redirect to first prediction | at most 6 cycles | 5 cycles at most while a checkpoint is free; after a second redirect on the reserved block before any retire, 4 or 5 cycles after the retire that frees one | same RTL | the same at 1.000 ns | the same | the same | bench `redirect_latency` |
 | clock skew | 80 ps | 28.7 ps at SS, 18.9 ps at TT, 15.9 ps at FF | 34.4 ps at SS, 22.1 ps at TT, 17.3 ps at FF | 43.9 ps at SS, 29.6 ps at TT, 23.3 ps at FF | 39.3 ps at SS, 30.6 ps at TT, 27.3 ps at FF | 41.3 ps at SS, 31.7 ps at TT, 28.1 ps at FF | `make checks` (clocks) |
 | insertion delay | 350 ps | 252.3 ps at SS, 185.7 ps at TT, 149.0 ps at FF | 270.6 ps at SS, 197.8 ps at TT, 158.9 ps at FF | 257.8 ps at SS, 189.8 ps at TT, 152.8 ps at FF | 248.1 ps at SS, 181.6 ps at TT, 145.1 ps at FF | 250.6 ps at SS, 182.4 ps at TT, 145.4 ps at FF | `make checks` (clocks) |
 | ECO changes | at most 4% of cells; clock cells, nets and macros as the base | | 81 of 25,715 cells (0.31%): 7 added, 74 resized; tree identical to the base's | laid out fresh, no ECO | laid out fresh, no ECO | laid out fresh, no ECO | `make eco_checks`, sign-off `frozen` |
