@@ -30,19 +30,19 @@ bpu,bench_sensitive_threshold_0,12
 bpu,bench_sensitive_threshold_1,4
 bpu,bench_sensitive_threshold_3,12
 bpu,bench_stress_errors,2793
-bpu,cell_area_um2,5015.86
+bpu,cell_area_um2,4983.91
 bpu,core_area_um2,17204.8
 bpu,die_area_um2,18381.7
 bpu,excepted_endpoints,464
 bpu,exceptions,6
-bpu,hold_slack_ns,0.006527
+bpu,hold_slack_ns,0.004792
 bpu,max_delays_ns,1.111
 bpu,period_ns,1.111
-bpu,power_mw,141.978
-bpu,setup_slack_ns,0.080373
-bpu,synth_cells,17609
-bpu,timed_endpoints,42310
-bpu,wire_length_um,338503
+bpu,power_mw,141.712
+bpu,setup_slack_ns,0.084873
+bpu,synth_cells,17718
+bpu,timed_endpoints,42322
+bpu,wire_length_um,333251
 bpu_1ghz,bench_alternating_bypasses,0
 bpu_1ghz,bench_alternating_predictions,190
 bpu_1ghz,bench_brt_hit_rate_pct,51
@@ -74,19 +74,19 @@ bpu_1ghz,bench_sensitive_threshold_0,12
 bpu_1ghz,bench_sensitive_threshold_1,4
 bpu_1ghz,bench_sensitive_threshold_3,13
 bpu_1ghz,bench_stress_errors,3010
-bpu_1ghz,cell_area_um2,4963.09
+bpu_1ghz,cell_area_um2,4994.82
 bpu_1ghz,core_area_um2,17204.8
 bpu_1ghz,die_area_um2,18381.7
 bpu_1ghz,excepted_endpoints,464
 bpu_1ghz,exceptions,6
-bpu_1ghz,hold_slack_ns,0.008138
+bpu_1ghz,hold_slack_ns,0.003143
 bpu_1ghz,max_delays_ns,1
 bpu_1ghz,period_ns,1
-bpu_1ghz,power_mw,153.399
-bpu_1ghz,setup_slack_ns,0.058125
-bpu_1ghz,synth_cells,17676
-bpu_1ghz,timed_endpoints,42310
-bpu_1ghz,wire_length_um,329633
+bpu_1ghz,power_mw,153.485
+bpu_1ghz,setup_slack_ns,0.053978
+bpu_1ghz,synth_cells,17660
+bpu_1ghz,timed_endpoints,42322
+bpu_1ghz,wire_length_um,328963
 bpu_1ghz_fix,bench_alternating_bypasses,0
 bpu_1ghz_fix,bench_alternating_predictions,190
 bpu_1ghz_fix,bench_brt_hit_rate_pct,51
@@ -118,19 +118,19 @@ bpu_1ghz_fix,bench_sensitive_threshold_0,12
 bpu_1ghz_fix,bench_sensitive_threshold_1,4
 bpu_1ghz_fix,bench_sensitive_threshold_3,13
 bpu_1ghz_fix,bench_stress_errors,3010
-bpu_1ghz_fix,cell_area_um2,4963.09
+bpu_1ghz_fix,cell_area_um2,4994.82
 bpu_1ghz_fix,core_area_um2,17204.8
 bpu_1ghz_fix,die_area_um2,18381.7
 bpu_1ghz_fix,excepted_endpoints,468
 bpu_1ghz_fix,exceptions,6
-bpu_1ghz_fix,hold_slack_ns,0.008074
+bpu_1ghz_fix,hold_slack_ns,0.003985
 bpu_1ghz_fix,max_delays_ns,1
 bpu_1ghz_fix,period_ns,1
-bpu_1ghz_fix,power_mw,153.401
-bpu_1ghz_fix,setup_slack_ns,0.058122
-bpu_1ghz_fix,synth_cells,17760
-bpu_1ghz_fix,timed_endpoints,42312
-bpu_1ghz_fix,wire_length_um,329852
+bpu_1ghz_fix,power_mw,153.487
+bpu_1ghz_fix,setup_slack_ns,0.053978
+bpu_1ghz_fix,synth_cells,17791
+bpu_1ghz_fix,timed_endpoints,42324
+bpu_1ghz_fix,wire_length_um,329291
 bpu_compact,bench_alternating_bypasses,0
 bpu_compact,bench_alternating_predictions,194
 bpu_compact,bench_brt_hit_rate_pct,56.6
@@ -162,19 +162,19 @@ bpu_compact,bench_sensitive_threshold_0,12
 bpu_compact,bench_sensitive_threshold_1,4
 bpu_compact,bench_sensitive_threshold_3,12
 bpu_compact,bench_stress_errors,2793
-bpu_compact,cell_area_um2,4969.43
+bpu_compact,cell_area_um2,5085.77
 bpu_compact,core_area_um2,14381.7
 bpu_compact,die_area_um2,15459.5
 bpu_compact,excepted_endpoints,468
 bpu_compact,exceptions,6
-bpu_compact,hold_slack_ns,0.005808
+bpu_compact,hold_slack_ns,0.008195
 bpu_compact,max_delays_ns,1.111
 bpu_compact,period_ns,1.111
-bpu_compact,power_mw,80.8076
-bpu_compact,setup_slack_ns,0.076463
-bpu_compact,synth_cells,17776
-bpu_compact,timed_endpoints,42386
-bpu_compact,wire_length_um,328237
+bpu_compact,power_mw,81.1733
+bpu_compact,setup_slack_ns,0.076762
+bpu_compact,synth_cells,17819
+bpu_compact,timed_endpoints,42398
+bpu_compact,wire_length_um,335583
 bpu_eco,bench_alternating_bypasses,0
 bpu_eco,bench_alternating_predictions,194
 bpu_eco,bench_brt_hit_rate_pct,56.6
@@ -206,19 +206,19 @@ bpu_eco,bench_sensitive_threshold_0,12
 bpu_eco,bench_sensitive_threshold_1,4
 bpu_eco,bench_sensitive_threshold_3,12
 bpu_eco,bench_stress_errors,2793
-bpu_eco,cell_area_um2,5017.12
+bpu_eco,cell_area_um2,5002.85
 bpu_eco,core_area_um2,17204.8
 bpu_eco,die_area_um2,18381.7
 bpu_eco,excepted_endpoints,464
 bpu_eco,exceptions,6
-bpu_eco,hold_slack_ns,0.005175
+bpu_eco,hold_slack_ns,0.004875
 bpu_eco,max_delays_ns,1.111
 bpu_eco,period_ns,1.111
-bpu_eco,power_mw,142.697
-bpu_eco,setup_slack_ns,0.034034
-bpu_eco,synth_cells,17609
-bpu_eco,timed_endpoints,42310
-bpu_eco,wire_length_um,362988
+bpu_eco,power_mw,142.632
+bpu_eco,setup_slack_ns,0.068345
+bpu_eco,synth_cells,17718
+bpu_eco,timed_endpoints,42322
+bpu_eco,wire_length_um,362382
 bpu_eco_fix,bench_alternating_bypasses,0
 bpu_eco_fix,bench_alternating_predictions,194
 bpu_eco_fix,bench_brt_hit_rate_pct,56.6
@@ -250,19 +250,19 @@ bpu_eco_fix,bench_sensitive_threshold_0,12
 bpu_eco_fix,bench_sensitive_threshold_1,4
 bpu_eco_fix,bench_sensitive_threshold_3,12
 bpu_eco_fix,bench_stress_errors,2793
-bpu_eco_fix,cell_area_um2,5017.12
+bpu_eco_fix,cell_area_um2,5002.85
 bpu_eco_fix,core_area_um2,17204.8
 bpu_eco_fix,die_area_um2,18381.7
 bpu_eco_fix,excepted_endpoints,468
 bpu_eco_fix,exceptions,6
-bpu_eco_fix,hold_slack_ns,0.005175
+bpu_eco_fix,hold_slack_ns,0.003987
 bpu_eco_fix,max_delays_ns,1.111
 bpu_eco_fix,period_ns,1.111
-bpu_eco_fix,power_mw,142.698
-bpu_eco_fix,setup_slack_ns,0.034035
-bpu_eco_fix,synth_cells,17702
-bpu_eco_fix,timed_endpoints,42312
-bpu_eco_fix,wire_length_um,363201
+bpu_eco_fix,power_mw,142.633
+bpu_eco_fix,setup_slack_ns,0.068345
+bpu_eco_fix,synth_cells,17667
+bpu_eco_fix,timed_endpoints,42324
+bpu_eco_fix,wire_length_um,362664
 bpu_fix,bench_alternating_bypasses,0
 bpu_fix,bench_alternating_predictions,194
 bpu_fix,bench_brt_hit_rate_pct,56.6
@@ -294,19 +294,19 @@ bpu_fix,bench_sensitive_threshold_0,12
 bpu_fix,bench_sensitive_threshold_1,4
 bpu_fix,bench_sensitive_threshold_3,12
 bpu_fix,bench_stress_errors,2793
-bpu_fix,cell_area_um2,5015.86
+bpu_fix,cell_area_um2,4983.91
 bpu_fix,core_area_um2,17204.8
 bpu_fix,die_area_um2,18381.7
 bpu_fix,excepted_endpoints,468
 bpu_fix,exceptions,6
-bpu_fix,hold_slack_ns,0.006527
+bpu_fix,hold_slack_ns,0.004792
 bpu_fix,max_delays_ns,1.111
 bpu_fix,period_ns,1.111
-bpu_fix,power_mw,141.979
-bpu_fix,setup_slack_ns,0.081518
-bpu_fix,synth_cells,17702
-bpu_fix,timed_endpoints,42312
-bpu_fix,wire_length_um,338737
+bpu_fix,power_mw,141.713
+bpu_fix,setup_slack_ns,0.084873
+bpu_fix,synth_cells,17667
+bpu_fix,timed_endpoints,42324
+bpu_fix,wire_length_um,333514
 bpu_lp,bench_alternating_bypasses,0
 bpu_lp,bench_alternating_predictions,194
 bpu_lp,bench_brt_hit_rate_pct,56.6
@@ -338,16 +338,16 @@ bpu_lp,bench_sensitive_threshold_0,12
 bpu_lp,bench_sensitive_threshold_1,4
 bpu_lp,bench_sensitive_threshold_3,12
 bpu_lp,bench_stress_errors,2793
-bpu_lp,cell_area_um2,4979.86
+bpu_lp,cell_area_um2,5012.39
 bpu_lp,core_area_um2,17204.8
 bpu_lp,die_area_um2,18381.7
 bpu_lp,excepted_endpoints,468
 bpu_lp,exceptions,6
-bpu_lp,hold_slack_ns,0.005343
+bpu_lp,hold_slack_ns,0.002952
 bpu_lp,max_delays_ns,1.111
 bpu_lp,period_ns,1.111
-bpu_lp,power_mw,80.9757
-bpu_lp,setup_slack_ns,0.062363
-bpu_lp,synth_cells,17776
-bpu_lp,timed_endpoints,42394
-bpu_lp,wire_length_um,341860
+bpu_lp,power_mw,81.1957
+bpu_lp,setup_slack_ns,0.055132
+bpu_lp,synth_cells,17819
+bpu_lp,timed_endpoints,42406
+bpu_lp,wire_length_um,333576
