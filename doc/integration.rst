@@ -120,7 +120,7 @@ cell on the clock port would be counted into every arc. They hold setup and hold
 the inputs, clock-to-output arcs at the outputs, and the minimum and maximum clock tree
 path of ``clk`` and ``ring_clk``. ``scan_en`` is held at 0, so the scan ports have no arcs.
 The register file has a typical view only, which the constraints derate by 1.45 late at SS
-and 0.72 early at FF, so every figure of a model that passes through a register file, such
+and 0.72 early at FF, with its setup and hold checks scaled by 1.45 at SS, so every figure of a model that passes through a register file, such
 as the models' minimum period of ``clk``, is an estimate. Each model's ``minimum_period`` arcs of
 ``clk`` and ``ring_clk`` are the register-to-register minimum periods of OpenROAD's timer, which the
 sign-off command also uses, on the routed netlist with that corner's parasitics and the model's
@@ -128,16 +128,18 @@ constraints. They are written by ``flow/views_period.tcl`` in a session of their
 because the model writer's own arc does not follow its timer: for release 1.1 it read 1,111 ps at SS on
 the base, the constraint's period to within 0.005 ps, where the timer gave 1,045 ps. The 1,022 ps that the
 release 1.0 notes gave came from the views of an earlier layout, before the 3:2 outline, and was not
-measured again for that release. The views of release 1.3 give these arcs for ``clk``, and each fixed
-revision's the same within 0.01 ps.
+measured again for that release. The views of release 1.6, whose register-file checks are scaled at
+SS, give these arcs for ``clk``, and each fixed revision's the same within 0.01 ps.
 
-=============  =========  =========  =========
-Revision       SS, ps     TT, ps     FF, ps
-=============  =========  =========  =========
-base           1,004.19   748.95     655.26
-ECO            1,084.01   821.76     720.18
-1.0 GHz grade  948.22     703.27     617.37
-=============  =========  =========  =========
+==============  =========  =========  =========
+Revision        SS, ps     TT, ps     FF, ps
+==============  =========  =========  =========
+base            1,031.75   733.29     631.85
+ECO             1,047.52   777.88     696.28
+1.0 GHz grade   950.76     692.62     618.32
+low power       1,058.22   768.70     664.85
+compact         1,040.21   739.69     644.12
+==============  =========  =========  =========
 
 These arcs are on the views' own parasitics, which the router extracts. With the same extraction rules,
 the router's extraction held 5.6 to 6.1% more total capacitance than the sign-off command's on each of the

@@ -462,3 +462,108 @@ Those of release 1.4, and:
   the double clear itself.
 - The hand-off views of ``bpu_compact`` were built on the development build, whose DEF equals the
   clean run's; the other seven sets were not rebuilt in this release.
+
+Release 1.6
+===========
+
+Release 1.6 mends three faults of the RTL and one constraint in all eight configurations and lays
+each of them out again from synthesis (``runs/reset_repair.rst``). ``ring_in_ready``, ``fetch_ready``
+and ``retire_ready`` are low in every cycle of their reset, so no port takes a transfer at a reset
+edge, and a clear that the core applied before a core reset is no longer applied again after it
+(design review rows R2-3 and R4-7). The register file's setup and hold checks are scaled by 1.45 at
+SS as its delays are, and the core reset's input budget is 25% of the period (specification, *Port
+budgets*), which the locked limits now allow. The ECO revision is made again by its script on the
+new base, and each fixed revision by the metal-only script of row R3-2 on its new revision. For the
+current tapeout a top takes ``bpu_eco_fix`` (or ``bpu_1ghz_fix`` for the 1.0 GHz part); for the next
+it takes ``bpu_compact``, or ``bpu_lp`` where the floorplan keeps release 1.0's slot. Every
+configuration's pins and outline are those of release 1.5.
+
+The figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+``4430633`` beside the locked limits (211 min, on a machine that also ran development sign-off runs, the hand-off views and CI). It rebuilt all eight layouts, ran the release
+regressions (``make seeds_release`` 5,600 and 1,120 runs of the 14 tests, ``make fix_bench``, ``make
+fix_bench_ports`` 400 failing on the released RTL and 400 passing on the fixed RTL, ``make fix_seeds`` 1,120, 80 with the probe and 280,
+``make lp_seeds`` 5,600 and 1,120 runs, ``make lp_seeds_probe`` 112 of 112), gave SIGNOFF PASS on each,
+recorded the figures (``runs/signoff.csv``) and ran the project's own checks on each. All passed but
+the floorplan check of the grade's placed layout, which found spare flop
+``spare_south_channel_1_0_0_clk_flop_1`` inside the keep-out of ``u_lookup.gen_brt[3]`` that it gives spares,
+so the run stopped before that check of the grade's final stage (``signoff/pending``). The DEF sha256 of the eight layouts, which a development build of the same commits gave too:
+
+==================  ============  ==================  ============
+Configuration       DEF sha256    Configuration       DEF sha256
+==================  ============  ==================  ============
+``bpu``             ``30440b8a``  ``bpu_fix``         ``a7c1dfe1``
+``bpu_eco``         ``7769bd94``  ``bpu_eco_fix``     ``8e28d118``
+``bpu_1ghz``        ``d8795efc``  ``bpu_1ghz_fix``    ``0ba2cd14``
+``bpu_lp``          ``e1a59e75``  ``bpu_compact``     ``af08fc17``
+==================  ============  ==================  ============
+
+.. code-block:: text
+
+   SIGNOFF PASS bpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bpu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bpu_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bpu_fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bpu_eco_fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bpu_1ghz_fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bpu_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bpu_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL spare_places           1 spares in refill fences or macro keep-outs {spare_south_channel_1_0_0_clk_flop_1 in the keep-out of u_lookup.gen_brt\[3\].u_bank.u_macro}
+
+The release runs (``signoff run signoff/NAME.toml --release -j 3``, the command lines of ``make
+release``) ran on the layouts of that run, in a checkout of commit ``97aeece``, which adds to
+``4430633`` only the README, the documents and a planted-fault case of the seed regression, with the
+record that the run had written. All eight passed, each comparing the lock and its 46 figures with the record, all
+equal:
+
+.. code-block:: text
+
+   PASS  record       46 of 46 items passed      (each of the eight)
+   SIGNOFF PASS bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_eco_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_1ghz_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make views`` wrote the hand-off views of all eight on a development build whose DEFs equal those
+above, and the read-back check passed on each. The timing models now carry the register file's scaled
+checks; their ``minimum_period`` arcs of ``clk`` are in the integration notes.
+
+What changed since 1.5
+----------------------
+
+- RTL: each ready is its register ANDed with its domain's reset. A configuration word carries only
+  the clears that flip in it, and a clear still unsent 4 ring cycles after its accepting edge is
+  dropped with its toggle. ``eco/fix_clear_once.patch`` makes the same change on the new core-clear
+  block. The review of the repair's first version found a fault in it before any layout was kept
+  (design review R7-1).
+- Constraints: the register file's checks take ``set_timing_derate -cell_check`` 1.45 at SS, the
+  flow's two-corner sessions the fast corner's unscaled hold check, and ``rst_n`` 25% of the period.
+- Flow: a buffer stands at each of the three gated outputs beside its pin, which the sign-off
+  command's electrical check asks for.
+- Testbench: ``reset_ring_ready``, ``reset_core_ready`` and ``reset_core_clear``, each failing on
+  release 1.5, in every configuration's extra bench and in the seed regressions; every run checks the
+  readies against the reset in the same cycle, and the model counts every event from edge s after a
+  core reset outside the window of an earlier clear.
+- Fixed configurations: the configuration tag's crossing names the spare ring-clock flop by pattern,
+  since each layout's fix takes its own.
+- Documents: the interface's port tables, Handshakes, Register ring, Configuration and counts, Resets
+  and Where requests meet; the README's redirect-latency row; design review rows R2-3, R4-7 and R7-1
+  to R7-3; the integration notes' reset budget, errata, ring-reset residual and model arcs.
+
+Known limitations
+-----------------
+
+Those of release 1.5 but the re-application of a clear after a core reset (R4-7) and the packet taken
+in at a ring reset edge, and:
+
+- A read can return a count from before a direct clear when a core reset follows it soon after
+  (design review R7-3), as in release 1.5.
+- A clear accepted within two core cycles after a core reset ends is lost by a ring reset 3 ring
+  cycles later (R7-2); the interface states it and no bench run covers it.
+- The grade's placed layout has one spare flop inside a register file's spare keep-out, and its
+  final stage's floorplan check was not run (``signoff/pending``).
+- The three reset runs stand in the extra bench, which the sign-off command does not count at a
+  release, because the bench's twelve runs are full.

@@ -79,8 +79,9 @@ Port budgets
 
 A budget is the input or output delay as a share of the period of the port's clock,
 counted from the mean clock arrival at the port registers. Every input is driven by
-``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. Because every input lands in a
-register and every output leaves one, the ECO's tighter budgets need no logic change.
+``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. Every input lands in a register and
+every output leaves one, apart from the three readies below, so the ECO's tighter budgets
+need no logic change.
 
 =====================  =====  =========================================  ==========  ==========
 Interface              Edge   Pins                                       Base        ECO
@@ -88,7 +89,7 @@ Interface              Edge   Pins                                       Base   
 fetch request          west   ``fetch_*``                                40%         40%
 redirect               west   ``redirect_*``                             45%         55%
 prediction             west   ``pred_*``                                 40%         50%
-core reset             west   ``rst_n``, beside ``clk`` mid-edge         50%         50%
+core reset             west   ``rst_n``, beside ``clk`` mid-edge         25%         25%
 retire                 east   ``retire_*``                               50%         50%
 register ring          east   ``ring_*``                                 45%         45%
 scan                   east   ``scan_*``                                 40%         40%
@@ -96,6 +97,16 @@ refill in              north  ``refill_in``, middle third                50%    
 refill out             south  ``refill_out``, western third (ECO:        50%         50%
                               eastern third), same bit order
 =====================  =====  =========================================  ==========  ==========
+
+``fetch_ready``, ``retire_ready`` and ``ring_in_ready`` are each a register ANDed with the
+reset of its domain, so that no port accepts a transfer in a cycle in which its reset is
+low. The core reset therefore crosses the die within one cycle, from the west edge to
+``retire_ready`` on the east edge, between the reset's input budget and retire's 50%. That
+path is the die's width of wire with a repeater, the gate and the output buffer. In the
+sign-off runs of release 1.6 it took 125 to 145 ps at SS, so with the 30 ps uncertainty it
+needs at most 16% of the period at 900 MHz and at 1.0 GHz. The reset keeps 25% of the
+period, which leaves at least 90 ps of slack on the path in every configuration. The ring reset reaches ``ring_in_ready`` on the same east edge,
+with 1 ns of the ring period between the two 45% budgets.
 
 In shift mode every port has 40% of the 10 ns period. The paths between the two clock
 domains carry a maximum delay of one functional core period (1.111 ns, or 1.000 ns in the

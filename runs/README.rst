@@ -39,6 +39,7 @@ spare_cells         sign-off          +80.4    0        +6.5       0          0 
 spare_cells ECO     sign-off          +34.0    0        +5.2       0          0         5,017
 spare_cells 1G      sign-off          +58.1    0        +8.1       0          0         4,963
 fix_clear_once      sign-off          +81.5    0        +6.5       0          0         5,016
+reset_repair        sign-off          +84.9    0        +4.8       0          0         4,984
 fix_clear_once ECO  sign-off          +34.0    0        +5.2       0          0         5,017
 fix_clear_once 1G   sign-off          +58.1    0        +8.1       0          0         4,963
 power_recovery      sign-off          +62.4    0        +5.3       0          0         4,980

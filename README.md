@@ -22,15 +22,16 @@ it draws 81.0 mW at the workload against the ECO revision's 142.7 mW. The compac
 is the same RTL and interface laid out fresh on a 152.28 x 101.52 um die, 84.1% of release 1.0's area, with
 every pin on its side and layer in the same order along the smaller edges. A top takes `bpu_eco_fix` for the
 current tapeout, and `bpu_compact` for the next, or `bpu_lp` where the floorplan keeps release 1.0's slot. All
-eight are signed off in release 1.5 (see Status).
+eight are signed off in release 1.6 (see Status).
 
 ![Routed layout: register files in two rows, clock tree in the middle band](doc/images/bpu_routed.png)
 
 ![Base layout of release 1.3 with units in colour and every spare cell under a white mark](doc/images/bpu_spares.png)
 
 The second picture is the base's final layout of release 1.3 with its 49 spare clusters marked (`flow/units.py`,
-`make final`, `runs/spare_cells.rst`). The first is the routed base block of release 1.2 (`runs/seed_regression.rst`), drawn by `flow/image.tcl`
-(`make final`): register files in green, clock tree wiring in colour, standard cells in grey. The refill
+`make final`, `runs/spare_cells.rst`). The first is the routed base block of release 1.6 (`runs/reset_repair.rst`), drawn by `flow/image.tcl`
+(`make final`) in the clean `make signoff` of commit `4430633`: register files in green, clock tree wiring
+in colour, standard cells in grey. The refill
 exit wiring of the two revisions is in `doc/images/bpu_base_exit.png` and `doc/images/bpu_eco_exit.png`
 (`eco/exit_image.py`). The 1.0 GHz grade's routed layout and its exit, with the second refill stage over
 the eastern third, are `doc/images/bpu_1ghz_routed.png` and `doc/images/bpu_1ghz_exit.png`, from
@@ -43,18 +44,17 @@ one scale by `make compact_pictures`, are `doc/images/bpu_compact_routed.png` an
 ## Targets and results
 
 Every figure below comes from the whole sign-off runs of `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit `e581903` beside the locked limits, which gave SIGNOFF PASS on all eight configurations
-and added the rows of `bpu_compact` to `runs/signoff.csv` (`runs/area_recovery.rst`,
+checkout of commit `4430633` beside the locked limits, which gave SIGNOFF PASS on all eight configurations
+and rewrote their rows of `runs/signoff.csv` (`runs/reset_repair.rst`, `runs/area_recovery.rst`,
 `runs/power_recovery.rst`, `runs/spare_cells.rst`, `runs/fix_clear_once.rst`), or from the project's own
-checks of the same run, which all passed. In it the seven configurations of release 1.4 rebuilt to the same
-DEFs and gave the same figures as their record. Each fixed revision has its revision's
+checks of the same run, all of which passed but the grade's floorplan check (see Status). Each fixed revision has its revision's
 figures except where a row gives its own. Figures on paths through the register files rest on their
 typical-only timing view and are estimates.
 
 | Target | Specification | Base | ECO | 1.0 GHz grade | Low power | Compact | Source |
 |---|---|---|---|---|---|---|---|
-| core clock | 900 MHz (1.111 ns); the grade 1.0 GHz (1.000 ns); at SS, 5% OCV | setup +80.4 ps at SS, hold +6.5 ps at FF; fixed +81.5 / +6.5 ps | setup +34.0 ps at SS, hold +5.2 ps at FF; fixed the same | setup +58.1 ps at SS, hold +8.1 ps at FF; fixed the same | setup +62.4 ps at SS, hold +5.3 ps at FF | setup +76.5 ps at SS, hold +5.8 ps at FF | sign-off `slack` |
-| register ring, scan shift | 100 MHz | setup +901 ps in shift mode; fixed +727 ps | setup +899 ps; fixed +720 ps | setup +792 ps; fixed +710 ps | setup +871 ps in shift mode | setup +877 ps in shift mode | sign-off `slack` |
+| core clock | 900 MHz (1.111 ns); the grade 1.0 GHz (1.000 ns); at SS, 5% OCV | setup +84.9 ps at SS, hold +4.8 ps at FF; fixed the same | setup +68.3 ps at SS, hold +4.9 ps at FF; fixed +68.3 / +4.0 ps | setup +54.0 ps at SS, hold +3.1 ps at FF; fixed +54.0 / +4.0 ps | setup +55.1 ps at SS, hold +3.0 ps at FF | setup +76.8 ps at SS, hold +8.2 ps at FF | sign-off `slack` |
+| register ring, scan shift | 100 MHz | setup +898 ps in shift mode; fixed +716 ps | setup +899 ps; fixed +725 ps | setup +780 ps; fixed +557 ps | setup +870 ps in shift mode | setup +869 ps in shift mode | sign-off `slack` |
 | uncertainty | 30 ps setup, 8 ps hold | as specified | as specified | as specified | as specified | as specified | sign-off `sdc` |
 | redirect, prediction budgets | 45% and 40%; 55% and 50% after the ECO and in the grade | met at 45% and 40% | met at 55% and 50% | met at 55% and 50% | met at 55% and 50% | met at 55% and 50% | sign-off `sdc`, `slack` |
 | other port budgets | fetch 40%, retire 50%, refill 50%, ring 45%, core reset 25% (specification, *Port budgets*) | met | met | met | met | met | sign-off `sdc`, `slack` |
@@ -62,18 +62,18 @@ typical-only timing view and are estimates.
 | pins | those of release 1.0 | all 1,579 equal to release 1.0's base | all 1,579 equal to release 1.0's ECO | all 1,579 equal to the ECO's | all 1,579 equal to the ECO's | the ECO's 1,579 by name, side, layer and order on its own edges | `make checks` (pins) |
 | prediction rate | one per cycle (100%) | 100% over a 1,000-cycle window | same RTL | 100% at 1.000 ns | 100% over a 1,000-cycle window | 100% over a 1,000-cycle window (the low-power RTL) | bench `workload` |
 | redirect to first prediction | at most 6 cycles | 5 cycles at most while a checkpoint is free; after a second redirect on the reserved block before any retire, 4 or 5 cycles after the retire that frees one | same RTL | the same at 1.000 ns | the same | the same | bench `redirect_latency` |
-| clock skew | 80 ps | 28.7 ps at SS, 18.9 ps at TT, 15.9 ps at FF | 34.4 ps at SS, 22.1 ps at TT, 17.3 ps at FF | 43.9 ps at SS, 29.6 ps at TT, 23.3 ps at FF | 39.3 ps at SS, 30.6 ps at TT, 27.3 ps at FF | 41.3 ps at SS, 31.7 ps at TT, 28.1 ps at FF | `make checks` (clocks) |
-| insertion delay | 350 ps | 252.3 ps at SS, 185.7 ps at TT, 149.0 ps at FF | 270.6 ps at SS, 197.8 ps at TT, 158.9 ps at FF | 257.8 ps at SS, 189.8 ps at TT, 152.8 ps at FF | 248.1 ps at SS, 181.6 ps at TT, 145.1 ps at FF | 250.6 ps at SS, 182.4 ps at TT, 145.4 ps at FF | `make checks` (clocks) |
-| ECO changes | at most 4% of cells; clock cells, nets and macros as the base | | 81 of 25,715 cells (0.31%): 7 added, 74 resized; tree identical to the base's | laid out fresh, no ECO | laid out fresh, no ECO | laid out fresh, no ECO | `make eco_checks`, sign-off `frozen` |
-| spare cells | a late fix of a few gates and flops within a short wire (specification, *Spare cells*) | 49 clusters, 935 cells; every cell within 14.2 um of a cluster | the base's | 49 clusters, 935 cells; within 15.4 um | 49 clusters, 935 cells; within 15.3 um | 47 clusters, 897 cells; within 14.7 um | `make check_floorplan` |
-| metal-only fix of R3-2 | cells, places, fill, clock tree, pins and outline as the revision | 11 spare gates and 1 spare flop, 23 nets rerouted, M6 to M9 and V5 to V9 unchanged, M1 to M5 changed | the same | 12 spare gates and 1 spare flop, otherwise the same | in its RTL (fixed revisions' RTL) | in its RTL (the low-power RTL) | sign-off `frozen`, `equiv`; `make fix` |
-| SLVT share | at most 25% of cells | 3.1% | 3.3% | 2.3% | 1.3% | 1.8% | `make checks` (SLVT) |
+| clock skew | 80 ps | 23.9 ps at SS, 17.3 ps at TT | 30.4 ps at SS, 21.8 ps at TT | 28.4 ps at SS, 18.0 ps at TT | 37.2 ps at SS, 29.6 ps at TT | 39.6 ps at SS, 31.4 ps at TT | `make checks` (clocks) |
+| insertion delay | 350 ps | 245.8 ps at SS, 182.2 ps at TT | 262.2 ps at SS, 192.4 ps at TT | 245.6 ps at SS, 180.4 ps at TT | 244.3 ps at SS, 178.8 ps at TT | 264.8 ps at SS, 194.2 ps at TT | `make checks` (clocks) |
+| ECO changes | at most 4% of cells; clock cells, nets and macros as the base | | 384 of 25,713 cells (1.5%): 151 added, 233 resized; tree identical to the base's | laid out fresh, no ECO | laid out fresh, no ECO | laid out fresh, no ECO | `make eco_checks`, sign-off `frozen` |
+| spare cells | a late fix of a few gates and flops within a short wire (specification, *Spare cells*) | 49 clusters, 886 cells; every cell within 13.8 um of a cluster | the base's | 49 clusters, 886 cells; one spare flop inside a macro's spare keep-out in the placed layout (pending) | 49 clusters, 886 cells; within 15.2 um | 47 clusters, 850 cells; within 14.9 um | `make check_floorplan` |
+| metal-only fix of R3-2 | cells, places, fill, clock tree, pins and outline as the revision | 9 spare gates and 1 spare flop, 23 nets rerouted, M6 to M9 and V5 to V9 unchanged, M1 to M4 changed | the same | 9 spare gates and 1 spare flop, 24 nets rerouted, M1 to M5 changed | in its RTL (fixed revisions' RTL) | in its RTL (the low-power RTL) | sign-off `frozen`, `equiv`; `make fix` |
+| SLVT share | at most 25% of cells | 1.2% | 1.5% | 1.9% | 3.7% | 0.7% | `make checks` (SLVT) |
 | static IR drop | 2% per rail at 1.5 mW per macro | 1.04% | 1.04% | 1.12% | 0.78% | 0.73% | sign-off `ir` |
-| power at the workload | the low-power revision at most 100 mW, with 1.5 mW per register file | 142.0 mW | 142.7 mW; fixed the same | 153.4 mW | 81.0 mW, 69.4 mW of it in the register files | 80.8 mW, 69.4 mW of it in the register files | sign-off `power`, `goals` |
-| outline | 3:2, long side east-west, 53% starting utilization; the grade on release 1.0's die | die 166.05 x 110.70 um (18,382 um2), 3:2 exactly, 53.12% | same | same die, 53.16% starting utilization | release 1.0's die, 53.23% starting utilization | die 152.28 x 101.52 um (15,459.5 um2, 84.1% of release 1.0's, goal 15,624), 3:2 exactly, 63.68% starting utilization, 74.3% at the end | `make checks` (outline), sign-off `goals` |
+| power at the workload | the low-power revision at most 100 mW, with 1.5 mW per register file | 141.7 mW | 142.6 mW; fixed the same | 153.5 mW | 81.2 mW, 69.4 mW of it in the register files | 81.2 mW, 69.4 mW of it in the register files | sign-off `power`, `goals` |
+| outline | 3:2, long side east-west, 53% starting utilization; the grade on release 1.0's die | die 166.05 x 110.70 um (18,382 um2), 3:2 exactly, 53.16% | same | same die, 53.18% starting utilization | release 1.0's die, 53.25% starting utilization | die 152.28 x 101.52 um (15,459.5 um2, 84.1% of release 1.0's, goal 15,624), 3:2 exactly, 63.71% starting utilization, 75.1% at the end | `make checks` (outline), sign-off `goals` |
 | layers | M1 to M7 | signals M2 to M7, supply pins on M7 | same | same | same | same | sign-off `routing` |
 | DRC, LVS | clean | clean (no marker beyond stock rules), fixed too | clean, fixed too | clean, fixed too | clean | clean | sign-off `drc`, `lvs` |
-| size | about 25,000 placed cells (corrected plan) | 17,609 synthesized (fixed 17,702), 25,715 placed | 25,722 placed | 17,676 synthesized (fixed 17,760), 25,491 placed | 17,776 synthesized (40 register-file clock gates), 25,666 placed | 17,776 synthesized, 25,691 placed | sign-off `size`, `placement` |
+| size | about 25,000 placed cells (corrected plan) | 17,718 synthesized (fixed 17,667), 25,562 placed | 25,713 placed | 17,660 synthesized (fixed 17,791), 25,829 placed | 17,819 synthesized (40 register-file clock gates), 25,927 placed | 17,819 synthesized, 26,839 placed | sign-off `size`, `placement` |
 | coverage | 90% of lines and branches | 100% and 100% | same RTL, 100% and 100% | same RTL, 100% and 100% | fixed RTL with gates, 100% and 100% | the low-power RTL, 100% and 100% | sign-off `coverage` |
 | mutants | 85% and 70% caught | 96.7% and 95%, fixed the same | 96.7% and 95% | 96.7% and 95% | 96.7% and 95% | 96.7% and 95% | sign-off `mutants` |
 | seed regression | every bench test passes at any seed | `make seeds_release` 4,400 of 4,400 (seeds 1 to 200, 1.111 and 1.000 ns) and 880 of 880 in the four-state simulator (seeds 1 to 40); CI's `make seeds` covers seeds 1 to 40 (880 runs) and 1 to 10 in the simulator; the fixed RTL 960 of 960 (`make fix_seeds`) | same RTL | same runs | `make lp_seeds` 4,400 of 4,400 (seeds 1 to 200, both periods) and 880 of 880 in the simulator; CI's `make lp_seeds_probe` 88 of 88 with the clock probe | the low-power RTL's runs | `make seeds_release`, `make seeds`, `make fix_seeds` |
@@ -84,39 +84,51 @@ the specification's 1.5 mW per macro.
 
 ## Status
 
-All eight configurations are signed off in release 1.5: the base and the ECO revision at 900 MHz, the
+All eight configurations are signed off in release 1.6: the base and the ECO revision at 900 MHz, the
 1.0 GHz grade, the fixed revision of each, `bpu_fix`, `bpu_eco_fix` and `bpu_1ghz_fix`, the low-power
-revision `bpu_lp` and its compact derivative `bpu_compact`, whose die of 15,459.5 um2 meets the goal of
-15,624 um2. One clean `make signoff` of commit `e581903` (82 min) gave SIGNOFF PASS on each with the record
-written, rebuilt the seven layouts of release 1.4 to their DEFs, and ran the project's own checks on each,
-all of which passed; the release runs (`make release`) passed on all eight on those layouts, each with its 46 figures equal to the record (`doc/release.rst`, *Release 1.5*). There is no pending list: nothing
-is open against a check.
+revision `bpu_lp` and its compact derivative `bpu_compact`. One clean `make signoff` of commit `4430633`
+(211 min, on a loaded machine) rebuilt all eight layouts from synthesis with the mended RTL and
+constraints, passed the release regressions, and gave SIGNOFF PASS on each with the record written; the
+release runs passed on all eight on those layouts, each with its 46 figures equal to the record
+(`doc/release.rst`, *Release 1.6*). The project's own checks passed on every layout but one: the
+floorplan check of the grade's placed layout finds one spare flop inside the keep-out that it gives
+spares around a register file, and so the same run did not check the grade's final stage. That miss is
+the one row of `signoff/pending` and is open.
 
 Open, none of them a failing check: the fix changes M1 by the bottom enclosures of its new V1 vias,
-since ASAP7's pins are on M1, so the fixed configurations freeze M6 to M9 and V5 to V9 and not M1; a clear
-that the ring still has in progress when a core reset ends is applied again (design review R4-7); the
-ring-reset residual of row R2-3 (packets inside a node when its own ring reset starts are lost, and the
-ring's owner must retry); the unfixed layouts keep the double clear of row R3-2 as an erratum; the sign-off
-bench's `clear_once` sees a second application of a clear at the ports only 5 ring cycles after the
-clear, and one 1 to 4 ring cycles after it only with its probe (`make fix_bench`); the LHT and BRT read
-clocks of `bpu_lp` are gated by the table read enable and not by bank; the idle power is the timer's with
-the activity held by hand; a four-state bench run of the `bpu_lp` netlist is not a target (design review
-R5-4); two surviving mutants with no catching test, listed in `doc/verification.rst`; the 55 seeded bench
-cases run in the sign-off command's coverage and mutant checks and in the seed regressions, not at gate
-level; `scan_out` unknown after reset in functional mode, which the reset check reports and does not
-judge; every figure through the register files, power included, which rests on their typical-only
-view; the restore path through the checkpoints that `bpu_compact` spreads into its channels, its worst
-`clk` path in the flow (+32.0 ps), which no loop budget covers (design review R6-16); and `make
+since ASAP7's pins are on M1, so the fixed configurations freeze M6 to M9 and V5 to V9 and not M1; the
+ring-reset residual of row R2-3 (the packets inside a node when its own ring reset starts are lost, and
+the ring's owner must retry); the unfixed layouts keep the double clear of row R3-2 as an erratum; a read
+can return a count from before a direct clear when a core reset follows it (design review R7-3, an
+erratum of every layout, as in release 1.5); a clear accepted within two core cycles after a core reset
+ends is lost by a ring reset 3 ring cycles later (R7-2), which the interface states and no bench run
+covers; the three runs of the readies and the clears across a reset stand in each configuration's extra
+bench, which the sign-off command does not count at a release, because the bench's twelve runs are full;
+the sign-off bench's `clear_once` sees a second application of a clear at the ports only 5 ring cycles
+after the clear, and one 1 to 4 ring cycles after it only with its probe (`make fix_bench`); the LHT and
+BRT read clocks of `bpu_lp` are gated by the table read enable and not by bank; the idle power is the
+timer's with the activity held by hand; a four-state bench run of the `bpu_lp` netlist is not a target
+(design review R5-4); two surviving mutants with no catching test, listed in `doc/verification.rst`; the
+61 seeded and reset cases of the extra bench (69 with `clear_once` in the fixed, low-power and compact
+configurations) run in the sign-off command's coverage and mutant checks and in the seed regressions, not
+at gate level; `scan_out` unknown after reset in functional
+mode, which the reset check reports and does not judge; every figure through the register files, power
+included, which rests on their typical-only view; the restore path through the checkpoints that
+`bpu_compact` spreads into its channels, which no loop budget covers (design review R6-16); and `make
 fix_bench_ports`, which cannot tell a second fault that only adds to a double clear's shortfall from the
 double clear.
 
 RTL freeze: the RTL is frozen. It reopened once, for the ring node's direct counter clear, whose reason is
-the failing seeds of `reset_ring` (design review row R3-2), and a second time for the register-file clock
+the failing seeds of `reset_ring` (design review row R3-2), a second time for the register-file clock
 gates of the low-power revision, whose reason is the power report of release 1.3: 142.7 mW for the ECO
 revision at the workload, of which the 20 register files drew 129.6 mW, 96.9 mW of it on 40 clock pins
-that ran free whatever the enables (`runs/power_recovery.rst`). The gates stand behind the parameter
-`GATE_TABLE_CLOCKS`, which is off in the six released configurations, so their synthesized netlists and
-DEFs are byte for byte as before, and on in `bpu_lp` alone (`eco/lp_gate_table_clocks.patch`). Synthesized standard-cell area is now 3,521 um2
+that ran free whatever the enables (`runs/power_recovery.rst`), and a third time in release 1.6 for the
+readies in reset and the clears across a core reset, whose reasons are the runs `reset_ring_ready`,
+`reset_core_ready` and `reset_core_clear`, which fail on the RTL of release 1.5 (design review rows R2-3
+and R4-7, `runs/reset_repair.rst`). That change is made in `rtl/` and in the patched copies, and every
+configuration was laid out again from synthesis. The gates stand behind the parameter
+`GATE_TABLE_CLOCKS`, which is off in the six configurations other than `bpu_lp` and `bpu_compact`
+(`eco/lp_gate_table_clocks.patch`). Synthesized standard-cell area is now 3,521 um2
 beside 5,618 um2 of macros, 53.12% of the core that 53% starting utilization on a 3:2 die gave: a core of
 161.73 x 106.38 um and a die of 166.05 x 110.70 um (18,382 um2). The grade keeps that die; its synthesis at
 1.000 ns gives 3,528 um2 and 53.16%. A later RTL change needs a reason from a report, a review or a failing
@@ -141,7 +153,10 @@ at the ports alone (`make fix_bench_ports`, seeds 1 to 200, with its planted-fau
 checks, runs the gated RTL of the low-power revision with its clock probe and its planted fault, places it
 for its floorplan check with the gate check's failing case, reads its configuration with its lock and
 design checks, and does the same for the compact derivative, whose placed floorplan it checks on its own
-outline with the pin-order check's swapped-pin case. On a clean clone of commit `23be38f`, run with an empty
+outline with the pin-order check's swapped-pin case. On a clean clone of commit `044c742`, run with an empty home
+folder beside the clean `make signoff`, 35 of 36 steps passed in 1,668 s; `seeds_case` failed because its planted-fault
+patch no longer applied to the mended RTL. Commit `97aeece` regenerates it, and `make seeds_case` then failed on the planted
+fault, as it must; a whole CI run of the final commit was not made here. On a clean clone of commit `23be38f`, run with an empty
 home folder and no other environment than the path on an idle machine, it passed 36 of 36 steps in 657 s,
 and a clone of commit `e581903` passed the same 36 in 795 s while a clean `make signoff` built its layouts
 and regressions on the machine. A clean clone of commit `bbc7974` passed 31 of 31
