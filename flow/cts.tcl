@@ -17,6 +17,8 @@ foreach port $gated_outputs {
     -net_name ${port}_gate
 }
 detailed_placement
+source [file join [file dirname [info script]] spares.tcl]
+spare_keep_clear "port buffers"
 
 # clock trees
 # The macros' clock pins stay on clk: the tree builder takes them as sinks of the register tree, each on a leaf
@@ -41,6 +43,7 @@ report_groups $reports/4_cts_groups_tree.rpt
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
+spare_keep_clear "clock tree repair"
 check_placement
 global_connect
 check_supplies grid

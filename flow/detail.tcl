@@ -6,6 +6,8 @@ read_constraints
 detailed_placement
 improve_placement
 optimize_mirroring
+source [file join [file dirname [info script]] spares.tcl]
+spare_keep_clear detail
 check_placement
 check_supplies grid
 save_stage 3_3_detail

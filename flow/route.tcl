@@ -16,6 +16,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
+source [file join [file dirname [info script]] spares.tcl]
+spare_keep_clear "global route repair"
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_groups $reports/5_1_groups_repaired.rpt

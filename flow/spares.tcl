@@ -271,6 +271,45 @@ proc spare_insert {} {
   }
 }
 
+# spares that stand in a keep-out, by their cells' boxes
+proc spare_intruders {} {
+  set keepouts [spare_keepouts]
+  set intruders {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set cell [$inst getBBox]
+    foreach box $keepouts {
+      lassign $box x0 y0 x1 y1
+      if {[$cell xMin] < $x1 && [$cell xMax] > $x0 && [$cell yMin] < $y1 && [$cell yMax] > $y0} {
+        lappend intruders $inst
+        break
+      }
+    }
+  }
+  return $intruders
+}
+
+# After each legalization: the legalizer knows the macros' halos but not the spares' wider keep-outs, and where the
+# cells stand dense it moved a spare a few um, across the margin. Each spare found in a keep-out is set on the free
+# sites nearest to it outside every keep-out and fixed there, so that no later legalization moves it, and the
+# other cells are legalized round it. Where no spare stands in a keep-out, nothing changes.
+proc spare_keep_clear {stage} {
+  set intruders [spare_intruders]
+  if {![llength $intruders]} {
+    puts "spares: $stage, none in a keep-out"
+    return
+  }
+  puts "spares: $stage, [llength $intruders] in a keep-out: [lmap inst $intruders { $inst getName }]"
+  fix_on_rows $intruders
+  detailed_placement
+  set left [spare_intruders]
+  if {[llength $left]} { error "spares: $stage, still in a keep-out: [lmap inst $left { $inst getName }]" }
+  foreach inst $intruders {
+    puts [format "spares: %s moved out of the keep-outs to %.3f %.3f um and fixed" [$inst getName] \
+      {*}[lmap v [$inst getLocation] { expr {double($v) / [[ord::get_db_tech] getDbUnitsPerMicron]} }]]
+  }
+}
+
 # cells set on the free sites of the rows nearest to them, past the taps, the M3 straps and the spares' keep-outs,
 # and fixed, so that legalization moves the other cells round them
 proc fix_on_rows {insts} {
