@@ -338,12 +338,34 @@ FLOORPLAN_PLACED ?= $(FLOW)/3_1_global.def
 # the refill exit's third: western in the base, eastern in the 1.0 GHz grade, as the interface has it
 FLOORPLAN_EXIT := $(if $(GRADE),east,west)
 FLOORPLAN_CASE := $(if $(GRADE),tests/cases/refill_out_west.tcl,tests/cases/refill_out_east.tcl)
-FLOORPLAN_CHECK = env FLOORPLAN_SETTINGS=$(CONFIG) FLOORPLAN_DEF=$(FLOW)/2_floorplan.def FLOORPLAN_EXIT=$(FLOORPLAN_EXIT) \
-  PLACED_DEF=$(FLOORPLAN_PLACED) SCAN_CHAINS=$(FLOW)/scan_chains.txt \
+FLOORPLAN_START ?= $(FLOW)/2_floorplan.def
+FLOORPLAN_CHECK = env FLOORPLAN_SETTINGS=$(CONFIG) FLOORPLAN_DEF=$(FLOORPLAN_START) FLOORPLAN_EXIT=$(FLOORPLAN_EXIT) \
+  PLACED_DEF=$(FLOORPLAN_PLACED) SCAN_CHAINS=$(FLOW)/scan_chains.txt FLOORPLAN_SPARES_USED=$(FLOORPLAN_SPARES_USED) \
   $(if $(filter compact,$(GRADE)),FLOORPLAN_UTILIZATION=$(COMPACT_UTILIZATION) FLOORPLAN_PLACED_LIMIT=$(COMPACT_PLACED_LIMIT)) \
   openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 check_floorplan: place
 	@$(FLOORPLAN_CHECK) 2>&1 | grep -v '^\[INFO ODB\|^OpenROAD\|^Features\|license'; exit $${PIPESTATUS[0]}
+
+# the check on a metal-only fixed revision's final layout: FLOW is the fixed revision's folder, its floorplan that of
+# the layout that it was fixed on, and the spares that the fix wired in are those of its record; then the same with
+# the record's last spare left out, which must fail on that spare's ties
+FIXED_FLOORPLAN = $(MAKE) --no-print-directory check_floorplan_fixed FLOW=$(FIX)/$(1) FLOORPLAN_START=$(2)/2_floorplan.def $(3)
+FLOORPLAN_SPARES_USED ?=
+FLOORPLAN_RECORD_CASE = $(FLOW)/logs/spares_one_left_out.tsv
+check_floorplan_fixed: FLOORPLAN_PLACED = $(FLOW)/6_final.def
+check_floorplan_fixed: FLOORPLAN_SPARES_USED = $(FLOW)/spares.tsv
+check_floorplan_fixed:
+	@test -e $(FLOW)/spares.tsv || { echo "check_floorplan_fixed: $(FLOW)/spares.tsv is missing"; exit 1; }
+	@$(FLOORPLAN_CHECK) 2>&1 \
+	  | grep -v '^\[INFO ODB\|^OpenROAD\|^Features\|license'; status=$${PIPESTATUS[0]}; \
+	  head -n -1 $(FLOW)/spares.tsv > $(FLOORPLAN_RECORD_CASE); \
+	  if $(subst $(FLOW)/spares.tsv,$(FLOORPLAN_RECORD_CASE),$(FLOORPLAN_CHECK)) \
+	    > $(FLOW)/logs/check_floorplan_record_case.log 2>&1; then \
+	    echo "check_floorplan_fixed: the check passed a fix's spare left out of its record"; exit 1; \
+	  fi; \
+	  grep '^FAIL spare_cells .* not tied' $(FLOW)/logs/check_floorplan_record_case.log || { \
+	    echo "check_floorplan_fixed: the record with a spare left out did not fail spare_cells"; exit 1; }; \
+	  echo "check_floorplan_fixed: failed on the record with its last spare left out, as it must"; exit $$status
 
 # the same check on a refill exit moved to the other third, which must fail
 check_floorplan_case: place
@@ -427,9 +449,13 @@ SIGNOFF_JOBS := 3
 SIGNOFF_BENCH_JOBS := 6
 signoff_checks = $(MAKE) --no-print-directory -k checks FLOW=$(1) CHECK_DIR=$(3) FINAL_NETLIST=$(2)/layout/final.v \
   CLOCK_SPEF_SS=$(2)/parasitics/SS.spef CLOCK_SPEF_TT=$(2)/parasitics/TT.spef CLOCK_SPEF_FF=$(2)/parasitics/FF.spef $(4)
-# the floorplan and scan check on the legal placement and on the final layout, with the exit's third of the revision
-floorplan_checks = $(MAKE) --no-print-directory check_floorplan FLOW=$(1) FLOORPLAN_PLACED=$(1)/3_3_detail.def $(2) && \
-  $(MAKE) --no-print-directory check_floorplan FLOW=$(1) FLOORPLAN_PLACED=$(1)/6_final.def $(2)
+# the floorplan and scan check on the legal placement and on the final layout, with the exit's third of the revision;
+# each runs whatever the other gives
+floorplan_checks = { $(MAKE) --no-print-directory check_floorplan FLOW=$(1) FLOORPLAN_PLACED=$(1)/3_3_detail.def $(2); \
+  placed=$$?; $(MAKE) --no-print-directory check_floorplan FLOW=$(1) FLOORPLAN_PLACED=$(1)/6_final.def $(2); \
+  final=$$?; [ $$placed = 0 ] && [ $$final = 0 ]; }
+# a layout's own checks, then its floorplan checks whatever the first gave
+checks_and_floorplan = { $(1); own=$$?; $(2); floor=$$?; [ $$own = 0 ] && [ $$floor = 0 ]; }
 # a fixed revision's checks: its start's floorplan and pins, and the patched RTL for the reset check
 fix_checks = $(call signoff_checks,$(FIX)/$(1),build/signoff/$(1)_fix,build/checks_$(1)_fix,START_DEF=$(2)/2_floorplan.def \
   RTL="$(FIX_RTL)" $(3))
@@ -457,21 +483,22 @@ signoff:
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "== build/signoff/$$config"; grep -E '^ *(PASS|FAIL|N/A|SIGNOFF)' build/signoff/$$config.log; \
 	done; \
-	($(call signoff_checks,$(FLOW),build/signoff/$(DESIGN),build/checks) && $(call floorplan_checks,$(FLOW))) \
+	($(call checks_and_floorplan,$(call signoff_checks,$(FLOW),build/signoff/$(DESIGN),build/checks),$(call floorplan_checks,$(FLOW)))) \
 	  > build/checks.log 2>&1 & base=$$!; \
 	($(call signoff_checks,$(ECO),build/signoff/$(DESIGN)_eco,build/checks_eco) > build/checks_eco.log 2>&1) & eco=$$!; \
-	($(call signoff_checks,$(SIGNOFF_GRADE_FLOW),build/signoff/$(DESIGN)_$(SIGNOFF_GRADE),build/checks_$(SIGNOFF_GRADE),GRADE=$(SIGNOFF_GRADE)) && \
-	  $(call floorplan_checks,$(SIGNOFF_GRADE_FLOW),GRADE=$(SIGNOFF_GRADE))) > build/checks_$(SIGNOFF_GRADE).log 2>&1 & grade=$$!; \
+	($(call checks_and_floorplan,$(call signoff_checks,$(SIGNOFF_GRADE_FLOW),build/signoff/$(DESIGN)_$(SIGNOFF_GRADE),build/checks_$(SIGNOFF_GRADE),GRADE=$(SIGNOFF_GRADE)),$(call floorplan_checks,$(SIGNOFF_GRADE_FLOW),GRADE=$(SIGNOFF_GRADE)))) \
+	  > build/checks_$(SIGNOFF_GRADE).log 2>&1 & grade=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; \
-	($(call fix_checks,$(DESIGN),$(FLOW)) > build/checks_$(DESIGN)_fix.log 2>&1) & base=$$!; \
+	($(call checks_and_floorplan,$(call fix_checks,$(DESIGN),$(FLOW)),$(call FIXED_FLOORPLAN,$(DESIGN),$(FLOW))) \
+	  > build/checks_$(DESIGN)_fix.log 2>&1) & base=$$!; \
 	($(call fix_checks,$(DESIGN)_eco,$(ECO),PINS_REFERENCE=flow/$(DESIGN)_$(SIGNOFF_GRADE)/pin_plan.tcl) \
 	  > build/checks_$(DESIGN)_eco_fix.log 2>&1) & eco=$$!; \
-	($(call fix_checks,$(DESIGN)_$(SIGNOFF_GRADE),$(SIGNOFF_GRADE_FLOW),GRADE=$(SIGNOFF_GRADE)) \
+	($(call checks_and_floorplan,$(call fix_checks,$(DESIGN)_$(SIGNOFF_GRADE),$(SIGNOFF_GRADE_FLOW),GRADE=$(SIGNOFF_GRADE)),$(call FIXED_FLOORPLAN,$(DESIGN)_$(SIGNOFF_GRADE),$(SIGNOFF_GRADE_FLOW),GRADE=$(SIGNOFF_GRADE))) \
 	  > build/checks_$(DESIGN)_$(SIGNOFF_GRADE)_fix.log 2>&1) & grade=$$!; \
-	(($(call signoff_checks,$(LP_FLOW),build/signoff/$(DESIGN)_lp,build/checks_lp,GRADE=lp) && \
-	  $(call floorplan_checks,$(LP_FLOW),GRADE=lp)) > build/checks_lp.log 2>&1) & low_power=$$!; \
-	(($(call signoff_checks,$(COMPACT_FLOW),build/signoff/$(DESIGN)_compact,build/checks_compact,GRADE=compact) && \
-	  $(call floorplan_checks,$(COMPACT_FLOW),GRADE=compact)) > build/checks_compact.log 2>&1) & compact=$$!; \
+	($(call checks_and_floorplan,$(call signoff_checks,$(LP_FLOW),build/signoff/$(DESIGN)_lp,build/checks_lp,GRADE=lp),$(call floorplan_checks,$(LP_FLOW),GRADE=lp)) \
+	  > build/checks_lp.log 2>&1) & low_power=$$!; \
+	($(call checks_and_floorplan,$(call signoff_checks,$(COMPACT_FLOW),build/signoff/$(DESIGN)_compact,build/checks_compact,GRADE=compact),$(call floorplan_checks,$(COMPACT_FLOW),GRADE=compact)) \
+	  > build/checks_compact.log 2>&1) & compact=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; wait $$grade || status=1; wait $$low_power || status=1; \
 	wait $$compact || status=1; \
 	for log in build/checks.log build/checks_eco.log build/checks_$(SIGNOFF_GRADE).log build/checks_$(DESIGN)_fix.log \

@@ -442,6 +442,24 @@ foreach inst [$block getInsts] {
   if {$owner eq ""} { lappend unnamed $name } else { dict lappend clusters $owner $inst }
 }
 set spare_faults [lmap name $unnamed { string cat "$name in no cluster" }]
+# A metal-only fix wires some spares into the logic; its record (FLOORPLAN_SPARES_USED, one spare a line in its
+# third column) names them, and only those are spared the tie and load items. Each must be a spare of a cluster.
+set used [dict create]
+if {[info exists ::env(FLOORPLAN_SPARES_USED)] && $::env(FLOORPLAN_SPARES_USED) ne ""} {
+  if {![file readable $::env(FLOORPLAN_SPARES_USED)]} { stop "FLOORPLAN_SPARES_USED is not readable" }
+  set channel [open $::env(FLOORPLAN_SPARES_USED)]
+  foreach line [split [string trimright [read $channel] "\n"] "\n"] {
+    set fields [split $line "\t"]
+    if {[llength $fields] < 3 || ![string match spare_* [lindex $fields 2]]} { stop "spare record line not read: $line" }
+    set inst [$block findInst [lindex $fields 2]]
+    if {$inst eq "NULL" || [lsearch -exact $unnamed [lindex $fields 2]] >= 0} {
+      lappend spare_faults "[lindex $fields 2] of the spare record is no spare of a cluster"
+    }
+    dict set used [lindex $fields 2] 1
+  }
+  close $channel
+  if {![dict size $used]} { stop "spare record $::env(FLOORPLAN_SPARES_USED) names no spare" }
+}
 set wanted_gates [dict create]
 foreach {master count} $spare_gates { dict set wanted_gates $master $count }
 set unit_flops [dict create]
@@ -469,10 +487,13 @@ dict for {cluster cells} $clusters {
       dict incr found $domain
       if {[clock_root $inst] ne $domain} { lappend spare_faults "[$inst getName] clocked from [clock_root $inst]" }
       if {[clock_gated $inst]} { lappend spare_faults "[$inst getName] behind a clock gate" }
-      if {[[$inst findITerm D] getNet] ne $tie_net} { lappend spare_faults "[$inst getName]/D not tied" }
+      if {[[$inst findITerm D] getNet] ne $tie_net && ![dict exists $used [$inst getName]]} {
+        lappend spare_faults "[$inst getName]/D not tied"
+      }
       if {[port_behind [$inst findITerm SE]] ne "scan_en"} { lappend spare_faults "[$inst getName]/SE not on scan_en" }
       continue
     }
+    if {[dict exists $used [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne $tie_net} {
         lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] [expr {[$iterm getNet] eq "NULL" ? "floating" : "not tied"}]"
@@ -496,7 +517,7 @@ dict for {cluster cells} $clusters {
   }
 }
 result spare_cells [expr {![llength $spare_faults] && [dict size $clusters] > [llength $spare_units]}] \
-  "[dict size $clusters] clusters, $spare_count cells, [llength $spare_faults] faults [lrange $spare_faults 0 1]"
+  "[dict size $clusters] clusters, $spare_count cells, [dict size $used] wired in by a fix, [llength $spare_faults] faults [lrange $spare_faults 0 1]"
 
 # keep-outs: the refill fences and each macro with its halo, each grown by the spares' margin
 set margin [expr {round($spare_keepout_margin * $dbu)}]
