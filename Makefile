@@ -69,18 +69,18 @@ resize: place
 	  "$(FLOW)/3_2_resize.odb" env $(FLOW_ENV) $(PNR) flow/resize.tcl
 
 detail: resize
-	@$(STAGE) detail $(FLOW)/logs/3_3_detail.log "$(FLOW)/3_2_resize.odb $(FLOW_SCRIPTS) flow/detail.tcl" \
+	@$(STAGE) detail $(FLOW)/logs/3_3_detail.log "$(FLOW)/3_2_resize.odb $(FLOW_SCRIPTS) flow/detail.tcl flow/spares.tcl" \
 	  "$(FLOW)/3_3_detail.odb" env $(FLOW_ENV) $(PNR) flow/detail.tcl
 
 # both corners from the clock tree on
 CORNER_ENV = FLOW_FAST_LIBS="$(FAST_LIBS)"
 
 cts: detail
-	@$(STAGE) cts $(FLOW)/logs/4_cts.log "$(FLOW)/3_3_detail.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/reports.tcl" \
+	@$(STAGE) cts $(FLOW)/logs/4_cts.log "$(FLOW)/3_3_detail.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/reports.tcl flow/spares.tcl" \
 	  "$(FLOW)/4_cts.odb" env $(FLOW_ENV) $(CORNER_ENV) $(PNR) flow/cts.tcl
 
 route: cts
-	@$(STAGE) route $(FLOW)/logs/5_route.log "$(FLOW)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/reports.tcl" \
+	@$(STAGE) route $(FLOW)/logs/5_route.log "$(FLOW)/4_cts.odb $(FLOW_SCRIPTS) flow/route.tcl flow/reports.tcl flow/spares.tcl" \
 	  "$(FLOW)/5_route.odb $(FLOW)/5_route.def" env $(FLOW_ENV) $(CORNER_ENV) $(PNR) flow/route.tcl
 
 # cells from the platform's GDS, the register files as empty black boxes
