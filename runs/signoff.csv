@@ -74,19 +74,19 @@ bpu_1ghz,bench_sensitive_threshold_0,12
 bpu_1ghz,bench_sensitive_threshold_1,4
 bpu_1ghz,bench_sensitive_threshold_3,13
 bpu_1ghz,bench_stress_errors,3010
-bpu_1ghz,cell_area_um2,4994.82
+bpu_1ghz,cell_area_um2,5079.13
 bpu_1ghz,core_area_um2,17204.8
 bpu_1ghz,die_area_um2,18381.7
 bpu_1ghz,excepted_endpoints,464
 bpu_1ghz,exceptions,6
-bpu_1ghz,hold_slack_ns,0.003143
+bpu_1ghz,hold_slack_ns,0.008503
 bpu_1ghz,max_delays_ns,1
 bpu_1ghz,period_ns,1
-bpu_1ghz,power_mw,153.485
-bpu_1ghz,setup_slack_ns,0.053978
+bpu_1ghz,power_mw,153.445
+bpu_1ghz,setup_slack_ns,0.039692
 bpu_1ghz,synth_cells,17660
 bpu_1ghz,timed_endpoints,42322
-bpu_1ghz,wire_length_um,328963
+bpu_1ghz,wire_length_um,329278
 bpu_1ghz_fix,bench_alternating_bypasses,0
 bpu_1ghz_fix,bench_alternating_predictions,190
 bpu_1ghz_fix,bench_brt_hit_rate_pct,51
@@ -118,19 +118,19 @@ bpu_1ghz_fix,bench_sensitive_threshold_0,12
 bpu_1ghz_fix,bench_sensitive_threshold_1,4
 bpu_1ghz_fix,bench_sensitive_threshold_3,13
 bpu_1ghz_fix,bench_stress_errors,3010
-bpu_1ghz_fix,cell_area_um2,4994.82
+bpu_1ghz_fix,cell_area_um2,5079.13
 bpu_1ghz_fix,core_area_um2,17204.8
 bpu_1ghz_fix,die_area_um2,18381.7
 bpu_1ghz_fix,excepted_endpoints,468
 bpu_1ghz_fix,exceptions,6
-bpu_1ghz_fix,hold_slack_ns,0.003985
+bpu_1ghz_fix,hold_slack_ns,0.008503
 bpu_1ghz_fix,max_delays_ns,1
 bpu_1ghz_fix,period_ns,1
-bpu_1ghz_fix,power_mw,153.487
-bpu_1ghz_fix,setup_slack_ns,0.053978
+bpu_1ghz_fix,power_mw,153.447
+bpu_1ghz_fix,setup_slack_ns,0.039692
 bpu_1ghz_fix,synth_cells,17791
 bpu_1ghz_fix,timed_endpoints,42324
-bpu_1ghz_fix,wire_length_um,329291
+bpu_1ghz_fix,wire_length_um,329598
 bpu_compact,bench_alternating_bypasses,0
 bpu_compact,bench_alternating_predictions,194
 bpu_compact,bench_brt_hit_rate_pct,56.6
