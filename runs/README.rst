@@ -44,6 +44,7 @@ fix_clear_once ECO  sign-off          +34.0    0        +5.2       0          0 
 fix_clear_once 1G   sign-off          +58.1    0        +8.1       0          0         4,963
 power_recovery      sign-off          +62.4    0        +5.3       0          0         4,980
 area_recovery       sign-off          +76.5    0        +5.8       0          0         4,969
+spare_keepout 1G    sign-off          +39.7    0        +8.5       0          0         5,079
 =================== ================= ======== ======== ========== ========== ========= =========
 
 Cell area is that of the standard cells and taps, without the macros and fill, except in the sign-off rows,
@@ -60,5 +61,7 @@ commit ``2cb8f6a``, built the same layouts byte for byte and recorded the same f
 ``power_recovery`` row is the low-power revision ``bpu_lp`` from the clean ``make signoff`` of commit
 ``e7d6e10`` (release 1.4), in which the six others rebuilt to the same DEFs as in release 1.3. The
 ``area_recovery`` row is the compact derivative ``bpu_compact`` from the clean ``make signoff`` of commit
-``e581903`` (release 1.5), which recorded it. Stage times are kept by the flow in
+``e581903`` (release 1.5), which recorded it. The ``spare_keepout 1G`` row is the 1.0 GHz grade laid out
+again with its spares kept out of the keep-outs, from the clean ``make signoff`` of commit ``c505943``
+(release 1.6.1). Stage times are kept by the flow in
 ``logs/times.log`` of its build folder.

@@ -113,5 +113,5 @@ checks passed on every layout but the grade's placed layout, whose floorplan che
    FAIL spare_places           1 spares in refill fences or macro keep-outs {spare_south_channel_1_0_0_clk_flop_1 in the keep-out of u_lookup.gen_brt\[3\].u_bank.u_macro}
 
 The sign-off ``macros`` check passed on the same layout, and the spare flop is unused. The grade's
-final-stage floorplan check was not reached in that run. No fix was tried; the miss is in
-``signoff/pending``.
+final-stage floorplan check was not reached in that run. No fix was tried in release 1.6; release
+1.6.1 mends the flow and lays the grade out again (``spare_keepout.rst``).
