@@ -92,7 +92,7 @@ File in either folder                           Contents
 ``bpu.gds``                                     Layout, the register files as empty cells
 ``bpu.lef``                                     Abstract, 1,579 signal pins, ``VDD`` and ``VSS``
 ``lib/bpu_SS.lib``, ``_TT``, ``_FF``            Timing models, libraries ``bpu_SS`` and so on
-``bpu.v``                                       Netlist, 25,405 cells (ECO 25,416, grade 25,319), no supplies, fill or taps
+``bpu.v``                                       Netlist, 25,582 cells (ECO 25,733, grade 27,011), no supplies, fill or taps
 ``bpu_power.v``                                 Netlist with supplies, fill and taps
 ``spef/bpu_SS.spef``, ``_TT``, ``_FF``          Parasitics of every net of ``bpu.v``
 ``sdc/bpu_func.sdc``, ``bpu_shift.sdc``         Constraints by mode as written, with ``bpu.sdc``
@@ -129,14 +129,15 @@ because the model writer's own arc does not follow its timer: for release 1.1 it
 the base, the constraint's period to within 0.005 ps, where the timer gave 1,045 ps. The 1,022 ps that the
 release 1.0 notes gave came from the views of an earlier layout, before the 3:2 outline, and was not
 measured again for that release. The views of release 1.6, whose register-file checks are scaled at
-SS, give these arcs for ``clk``, and each fixed revision's the same within 0.01 ps.
+SS, give these arcs for ``clk``, the grade's from its layout of release 1.6.1, and each fixed revision's
+the same within 0.01 ps.
 
 ==============  =========  =========  =========
 Revision        SS, ps     TT, ps     FF, ps
 ==============  =========  =========  =========
 base            1,031.75   733.29     631.85
 ECO             1,047.52   777.88     696.28
-1.0 GHz grade   950.76     692.62     618.32
+1.0 GHz grade   961.06     706.41     625.77
 low power       1,058.22   768.70     664.85
 compact         1,040.21   739.69     644.12
 ==============  =========  =========  =========
@@ -171,9 +172,9 @@ hides the sign-off installation (``make views``, ``standalone`` lines of ``check
 ``make views`` reads every view back in OpenROAD and fails when a view is missing, empty
 or inconsistent. The netlist is linked against the kit's cells and the register file,
 each SPEF is annotated onto it with no net left out, and the routed constraints are read
-onto it (worst setup slack at SS +103.8 ps on these parasitics for the base, +38.3 ps for
-the ECO and +47.5 ps for the grade at 1.000 ns, against +109.4 ps, +63.3 ps and +50.4 ps at
-sign-off, not judged). The abstract's signal pins and each model's pins must equal the netlist's
+onto it (worst setup slack at SS +79.3 ps on these parasitics for the base, +63.5 ps for
+the ECO in the views of release 1.6 and +38.9 ps for the grade at 1.000 ns in those of release 1.6.1, against +84.9 ps,
++68.3 ps and +39.7 ps at sign-off, not judged). The abstract's signal pins and each model's pins must equal the netlist's
 ports, the supply pins must lie on M7, every routing layer must be blocked, and the
 minimum period of the models must fall from SS to FF. The SS model's ``clk`` arc must lie within
 3 ps of the minimum period that the check's own timer reads on the routed netlist, the slow parasitics

@@ -567,3 +567,61 @@ in at a ring reset edge, and:
   final stage's floorplan check was not run (``signoff/pending``).
 - The three reset runs stand in the extra bench, which the sign-off command does not count at a
   release, because the bench's twelve runs are full.
+
+Release 1.6.1
+=============
+
+Release 1.6.1 lays the 1.0 GHz grade out again, and makes its metal-only fix of row R3-2 again by its
+script, with every spare outside the refill fences' and the macros' keep-outs (specification, *Spare
+cells*). The grade's RTL, constraints, pins, outline and interface are those of release 1.6, and so is
+every other configuration, whose layouts are release 1.6's byte for byte. For the 1.0 GHz part a top
+takes the new ``bpu_1ghz_fix``; the advice for the other parts is that of release 1.6.
+
+The figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+``c505943`` beside the locked limits (146 min). It rebuilt all eight layouts, ran the release
+regressions, gave SIGNOFF PASS on each, recorded the figures (``runs/signoff.csv``) and passed every
+one of the project's own checks on each, with the floorplan check on the placed and the final stage of
+the grade and on the final layout of ``bpu_fix`` and ``bpu_1ghz_fix`` (``runs/spare_keepout.rst``).
+The DEF sha256 of the grade is ``e5cc5e5a`` and of ``bpu_1ghz_fix`` ``25e139e6``; the other six are
+those of release 1.6.
+
+.. code-block:: text
+
+   SIGNOFF PASS bpu_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bpu_1ghz_fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   ok   spare_places           0 spares in refill fences or macro keep-outs , 0 unit clusters over 10 um from their registers , farthest cell 15.2 um from a cluster (_18721_), limit 16.1
+
+The release runs of the grade and of ``bpu_1ghz_fix`` (``signoff run signoff/NAME.toml --release -j 6``)
+ran on the layouts of that run, in a checkout of commit ``75b551e``, which adds to ``c505943`` only the
+record that the run wrote and the removal of ``signoff/pending``. Both
+passed, each comparing the lock and its 46 figures with the record, all equal. The other six
+configurations' layouts and recorded figures are those whose release runs passed in release 1.6.
+
+.. code-block:: text
+
+   PASS  record       46 of 46 items passed      (each of the two)
+   SIGNOFF PASS bpu_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpu_1ghz_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make views_one`` wrote the hand-off views of the grade and of ``bpu_1ghz_fix`` on the layouts of that
+run, the read-back check passed on each and the two abstracts are equal. The views of the other six are
+those of release 1.6.
+
+What changed since 1.6
+----------------------
+
+- Flow: after each legalization, a spare found inside a refill fence's or a macro's spare keep-out is
+  set on the nearest free sites outside every keep-out and fixed there (``flow/spares.tcl``). In the
+  grade it moved one spare flop 0.162 um; in the other configurations it found none.
+- Checks: the floorplan check runs on the final layout of ``bpu_fix`` and ``bpu_1ghz_fix`` with the
+  fix's spare record, and ``make signoff`` runs each layout's floorplan checks whatever its other
+  checks give.
+- The grade: setup at SS +39.7 ps (release 1.6: +54.0), hold at FF +8.5 ps (+3.1), 26,991 placed
+  cells (25,829), 4,246 of them hold buffers (3,202); its fixed revision the same setup and hold.
+- ``signoff/pending`` is gone: nothing in it is open.
+
+Known limitations
+-----------------
+
+Those of release 1.6 but the grade's spare flop, and: ``make signoff`` runs no floorplan check on the
+ECO revision's final layout or on ``bpu_eco_fix``.

@@ -11,9 +11,9 @@ with 20 register-file macros, and it carries the L2's 552-bit refill bus through
 Two revisions ship at 900 MHz. The base revision has the refill exit in the western third of the south
 edge. The ECO revision, made by a script on the base's routed database, moves the exit to the eastern third
 in the same bit order and tightens the redirect and prediction budgets; its clock tree, macros and netlist
-are the base's except for 81 repair cells (7 added, 74 resized). The 1.0 GHz grade `bpu_1ghz` is the same RTL laid out fresh
-at 1.000 ns with the ECO revision's interface, pins and budgets on release 1.0's outline. Every layout holds
-49 clusters of spare cells (935 cells), and each revision has a fixed revision, `bpu_fix`, `bpu_eco_fix`
+are the base's except for 384 repair cells (151 added, 233 resized). The 1.0 GHz grade `bpu_1ghz` is the same RTL laid out fresh
+at 1.000 ns with the ECO revision's interface, pins and budgets on release 1.0's outline. Every layout but the
+compact derivative's (47) holds 49 clusters of spare cells (935 cells with their tie cells), and each revision has a fixed revision, `bpu_fix`, `bpu_eco_fix`
 and `bpu_1ghz_fix`, made by one metal-only ECO script that fixes the double counter clear of design review
 row R3-2 from the spares, with every cell, place and fill as taped out. A top should take a fixed revision.
 The low-power revision `bpu_lp` is the fixed RTL with each register file's clock pins behind gates of their
@@ -22,7 +22,7 @@ it draws 81.0 mW at the workload against the ECO revision's 142.7 mW. The compac
 is the same RTL and interface laid out fresh on a 152.28 x 101.52 um die, 84.1% of release 1.0's area, with
 every pin on its side and layer in the same order along the smaller edges. A top takes `bpu_eco_fix` for the
 current tapeout, and `bpu_compact` for the next, or `bpu_lp` where the floorplan keeps release 1.0's slot. All
-eight are signed off in release 1.6 (see Status).
+eight are signed off in release 1.6.1 (see Status).
 
 ![Routed layout: register files in two rows, clock tree in the middle band](doc/images/bpu_routed.png)
 
@@ -35,7 +35,7 @@ in colour, standard cells in grey. The refill
 exit wiring of the two revisions is in `doc/images/bpu_base_exit.png` and `doc/images/bpu_eco_exit.png`
 (`eco/exit_image.py`). The 1.0 GHz grade's routed layout and its exit, with the second refill stage over
 the eastern third, are `doc/images/bpu_1ghz_routed.png` and `doc/images/bpu_1ghz_exit.png`, from
-`make final GRADE=1ghz` of the same run. The low-power revision's routed layout, with the clock wiring
+`make final GRADE=1ghz` in the clean `make signoff` of commit `c505943`. The low-power revision's routed layout, with the clock wiring
 reaching each register file's two gates at its pin edge, is `doc/images/bpu_lp_routed.png`, from
 `make lp` in the clean run of release 1.4. The compact derivative's routed layout and `bpu_lp`'s, drawn at
 one scale by `make compact_pictures`, are `doc/images/bpu_compact_routed.png` and
@@ -44,17 +44,19 @@ one scale by `make compact_pictures`, are `doc/images/bpu_compact_routed.png` an
 ## Targets and results
 
 Every figure below comes from the whole sign-off runs of `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit `4430633` beside the locked limits, which gave SIGNOFF PASS on all eight configurations
-and rewrote their rows of `runs/signoff.csv` (`runs/reset_repair.rst`, `runs/area_recovery.rst`,
-`runs/power_recovery.rst`, `runs/spare_cells.rst`, `runs/fix_clear_once.rst`), or from the project's own
-checks of the same run, all of which passed but the grade's floorplan check (see Status). Each fixed revision has its revision's
+checkout of commit `c505943` beside the locked limits, which gave SIGNOFF PASS on all eight configurations
+and wrote their rows of `runs/signoff.csv` (`runs/spare_keepout.rst`, `runs/reset_repair.rst`,
+`runs/area_recovery.rst`, `runs/power_recovery.rst`, `runs/spare_cells.rst`, `runs/fix_clear_once.rst`), or
+from the project's own checks of the same run, all of which passed. That run rebuilt the six
+configurations other than the grade and `bpu_1ghz_fix` to the DEFs of commit `4430633` byte for byte, with
+the same figures. Each fixed revision has its revision's
 figures except where a row gives its own. Figures on paths through the register files rest on their
 typical-only timing view and are estimates.
 
 | Target | Specification | Base | ECO | 1.0 GHz grade | Low power | Compact | Source |
 |---|---|---|---|---|---|---|---|
-| core clock | 900 MHz (1.111 ns); the grade 1.0 GHz (1.000 ns); at SS, 5% OCV | setup +84.9 ps at SS, hold +4.8 ps at FF; fixed the same | setup +68.3 ps at SS, hold +4.9 ps at FF; fixed +68.3 / +4.0 ps | setup +54.0 ps at SS, hold +3.1 ps at FF; fixed +54.0 / +4.0 ps | setup +55.1 ps at SS, hold +3.0 ps at FF | setup +76.8 ps at SS, hold +8.2 ps at FF | sign-off `slack` |
-| register ring, scan shift | 100 MHz | setup +898 ps in shift mode; fixed +716 ps | setup +899 ps; fixed +725 ps | setup +780 ps; fixed +557 ps | setup +870 ps in shift mode | setup +869 ps in shift mode | sign-off `slack` |
+| core clock | 900 MHz (1.111 ns); the grade 1.0 GHz (1.000 ns); at SS, 5% OCV | setup +84.9 ps at SS, hold +4.8 ps at FF; fixed the same | setup +68.3 ps at SS, hold +4.9 ps at FF; fixed +68.3 / +4.0 ps | setup +39.7 ps at SS, hold +8.5 ps at FF; fixed the same | setup +55.1 ps at SS, hold +3.0 ps at FF | setup +76.8 ps at SS, hold +8.2 ps at FF | sign-off `slack` |
+| register ring, scan shift | 100 MHz | setup +898 ps in shift mode; fixed +716 ps | setup +899 ps; fixed +725 ps | setup +777 ps; fixed +565 ps | setup +870 ps in shift mode | setup +869 ps in shift mode | sign-off `slack` |
 | uncertainty | 30 ps setup, 8 ps hold | as specified | as specified | as specified | as specified | as specified | sign-off `sdc` |
 | redirect, prediction budgets | 45% and 40%; 55% and 50% after the ECO and in the grade | met at 45% and 40% | met at 55% and 50% | met at 55% and 50% | met at 55% and 50% | met at 55% and 50% | sign-off `sdc`, `slack` |
 | other port budgets | fetch 40%, retire 50%, refill 50%, ring 45%, core reset 25% (specification, *Port budgets*) | met | met | met | met | met | sign-off `sdc`, `slack` |
@@ -62,21 +64,21 @@ typical-only timing view and are estimates.
 | pins | those of release 1.0 | all 1,579 equal to release 1.0's base | all 1,579 equal to release 1.0's ECO | all 1,579 equal to the ECO's | all 1,579 equal to the ECO's | the ECO's 1,579 by name, side, layer and order on its own edges | `make checks` (pins) |
 | prediction rate | one per cycle (100%) | 100% over a 1,000-cycle window | same RTL | 100% at 1.000 ns | 100% over a 1,000-cycle window | 100% over a 1,000-cycle window (the low-power RTL) | bench `workload` |
 | redirect to first prediction | at most 6 cycles | 5 cycles at most while a checkpoint is free; after a second redirect on the reserved block before any retire, 4 or 5 cycles after the retire that frees one | same RTL | the same at 1.000 ns | the same | the same | bench `redirect_latency` |
-| clock skew | 80 ps | 23.9 ps at SS, 17.3 ps at TT | 30.4 ps at SS, 21.8 ps at TT | 28.4 ps at SS, 18.0 ps at TT | 37.2 ps at SS, 29.6 ps at TT | 39.6 ps at SS, 31.4 ps at TT | `make checks` (clocks) |
-| insertion delay | 350 ps | 245.8 ps at SS, 182.2 ps at TT | 262.2 ps at SS, 192.4 ps at TT | 245.6 ps at SS, 180.4 ps at TT | 244.3 ps at SS, 178.8 ps at TT | 264.8 ps at SS, 194.2 ps at TT | `make checks` (clocks) |
+| clock skew | 80 ps | 23.9 ps at SS, 17.3 ps at TT | 30.4 ps at SS, 21.8 ps at TT | 24.4 ps at SS, 19.5 ps at TT | 37.2 ps at SS, 29.6 ps at TT | 39.6 ps at SS, 31.4 ps at TT | `make checks` (clocks) |
+| insertion delay | 350 ps | 245.8 ps at SS, 182.2 ps at TT | 262.2 ps at SS, 192.4 ps at TT | 242.0 ps at SS, 175.5 ps at TT | 244.3 ps at SS, 178.8 ps at TT | 264.8 ps at SS, 194.2 ps at TT | `make checks` (clocks) |
 | ECO changes | at most 4% of cells; clock cells, nets and macros as the base | | 384 of 25,713 cells (1.5%): 151 added, 233 resized; tree identical to the base's | laid out fresh, no ECO | laid out fresh, no ECO | laid out fresh, no ECO | `make eco_checks`, sign-off `frozen` |
-| spare cells | a late fix of a few gates and flops within a short wire (specification, *Spare cells*) | 49 clusters, 886 cells; every cell within 13.8 um of a cluster | the base's | 49 clusters, 886 cells; one spare flop inside a macro's spare keep-out in the placed layout (pending) | 49 clusters, 886 cells; within 15.2 um | 47 clusters, 850 cells; within 14.9 um | `make check_floorplan` |
-| metal-only fix of R3-2 | cells, places, fill, clock tree, pins and outline as the revision | 9 spare gates and 1 spare flop, 23 nets rerouted, M6 to M9 and V5 to V9 unchanged, M1 to M4 changed | the same | 9 spare gates and 1 spare flop, 24 nets rerouted, M1 to M5 changed | in its RTL (fixed revisions' RTL) | in its RTL (the low-power RTL) | sign-off `frozen`, `equiv`; `make fix` |
-| SLVT share | at most 25% of cells | 1.2% | 1.5% | 1.9% | 3.7% | 0.7% | `make checks` (SLVT) |
+| spare cells | a late fix of a few gates and flops within a short wire (specification, *Spare cells*) | 49 clusters, 886 cells; every cell within 13.8 um of a cluster | the base's | 49 clusters, 886 cells; within 15.2 um | 49 clusters, 886 cells; within 15.2 um | 47 clusters, 850 cells; within 14.9 um | `make check_floorplan` |
+| metal-only fix of R3-2 | cells, places, fill, clock tree, pins and outline as the revision | 9 spare gates and 1 spare flop, 23 nets rerouted, M6 to M9 and V5 to V9 unchanged, M1 to M4 changed | the same | 9 spare gates and 1 spare flop, 24 nets rerouted, M1 to M4 changed | in its RTL (fixed revisions' RTL) | in its RTL (the low-power RTL) | sign-off `frozen`, `equiv`; `make fix` |
+| SLVT share | at most 25% of cells | 1.2% | 1.5% | 2.4% | 3.7% | 0.7% | `make checks` (SLVT) |
 | static IR drop | 2% per rail at 1.5 mW per macro | 1.04% | 1.04% | 1.12% | 0.78% | 0.73% | sign-off `ir` |
-| power at the workload | the low-power revision at most 100 mW, with 1.5 mW per register file | 141.7 mW | 142.6 mW; fixed the same | 153.5 mW | 81.2 mW, 69.4 mW of it in the register files | 81.2 mW, 69.4 mW of it in the register files | sign-off `power`, `goals` |
+| power at the workload | the low-power revision at most 100 mW, with 1.5 mW per register file | 141.7 mW | 142.6 mW; fixed the same | 153.4 mW | 81.2 mW, 69.4 mW of it in the register files | 81.2 mW, 69.4 mW of it in the register files | sign-off `power`, `goals` |
 | outline | 3:2, long side east-west, 53% starting utilization; the grade on release 1.0's die | die 166.05 x 110.70 um (18,382 um2), 3:2 exactly, 53.16% | same | same die, 53.18% starting utilization | release 1.0's die, 53.25% starting utilization | die 152.28 x 101.52 um (15,459.5 um2, 84.1% of release 1.0's, goal 15,624), 3:2 exactly, 63.71% starting utilization, 75.1% at the end | `make checks` (outline), sign-off `goals` |
 | layers | M1 to M7 | signals M2 to M7, supply pins on M7 | same | same | same | same | sign-off `routing` |
 | DRC, LVS | clean | clean (no marker beyond stock rules), fixed too | clean, fixed too | clean, fixed too | clean | clean | sign-off `drc`, `lvs` |
-| size | about 25,000 placed cells (corrected plan) | 17,718 synthesized (fixed 17,667), 25,562 placed | 25,713 placed | 17,660 synthesized (fixed 17,791), 25,829 placed | 17,819 synthesized (40 register-file clock gates), 25,927 placed | 17,819 synthesized, 26,839 placed | sign-off `size`, `placement` |
+| size | about 25,000 placed cells (corrected plan) | 17,718 synthesized (fixed 17,667), 25,562 placed | 25,713 placed | 17,660 synthesized (fixed 17,791), 26,991 placed | 17,819 synthesized (40 register-file clock gates), 25,927 placed | 17,819 synthesized, 26,839 placed | sign-off `size`, `placement` |
 | coverage | 90% of lines and branches | 100% and 100% | same RTL, 100% and 100% | same RTL, 100% and 100% | fixed RTL with gates, 100% and 100% | the low-power RTL, 100% and 100% | sign-off `coverage` |
 | mutants | 85% and 70% caught | 96.7% and 95%, fixed the same | 96.7% and 95% | 96.7% and 95% | 96.7% and 95% | 96.7% and 95% | sign-off `mutants` |
-| seed regression | every bench test passes at any seed | `make seeds_release` 4,400 of 4,400 (seeds 1 to 200, 1.111 and 1.000 ns) and 880 of 880 in the four-state simulator (seeds 1 to 40); CI's `make seeds` covers seeds 1 to 40 (880 runs) and 1 to 10 in the simulator; the fixed RTL 960 of 960 (`make fix_seeds`) | same RTL | same runs | `make lp_seeds` 4,400 of 4,400 (seeds 1 to 200, both periods) and 880 of 880 in the simulator; CI's `make lp_seeds_probe` 88 of 88 with the clock probe | the low-power RTL's runs | `make seeds_release`, `make seeds`, `make fix_seeds` |
+| seed regression | every bench test passes at any seed | `make seeds_release` 5,600 of 5,600 (14 tests, seeds 1 to 200, 1.111 and 1.000 ns) and 1,120 of 1,120 in the four-state simulator (seeds 1 to 40); CI's `make seeds` covers seeds 1 to 40 (1,120 runs) and 1 to 10 in the simulator; the fixed RTL 1,120 of 1,120, 80 of 80 with the probe and 280 of 280 in the simulator (`make fix_seeds`) | same RTL | same runs | `make lp_seeds` 5,600 of 5,600 (seeds 1 to 200, both periods) and 1,120 of 1,120 in the simulator; CI's `make lp_seeds_probe` 112 of 112 with the clock probe | the low-power RTL's runs | `make seeds_release`, `make seeds`, `make fix_seeds` |
 
 The IR drop is judged by the sign-off command with each register file at its own Liberty power (about
 4.97 mW at the workload) plus the specification's 1.5 mW, so at about 6.5 mW a macro. That is stricter than
@@ -84,16 +86,17 @@ the specification's 1.5 mW per macro.
 
 ## Status
 
-All eight configurations are signed off in release 1.6: the base and the ECO revision at 900 MHz, the
+All eight configurations are signed off in release 1.6.1: the base and the ECO revision at 900 MHz, the
 1.0 GHz grade, the fixed revision of each, `bpu_fix`, `bpu_eco_fix` and `bpu_1ghz_fix`, the low-power
-revision `bpu_lp` and its compact derivative `bpu_compact`. One clean `make signoff` of commit `4430633`
-(211 min, on a loaded machine) rebuilt all eight layouts from synthesis with the mended RTL and
-constraints, passed the release regressions, and gave SIGNOFF PASS on each with the record written; the
-release runs passed on all eight on those layouts, each with its 46 figures equal to the record
-(`doc/release.rst`, *Release 1.6*). The project's own checks passed on every layout but one: the
-floorplan check of the grade's placed layout finds one spare flop inside the keep-out that it gives
-spares around a register file, and so the same run did not check the grade's final stage. That miss is
-the one row of `signoff/pending` and is open.
+revision `bpu_lp` and its compact derivative `bpu_compact`. One clean `make signoff` of commit `c505943`
+(146 min) rebuilt all eight layouts from synthesis, passed the release regressions, gave SIGNOFF PASS on
+each with the record written, and passed every one of the project's own checks on every layout, with the
+floorplan check on the placed and the final stage of each freshly laid-out configuration and on the final
+layout of `bpu_fix` and `bpu_1ghz_fix`. The flow keeps every spare out of the refill fences' and the
+macros' keep-outs after each legalization (`runs/spare_keepout.rst`). The grade and `bpu_1ghz_fix` are new
+layouts in this release, and their release runs passed with every figure equal to the record; the other
+six are the layouts of release 1.6 byte for byte, whose release runs passed then (`doc/release.rst`,
+*Release 1.6.1*). `signoff/pending` is gone: no row is open.
 
 Open, none of them a failing check: the fix changes M1 by the bottom enclosures of its new V1 vias,
 since ASAP7's pins are on M1, so the fixed configurations freeze M6 to M9 and V5 to V9 and not M1; the
@@ -114,9 +117,11 @@ configurations) run in the sign-off command's coverage and mutant checks and in 
 at gate level; `scan_out` unknown after reset in functional
 mode, which the reset check reports and does not judge; every figure through the register files, power
 included, which rests on their typical-only view; the restore path through the checkpoints that
-`bpu_compact` spreads into its channels, which no loop budget covers (design review R6-16); and `make
+`bpu_compact` spreads into its channels, which no loop budget covers (design review R6-16); `make
 fix_bench_ports`, which cannot tell a second fault that only adds to a double clear's shortfall from the
-double clear.
+double clear; and `make signoff` runs no floorplan check on the ECO revision's final layout or on
+`bpu_eco_fix`, whose repair legalizes only its changed cells with every other cell locked and does not run
+the flow's keep-out step.
 
 RTL freeze: the RTL is frozen. It reopened once, for the ring node's direct counter clear, whose reason is
 the failing seeds of `reset_ring` (design review row R3-2), a second time for the register-file clock
