@@ -605,7 +605,8 @@ configurations' layouts and recorded figures are those whose release runs passed
 
 ``make views_one`` wrote the hand-off views of the grade and of ``bpu_1ghz_fix`` on the layouts of that
 run, the read-back check passed on each and the two abstracts are equal. The views of the other six are
-those of release 1.6.
+those of release 1.6. CI (``make ci``) passed 36 of 36 steps in 1,244 s on a clean clone of ``75b551e``
+with an empty home folder.
 
 What changed since 1.6
 ----------------------

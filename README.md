@@ -158,10 +158,9 @@ at the ports alone (`make fix_bench_ports`, seeds 1 to 200, with its planted-fau
 checks, runs the gated RTL of the low-power revision with its clock probe and its planted fault, places it
 for its floorplan check with the gate check's failing case, reads its configuration with its lock and
 design checks, and does the same for the compact derivative, whose placed floorplan it checks on its own
-outline with the pin-order check's swapped-pin case. On a clean clone of commit `044c742`, run with an empty home
-folder beside the clean `make signoff`, 35 of 36 steps passed in 1,668 s; `seeds_case` failed because its planted-fault
-patch no longer applied to the mended RTL. Commit `97aeece` regenerates it, and `make seeds_case` then failed on the planted
-fault, as it must; a whole CI run of the final commit was not made here. On a clean clone of commit `23be38f`, run with an empty
+outline with the pin-order check's swapped-pin case. On a clean clone of commit `75b551e`, run with an empty home
+folder and no other environment than the path on an otherwise idle machine, it passed 36 of 36 steps in
+1,244 s; the later commits of release 1.6.1 change only documents. On a clean clone of commit `23be38f`, run with an empty
 home folder and no other environment than the path on an idle machine, it passed 36 of 36 steps in 657 s,
 and a clone of commit `e581903` passed the same 36 in 795 s while a clean `make signoff` built its layouts
 and regressions on the machine. A clean clone of commit `bbc7974` passed 31 of 31
@@ -189,6 +188,7 @@ Other targets:
 | `make fix` | the metal-only fix of R3-2 on each revision's routed layout, in `build/fix/bpu/`, `build/fix/bpu_eco/` and `build/fix/bpu_1ghz/` (`eco/fix.mk`); `make fix_case` runs its checks on bad inputs |
 | `make fix_bench`, `make fix_seeds` | `clear_once` on the released RTL, where it must fail, and on the fixed RTL; the seed regression on the fixed RTL and bench |
 | `make check_floorplan_spare_case` | the spare and keep-out checks on their six bad inputs, which must fail |
+| `make check_floorplan_fixed FLOW=build/fix/bpu_1ghz FLOORPLAN_START=build/flow_1ghz/2_floorplan.def GRADE=1ghz` | the floorplan check on a fixed revision's final layout, sparing only the spares that the fix's record names from the tie and load items, then the same with the record's last spare left out, which must fail (`make signoff` runs it on `bpu_fix` and `bpu_1ghz_fix`) |
 | `make lp` | the low-power revision (`make final GRADE=lp`) in `build/flow_lp/`, from the fixed RTL with `eco/lp_gate_table_clocks.patch` in `build/lp/src/` (`eco/lp.mk`) |
 | `make lp_seeds`, `make lp_seeds_probe`, `make lp_seeds_case` | the gated RTL at seeds 1 to 200; at seeds 1 to 4 with the clock probe bound in; with a planted stale bank select, which must fail |
 | `make lp_floorplan_case`, `make idle_power` | the floorplan check on a clock gate moved from its macro, which must fail; the timer's idle power of a routed layout (`IDLE_NAME=bpu_eco IDLE_FROM=build/eco` for the ECO revision) |
